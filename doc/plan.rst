@@ -1,0 +1,490 @@
+DVM message proxy specification
+===============================
+
+The DVM message proxy (``dvmp``) forwards the distributed virtual memory
+operations of one compute die to the other dies of its package and of the
+second socket. TLB and cache maintenance requests arrive as CHI DVM flits on
+the mesh request port. Each request is held in a tracker entry, copied to
+every target of its class through two die-to-die link ports, and completed on
+the mesh response port once every target has acknowledged it. A SYNC
+completes only when each target of its set has also acknowledged all older
+operations. Each target has its own rate limiter, and a target that no longer
+answers can be flushed from the AHB-Lite configuration port.
+
+The block is built flat in ASAP7 for a 1.0 GHz mesh clock, from about 50,000
+instances and 14 SRAM macros. Ports, flit formats, registers, ordering and the
+outcome of colliding requests are given in "DVM message proxy interface" and
+are not repeated here.
+
+Sizing
+------
+
+===============  ==========  ===============================================
+Parameter        Value       Rule
+===============  ==========  ===============================================
+NUM_TARGETS      16 planned  Even, 12 to 24. Set once after the first
+                             synthesis to the value whose netlist comes
+                             nearest 50,000 instances, then frozen with the
+                             outline.
+QUEUE_DEPTH      32          Tags held by each target queue.
+SYNC_SLOTS       4           SYNCs tracked at once by the sync lane.
+Tracker entries  256         Operations in flight, from acceptance to
+                             freeing.
+===============  ==========  ===============================================
+
+The figures below are derived planning figures. None has been measured yet.
+
+==============  ======================================================  ==========================
+Figure          Derivation                                              At 16 targets
+==============  ======================================================  ==========================
+Broadcast time  Each port sends one flit per target of its half, one    8 link cycles (7.3 ns)
+                per link cycle, and the two ports work in parallel. A
+                broadcast takes NUM_TARGETS/2 link cycles.
+Round trip      A queue place is held from fanout until the             256 link cycles (233 ns)
+                acknowledgment is collected. Broadcasts keep full rate
+                while the round trip to the slowest target is at most
+                QUEUE_DEPTH x NUM_TARGETS/2 link cycles. Beyond that
+                the rate falls in proportion to the round trip.
+Unicast rate    The payload macro has one port, and each unicast needs  one per two mesh cycles
+                one write and one read of it.
+Ingress burst   One operation per mesh cycle while credits and free     1 mesh cycle per operation
+                entries last.
+Macro area      2 x 702 (payload) + 4 x 281 (masks) + 6 x 102 (FIFO)    5,950 um2
+                + 2 x 1,404 (replay) um2, from the LEF outlines.
+==============  ======================================================  ==========================
+
+The workload run of the testbench measures ``ingress_cycles_per_op`` on a
+burst of 128 TLB invalidations into an idle proxy, and
+``broadcast_link_cycles`` on a sustained stream of TLB invalidations with
+every limiter at its most permissive setting and a round trip inside the
+bound. It also prints ``target_slots`` and the sustained unicast rate. The
+goals are at most one mesh cycle per operation and at most
+``target_slots``/2 link cycles per broadcast.
+
+Clocks and modes
+----------------
+
+========  =========  =================  =====  ===============================
+Clock     Period     Setup uncertainty  Edge   Source
+========  =========  =================  =====  ===============================
+mesh_clk  1.000 ns   30 ps              north  die PLL
+link_clk  0.909 ns   30 ps              south  die-to-die adapter
+fab_clk   4.000 ns   120 ps             west   fabric
+scan_clk  10.000 ns  300 ps             west   die test controller, shift only
+========  =========  =================  =====  ===============================
+
+The three functional clocks are asynchronous to each other. Hold uncertainty
+is 10 ps on every clock. Setup and hold are closed at the slow corner (SS,
+0.63 V, 100 C) and at the fast corner, with 5% on-chip variation on cell and
+net delays. Clock names in the constraints are the port names, and each mode
+has its own constraint file.
+
+=======  =========  =======  ==================================================
+Mode     test_mode  scan_en  Clock on each tree
+=======  =========  =======  ==================================================
+func     0          0        the domain's own functional clock
+shift    1          1        scan_clk
+capture  1          0        two pulses of the domain's own clock if its bit of
+                             test_occ_en is set, otherwise none
+=======  =========  =======  ==================================================
+
+Each tree starts at a clock controller (``dvmp_occ``) placed by its clock
+pin. In func the controller passes its clock and in shift it selects
+scan_clk. In capture it passes exactly two full-period pulses of its own
+clock after scan_en falls, when its bit of test_occ_en is set (bit 0 mesh,
+bit 1 link, bit 2 fabric), and holds its tree still otherwise. The fabric
+controller is of the same design and keeps the slow domain still during a
+mesh or link pattern. Switching between clocks is glitch free, meaning that
+no output pulse is shorter than half a period of either clock. The switch
+logic needs test_mode and scan_en to change only while scan_clk is low, and
+the test controller must keep to that.
+
+Exactly one controller is enabled per capture pattern. A path between two
+domains therefore cannot launch and capture in the same pattern, and this is
+the written reason for the capture-mode false paths between mesh_clk,
+link_clk and fab_clk. Capture is closed at 1.0 and 1.1 GHz on the same trees
+as func.
+
+Clock trees and port budgets
+----------------------------
+
+Insertion delay on mesh_clk and link_clk is at most 350 ps, from the clock
+port through the controller to every flop and macro clock pin, in func and in
+capture. The mesh cross-point and the die-to-die adapter budget their own
+ports on this figure. Skew within a domain is at most 80 ps, and the port
+registers of a domain are clocked within 30 ps of that domain's mean arrival.
+
+Port budgets count from the mean clock arrival at the port registers. The
+insertion delay is therefore not taken from a port budget, only a port
+register's offset from the mean. The time left inside the block is the period
+less the outside budget, the setup uncertainty and the 30 ps offset, before
+on-chip variation.
+
+===================  ==============  =============================
+Ports                Outside budget  Left inside the block
+===================  ==============  =============================
+mesh inputs          400 ps          540 ps, pin to register
+mesh outputs         450 ps          490 ps, register clock to pin
+link inputs          500 ps          349 ps, pin to register
+link outputs         450 ps          399 ps, register clock to pin
+AHB-Lite, both ways  1.8 ns          2.05 ns
+test ports (shift)   4 ns            about 5.7 ns
+===================  ==============  =============================
+
+Every port is registered next to its pin, and a link output keeps about
+400 ps for the register's clock-to-output delay and the wire to the pin. The
+minimum input delay is zero. An input path must then be longer than the
+register's late offset plus the hold uncertainty and hold time, and hold
+repair adds that delay.
+
+Paths between asynchronous domains carry a maximum delay of the shorter of
+the two periods, without clock latency, so that the bits of one Gray count or
+one held word arrive within a cycle of each other. They have no hold check.
+
+Units and data flow
+-------------------
+
+===============  ===============  ======  =======================================
+Unit             Module           Domain  Function
+===============  ===============  ======  =======================================
+ingress          dvmp_mesh        mesh    decodes request flits, grants credits,
+                                          allocates an entry, writes the payload
+                                          and the requester IDs
+tracker          dvmp_mesh        mesh    entry state, free list,
+                                          allocation-order list (256 deep),
+                                          pending counters, done bits, retire
+                                          select
+fanout           dvmp_mesh        mesh    takes entries in allocation order,
+                                          fixes each target set, queues the tag
+target queues    dvmp_mesh        mesh    one circular queue of QUEUE_DEPTH tags
+                                          per target, with enqueue, send and
+                                          acknowledge positions
+rate limiters    dvmp_limiter     mesh    one per target, permits or holds the
+                                          target's next flit
+port schedulers  dvmp_mesh        mesh    one per link port, picks queue heads
+                                          and pushes FIFO entries
+collector        dvmp_mesh        mesh    pops acknowledged tags, writes ack
+                                          masks, lowers pending counters
+sync lane        dvmp_mesh        mesh    SYNC_SLOTS slots that retire SYNCs
+                                          from the acknowledgment counts
+response         dvmp_mesh        mesh    sends a completion for each done entry
+                                          under completion credits
+registers        dvmp_regs        mesh    configuration, status, flush and
+                                          diagnosis
+AHB bridge       dvmp_ahb_bridge  fabric  AHB-Lite subordinate, one handshake per
+                                          access into the mesh domain
+link tx and rx   dvmp_link_port   link    per port, expands FIFO entries into
+                                          flits, keeps the replay buffer, decodes
+                                          acknowledgments, retry and status
+clock and reset  dvmp_occ,        each    clock controllers, reset synchronizers
+                 dvmp_reset_*             and reset handshakes
+===============  ===============  ======  =======================================
+
+Ingress waits only for credits and free entries. It takes an entry from the
+free list, writes the 98 DVM bits to the payload macros and the requester IDs
+to the sent mask, and appends the entry to the allocation-order list. Fanout
+takes the entry at the head of that list once all older entries have been
+queued. It forms the target set from the operation class and the
+TARGET_ENABLE and TARGET_COMPUTE registers, sets the pending counter to the
+size of the set, and writes the tag into the queue of each target of the set
+in one cycle. It waits while any of those queues is full.
+
+A SYNC's target set, pending count and queue positions are taken at that
+point, after all older operations have been queued. Its set is every enabled
+target and every target whose queue is not empty. Fanout queues a SYNC only
+when a sync slot is free, and otherwise the SYNC and the entries behind it
+wait at the head of the list. An entry with an empty set, a SYNC included,
+takes no queue place and no slot, and fanout hands it to retire select.
+
+Each mesh cycle a port scheduler picks one eligible target of its port by
+round robin. A target is eligible when its queue holds an unsent tag at the
+send position, its limiter permits, and it is neither busy nor being flushed.
+The scheduler adds the other eligible targets of the port whose unsent tag is
+the same, reads the payload once, pushes one FIFO entry for all of them,
+writes their bits into the sent mask and advances their send positions. It
+pushes only while at most two entries wait in the FIFO, as seen through the
+synchronized read pointer. A limiter's decision and a busy status therefore
+reach the pin within two entries' expansion plus the crossing.
+
+Link tx expands each entry into one flit per target of its mask, lowest target
+first, one flit per link cycle and without an idle cycle between entries. A
+flit's seq is the target's next number, which then advances by one, and
+therefore equals the operation's queue position mod 64. Each flit sent for
+the first time is written into the replay buffer at its lseq. Link rx applies
+the rules of "DVM message proxy interface", section Target acknowledgments, to
+its expected numbers. Each target's crossing count moves one step per link
+cycle toward the expected number and is passed Gray coded to the mesh domain.
+The count cannot run more than QUEUE_DEPTH ahead of the collector, which keeps
+the crossing from overflowing.
+
+Because the mesh clock is slower than the link clock, a synchronized count
+can move by two between mesh samples. Each user in the mesh domain takes the
+difference from its last sample rather than assuming a step of one.
+
+Collector
+~~~~~~~~~
+
+The collector serves the even and odd banks separately and takes one entry
+per bank per cycle. Its candidates are prepared a cycle earlier from
+registered queue heads. For the chosen entry it gathers the targets whose
+queue head holds that tag and whose count shows a waiting acknowledgment,
+writes their bits into the ack mask with one masked write, pops those queues
+and lowers the pending counter by their number. An entry other than a SYNC
+retires when its counter reaches zero.
+
+Sync lane
+~~~~~~~~~
+
+SYNCs retire without waiting for the pops. A sync slot holds the SYNC's entry
+number, its queue position in each target of its set, a mark bit per target
+and a counter of unmarked targets. The lane takes two mesh cycles after a
+synchronized count changes:
+
+1. Each slot marks the targets whose count has passed the SYNC's position,
+   that is (count - position) mod 64 lies between 1 and 32, and lowers its
+   counter by the number of targets newly marked. A mark stays set until the
+   slot is freed.
+2. A counter at zero is detected, retire select sets the SYNC's done bit, and
+   the slot is free for fanout in the next cycle.
+
+Targets acknowledge in queue order, and a count that has passed the SYNC's
+position means that the target has acknowledged all older operations. Retire
+select sets the done bits of all retirements of a cycle at once, from the
+sync lane, the collector and fanout. A retirement does not wait behind
+another retirement or behind response credits.
+
+Entry life
+~~~~~~~~~~
+
+An entry is allocated by ingress, retired by the collector, the sync lane or
+fanout, and completed by the response unit, which reads the requester IDs
+from the sent mask. The entry returns to the free list only when its
+completion has been sent and every queue that held it has released it
+(pending counter at zero). An entry is not reused while its completion is
+waiting or a queue still holds its tag, and each completion carries the IDs
+of its own request.
+
+Flush
+~~~~~
+
+A write of 1 to a target's FLUSH bit stops scheduling that target and takes
+the queue's enqueue position as the flush position P. The send position moves
+to P, and the scheduler pushes a flush marker (kind 2, one-hot mask, P in the
+low six DVM bits) into the port's FIFO, in order behind the flits already
+pushed. When link tx reaches the marker it sets the target's next number to P
+and link rx sets the expected number to P. A marker that would move the
+expected number back is ignored. Late or repeated acknowledgments of the
+flushed operations then fall behind the window and are dropped. The count
+moves to P, the collector releases the flushed entries, and the flush
+completes when the count seen in the mesh domain equals P. The target is
+scheduled again from then on. No flit is sent for a marker, and a link reset
+during a flush sends the marker again.
+
+Rate limiters
+~~~~~~~~~~~~~
+
+The limiters follow the trigger throttling of "The Central Trigger Control
+System of the CMS Experiment at CERN", section 3.3, Trigger Throttle logic.
+Their rules and registers are in "DVM message proxy interface", section Rate
+limiters. Each limiter times its gap and window rules from the sent events
+that link tx returns through the crossing (the count of first sends), not
+from the scheduler's pushes. Flits between the scheduler and the pin, counted
+as pushed minus sent mod 64, are counted inside every active gap and window.
+The limiter keeps the ages of the last eight sends as saturating 10-bit
+counts, which covers each rule because N is at most 8. Its permit output
+comes from registers only. A link reset clears the in-flight count, because
+the flits between the scheduler and the pin are discarded and sent again.
+
+Crossings
+~~~~~~~~~
+
+==============  ========  ===================================================
+Crossing        From, to  Carried by
+==============  ========  ===================================================
+transmit FIFO   mesh,     three 32x46 two-clock macros per port, with 6-bit
+                link      Gray write and read pointers in flops, each through
+                          a two-flop synchronizer
+ack counts      link,     one 6-bit Gray count per target, at most one step
+                mesh      per link cycle
+sent counts     link,     one 6-bit Gray count per target, one step per first
+                mesh      send
+target status   link,     a 2-bit code that link rx steps one state per link
+                mesh      cycle along ready (00), warning (01) and busy (11),
+                          so that each value seen in the mesh domain is one
+                          the target passed through
+events          link,     a toggle for each ACK_AHEAD and LINK_ERROR event,
+                mesh      synchronized and edge detected
+registers       fabric,   four-phase request and acknowledge, with address
+                mesh      and data held stable while the request is high
+interrupt       mesh,     level through a two-flop synchronizer
+                fabric
+reset flags     both      a flag and its acknowledgment, each through a
+                ways      two-flop synchronizer
+==============  ========  ===================================================
+
+Memories
+--------
+
+Each macro stands behind a wrapper module. The macro views are abstract
+(fakeram and fakeregfile, with Liberty at a single typical corner), and every
+timing figure through a macro is an estimate. The constraints derate macro
+delays by 10% instead of 5% for that reason.
+
+=============  ==================  =====  ============  ===========  =============
+Memory         Macro               Count  Size (um)     Clocks       Address
+=============  ==================  =====  ============  ===========  =============
+payload        fakeram_256x64      2      16.72 x 42.0  mesh         entry
+sent mask      fakeregfile_128x64  2      8.36 x 33.6   mesh         bank entry[0],
+                                                                     row entry[7:1]
+ack mask       fakeregfile_128x64  2      8.36 x 33.6   mesh         as sent mask
+transmit FIFO  fakeregfile_32x46   6      6.08 x 16.8   write mesh,  FIFO pointer
+                                                        read link
+replay         fakeram_256x128     2      16.72 x 84.0  link         lseq
+=============  ==================  =====  ============  ===========  =============
+
+=============  ================================================================
+Memory         Word layout
+=============  ================================================================
+payload        DVM bits 63:0 in the low macro. DVM bits 97:64 in bits 33:0 of
+               the high macro, whose bits 63:34 are unused.
+sent mask      Bits NUM_TARGETS-1:0 sent bits, 51:40 txn_id, 62:52 src_id, 63
+               zero.
+ack mask       Bits NUM_TARGETS-1:0 acknowledge bits, the rest zero.
+transmit FIFO  112 of 138 bits used. Bits 97:0 DVM bits, 109:98 port-local
+               target mask (bits from H up zero), 111:110 kind (0 operation,
+               1 SYNC, 2 flush marker).
+replay         The 128-bit transmit flit as first sent.
+=============  ================================================================
+
+The access rules are:
+
+- The payload macros take one access per cycle, at the same address in both.
+  The ingress write goes first, and the schedulers read in later cycles,
+  alternating when both wait.
+- The sent mask's write port takes the full-word write at allocation, which
+  clears the sent bits and stores the IDs, and the schedulers' masked writes.
+  The two do not meet in one cycle because each needs the payload macro in
+  that cycle. The read port serves the response unit's ID reads first and the
+  diagnosis registers after.
+- The ack mask's write port takes the full-word clear at allocation and the
+  collector's masked writes. The clear wins, and the collector write of that
+  bank waits one cycle. The read port serves diagnosis only.
+- The FIFO macros are written in the mesh domain and read in the link domain.
+  The push rule keeps at most three entries in use, and 32 rows is simply the
+  smallest two-clock macro in the kit.
+- The replay buffer is written by each first send and read only during a
+  replay, when new flits are stopped.
+- The FIFO entry width is checked against 3 x 46 bits at elaboration.
+
+Reset of one domain
+-------------------
+
+What survives a reset of each domain alone is given in "DVM message proxy
+interface", section Reset of one domain. Each reset is asserted
+asynchronously at its port and released through a synchronizer in its own
+domain. Flops take a synchronous reset from that synchronizer, because no
+ASAP7 scan flop has an asynchronous reset. A domain's clock must therefore
+run for its reset to take effect.
+
+Every crossing has a reset handshake. The link and fabric domains each
+partner the mesh domain. A domain entering reset raises its flag once the
+acknowledgments of any earlier reset have fallen. Each partner synchronizes
+the flag, clears its own side of the crossing, ignores the crossing's
+synchronized inputs and raises its acknowledgment. The resetting domain
+leaves reset when its reset request has gone and all acknowledgments are
+high, and its flag falls in the same cycle. A partner takes up its side of
+the crossing again when it sees the flag fall. The partner logic has no reset
+of its own, so a partner that is itself in reset still answers, provided its
+clock runs. No port accepts a transfer while its domain is in reset or its
+handshake is open.
+
+Protocol models
+---------------
+
+The ordering, acknowledgment, flush and reset rules are model-checked at the
+message level, and the tracker, fanout, queue, sync lane and collector
+pipeline cycle by cycle, before their RTL is written. Both models are run by
+``make model``. Neither has run yet. What they find, and what they leave out,
+will be entered here.
+
+Test
+----
+
+Every flop is a scan flop except the flops inside the three clock
+controllers, which the scan chain description lists. There are 16 chains and
+none mixes domains. Chains 0 to 11 hold mesh flops, 12 to 14 link flops and
+15 fabric flops, and the chains of a domain are balanced by flop count. The
+chains are stitched in placement order after a first global placement. No
+chain ends on the first stage of a synchronizer. Each clock gate outside the
+controllers is an ICG cell with its test enable on scan_en. The macros are
+not tested by scan.
+
+Floorplan
+---------
+
+The outline is 1.4:1, wider than tall, and sized for 54% utilization from the
+first synthesized netlist. The expected core is a planning figure that
+assumes about 9,500 um2 of standard cells.
+
+=======================  ==================
+Item                     Planning figure
+=======================  ==================
+macros                   5,950 um2
+standard cells           about 9,500 um2
+core at 54% utilization  about 28,600 um2
+core at 1.4:1            about 200 x 143 um
+=======================  ==================
+
+The link logic needs only about 900 um2. It is placed in a band about 40 um
+tall along the south edge, and mesh logic takes the rest of the core.
+
+- North: ingress and response under their pins, the mesh clock controller at
+  the middle of the edge, both payload macros near the ingress.
+- Middle: tracker and fanout in the centre, target queues and limiters west
+  and east of them, the four mask macros beside the collector with their pins
+  facing it.
+- South band: link port 0 in the west half and port 1 in the east half, each
+  with its three FIFO macros on the band's north side. The replay buffers
+  stand at the south ends of the west and east edges with their pins facing
+  the port logic. The link clock controller is at the middle of the edge.
+- West: AHB-Lite and test pins above the replay buffer, fabric logic and its
+  clock controller beside them.
+
+Each reset pin sits beside its clock pin. The signal pins of each macro lie
+on its west edge in the LEF view, and a macro whose logic lies to its west is
+mirrored. The replay buffers are 84 um tall and reach above the band. The
+link pins (392 with the link clock and reset) are spread along the 166 um of
+the south edge between them. The north edge holds 198 pins over 200 um, and
+the west edge 131 pins over the 59 um above the replay buffer.
+
+Signals are routed on M1 to M7. The supply grid may also use M8 and M9.
+
+Power and cells
+---------------
+
+Static IR drop is at most 3% of the supply on each rail. The block is flat,
+and the whole limit belongs to its own grid. Each SRAM macro is taken as
+3 mW, 42 mW for the 14. That is an estimate, and every IR figure that rests
+on it is an estimate too. Standard-cell power comes from the activity of the
+workload run. SLVT cells make up at most 32% of instances.
+
+Figures to be measured
+----------------------
+
+No flow run or testbench run has been made yet. Each figure below will name
+the run that measured it.
+
+==============================  =============  ======================  ==============
+Figure                          Limit          Planning figure         Measured
+==============================  =============  ======================  ==============
+instances                       about 50,000                           not yet run
+core outline                    1.4:1 at 54%   about 200 x 143 um      not yet run
+insertion delay, fast clocks    350 ps                                 not yet run
+skew within a domain            80 ps                                  not yet run
+port register offset            30 ps                                  not yet run
+``ingress_cycles_per_op``       1.0            1.0                     not yet run
+``broadcast_link_cycles``       NUM_TARGETS/2  8                       not yet run
+sustained unicast rate                         one per 2 mesh cycles   not yet run
+static IR drop                  3% per rail                            not yet run
+SLVT share                      32%                                    not yet run
+==============================  =============  ======================  ==============
