@@ -1,0 +1,31 @@
+module dvmp_replay_ram (
+  input  logic         clk,
+  input  logic         enable_d,
+  input  logic         write_d,
+  input  logic [7:0]   address_d,
+  input  logic [127:0] write_data_d,
+  output logic [127:0] read_data_unregistered
+);
+
+  logic         enable_q;
+  logic         write_q;
+  logic [7:0]   address_q;
+  logic [127:0] write_data_q;
+
+  always_ff @(posedge clk) begin
+    enable_q <= enable_d;
+    write_q <= write_d;
+    address_q <= address_d;
+    write_data_q <= write_data_d;
+  end
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (enable_q),
+    .we_in   (write_q),
+    .addr_in (address_q),
+    .wd_in   (write_data_q),
+    .rd_out  (read_data_unregistered)
+  );
+
+endmodule
