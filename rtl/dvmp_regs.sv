@@ -48,7 +48,7 @@ module dvmp_regs #(
   input  logic                       op_completed,
   input  logic [8:0]                 free_count,
   input  logic                       fanout_empty,
-  input  logic [NUM_TARGETS*6-1:0]   queue_enq,
+  input  logic [NUM_TARGETS*6-1:0]   queue_enqueue,
   input  logic [NUM_TARGETS*6-1:0]   queue_send,
   input  logic [NUM_TARGETS*6-1:0]   queue_ack,
   input  logic [NUM_TARGETS*6-1:0]   queue_count,
@@ -464,7 +464,7 @@ module dvmp_regs #(
           read_word[WORD_REDUCED + i] |= {6'd0, reduced_w_reg[t][i], 12'd0, reduced_n_reg[t][i]};
         end
         read_word[WORD_QUEUE_STATUS] |= {2'd0, queue_count[6*t +: 6], 2'd0, queue_ack[6*t +: 6],
-                                         2'd0, queue_send[6*t +: 6], 2'd0, queue_enq[6*t +: 6]};
+                                         2'd0, queue_send[6*t +: 6], 2'd0, queue_enqueue[6*t +: 6]};
       end
     end
   end

@@ -58,7 +58,7 @@ module dvmp_regs_tb;
   logic op_completed;
   logic [8:0] free_count;
   logic fanout_empty;
-  logic [T*6-1:0] queue_enq;
+  logic [T*6-1:0] queue_enqueue;
   logic [T*6-1:0] queue_send;
   logic [T*6-1:0] queue_ack;
   logic [T*6-1:0] queue_count;
@@ -133,7 +133,7 @@ module dvmp_regs_tb;
     .op_completed   (op_completed),
     .free_count     (free_count),
     .fanout_empty   (fanout_empty),
-    .queue_enq      (queue_enq),
+    .queue_enqueue  (queue_enqueue),
     .queue_send     (queue_send),
     .queue_ack      (queue_ack),
     .queue_count    (queue_count),
@@ -399,14 +399,14 @@ module dvmp_regs_tb;
     op_completed = 1'b0;
     free_count = 9'd256;
     fanout_empty = 1'b1;
-    queue_enq = '0;
+    queue_enqueue = '0;
     queue_send = '0;
     queue_ack = '0;
     queue_count = '0;
     diag_valid = 1'b0;
     flush_seen = '0;
     for (int t = 0; t < T; t++) begin
-      queue_enq[6*t +: 6] = 6'(t + 1);
+      queue_enqueue[6*t +: 6] = 6'(t + 1);
       queue_send[6*t +: 6] = 6'(2 * t);
       queue_ack[6*t +: 6] = 6'(63 - t);
       queue_count[6*t +: 6] = 6'(t ^ 5);
