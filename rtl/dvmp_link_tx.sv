@@ -301,15 +301,15 @@ module dvmp_link_tx #(
   end
 
   // checks
-  window_limit : assert property (@(posedge link_clk) disable iff (link_reset)
+  window_limit : assert property (@(posedge link_clk) disable iff (link_reset !== 1'b0)
     !launch || (8'(lseq - base) != 8'hff));
 
-  credit_available : assert property (@(posedge link_clk) disable iff (link_reset)
+  credit_available : assert property (@(posedge link_clk) disable iff (link_reset !== 1'b0)
     !credit_take || credit_held);
 
   // The first replayed flit reaches the pin five cycles after the request
   // reached the rx pin, inside the limit of six.
-  replay_start_bound : assert property (@(posedge link_clk) disable iff (link_reset)
+  replay_start_bound : assert property (@(posedge link_clk) disable iff (link_reset !== 1'b0)
     !($past(retry_ok & restart_read, 4) && !$past(retry_ok | link_reset, 3) && !$past(retry_ok | link_reset, 2) && !$past(retry_ok | link_reset, 1))
     || (tx_flitv && tx_flit[21:14] == $past(link_lseq, 4)));
 
