@@ -18,6 +18,9 @@ source constraints/controllers.sdc
 source constraints/crossings.sdc
 
 # test_occ_en is held for the whole pattern and synchronized in each controller
+set_input_delay {*}[at_mean_arrival mesh_clk] 0 [get_ports {test_occ_en[0]}]
+set_input_delay {*}[at_mean_arrival link_clk] 0 [get_ports {test_occ_en[1]}]
+set_input_delay {*}[at_mean_arrival fab_clk] 0 [get_ports {test_occ_en[2]}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {test_occ_en[0]}]
 set_false_path -hold -from [get_ports {test_occ_en[0]}]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {test_occ_en[1]}]

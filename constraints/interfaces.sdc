@@ -40,7 +40,11 @@ foreach {clock chains} {mesh_clk {0 11} link_clk {12 14} fab_clk {15 15}} {
 
 # resets
 # Each reset is asserted asynchronously and released through a synchronizer in
-# its own domain, so its path carries a one-period bound and no hold check.
+# its own domain, so its path carries a one-period bound and no hold check. The
+# input delays only give the bounds a start.
+set_input_delay {*}[at_mean_arrival mesh_clk] 0 [get_ports mesh_rst_n]
+set_input_delay {*}[at_mean_arrival link_clk] 0 [get_ports link_rst_n]
+set_input_delay {*}[at_mean_arrival fab_clk] 0 [get_ports fab_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports mesh_rst_n]
 set_false_path -hold -from [get_ports mesh_rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports link_rst_n]

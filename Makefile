@@ -1,0 +1,56 @@
+# dvmp: synthesis, layout through global placement, and its checks
+# The programs behind each step are named in tools/tools.mk.
+
+FLOW := build/flow
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+SRAMS := fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46 fakeram_256x128
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+.PHONY: synth floorplan place equivalence early check-floorplan picture ci ci-flow clean-flow
+
+synth: $(FLOW)/synth/dvmp.v
+
+$(FLOW)/1_floorplan.odb: $(FLOW)/synth/dvmp.v flow/platform.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(CONSTRAINTS)
+	$(call layout,flow/floorplan.tcl,1_floorplan)
+
+$(FLOW)/2_power.odb: $(FLOW)/1_floorplan.odb flow/power.tcl
+	$(call layout,flow/power.tcl,2_power)
+
+$(FLOW)/3_scan.odb: $(FLOW)/2_power.odb flow/scan_swap.tcl
+	$(call layout,flow/scan_swap.tcl,3_scan)
+
+$(FLOW)/4_place.odb: $(FLOW)/3_scan.odb flow/place.tcl $(CONSTRAINTS)
+	$(call layout,flow/place.tcl,4_place)
+
+$(FLOW)/5_stitch.odb: $(FLOW)/4_place.odb flow/scan_stitch.tcl
+	$(call layout,flow/scan_stitch.tcl,5_stitch)
+
+$(FLOW)/placed.odb: $(FLOW)/5_stitch.odb flow/repair.tcl $(CONSTRAINTS)
+	$(call layout,flow/repair.tcl,placed)
+
+floorplan: $(FLOW)/2_power.odb
+
+place: $(FLOW)/placed.odb
+
+equivalence: $(FLOW)/equivalence/pass
+
+# constraints and taps of the placed design, in every mode
+early: $(FLOW)/placed.odb
+	signoff run signoff/dvmp.toml --early $(FLOW)/placed.def
+
+check-floorplan: $(FLOW)/placed.odb
+	openroad -no_init -exit tests/floorplan/check.tcl
+
+picture: $(FLOW)/placed.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl
+
+ci-flow:
+	sh .ci/flow.sh
+
+ci: ci-flow
+
+clean-flow:
+	rm -rf $(FLOW)

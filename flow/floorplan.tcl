@@ -1,0 +1,50 @@
+source flow/platform.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach master $sram_masters {
+  read_lef $platform/lef/$master.lef
+}
+read_verilog $::env(NETLIST)
+link_design dvmp
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+
+# outline
+# The core holds the synthesized cells and the SRAMs at 54% and is 1.4 times
+# as wide as it is tall. Its corner sits 2.16 um in, a step that both the rows
+# (0.27 um) and the M4 pin tracks (0.048 um) share.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $size}]
+  } else {
+    set cell_area [expr {$cell_area + $size}]
+  }
+}
+set core_area [expr {($cell_area + $sram_area) / 0.54}]
+set row_height 0.27
+set site_width 0.054
+set core_height [expr {round(sqrt($core_area / 1.4) / $row_height) * $row_height}]
+set core_width [expr {round($core_height * 1.4 / $site_width) * $site_width}]
+set margin 2.16
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+set report [open $out/reports/floorplan.txt w]
+puts $report [format "cell_area_um2 %.1f\nsram_area_um2 %.1f\ncore_width_um %.3f\ncore_height_um %.3f" \
+  $cell_area $sram_area $core_width $core_height]
+close $report
+
+source flow/macros.tcl
+source flow/pins.tcl
+
+save_stage 1_floorplan

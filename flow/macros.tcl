@@ -1,0 +1,70 @@
+# SRAM placement
+# Every SRAM has its pins on the left edge (M4), so R0 faces them west and MY
+# faces them east. Places are snapped to 2.16 um in y, which keeps the rows and
+# the M4 pin tracks in step, and to 0.432 um in x.
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set middle [expr {($core_left + $core_right) / 2}]
+set link_band 40.0
+
+proc srams {master {port ""}} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set name [$inst getName]
+    if {$port ne "" && !([regexp {(?:tx|port|link)_?\\?\[?([01])\\?\]?[._]} $name -> number] && $number == $port)} continue
+    lappend found $inst
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc place_sram {inst x y orientation} {
+  global dbu
+  $inst setOrient $orientation
+  $inst setLocation [expr {int(floor($x / 0.432 + 1e-6)) * 432 * $dbu / 1000}] [expr {round($y / 2.16) * 2160 * $dbu / 1000}]
+  $inst setPlacementStatus FIRM
+}
+
+# replay buffers, at the south ends of the west and east edges, facing the port logic
+set replay0 [srams fakeram_256x128 0]
+set replay1 [srams fakeram_256x128 1]
+place_sram $replay0 $core_left $core_bottom MY
+place_sram $replay1 [expr {$core_right - 16.72}] $core_bottom R0
+
+# transmit FIFOs, three a port on the north side of the link band, both groups
+# facing the middle, where the schedulers that write them and the link logic
+# that reads them meet: port 0 west of the middle, port 1 east of it
+set fifo_y [expr {$core_bottom + $link_band - 16.8}]
+set pitch 14.04
+set offset 0
+foreach fifo [srams fakeregfile_32x46 0] {
+  place_sram $fifo [expr {$middle - 6.0 - 6.08 - $offset}] $fifo_y MY
+  set offset [expr {$offset + $pitch}]
+}
+set offset 0
+foreach fifo [srams fakeregfile_32x46 1] {
+  place_sram $fifo [expr {$middle + 6.0 + $offset}] $fifo_y R0
+  set offset [expr {$offset + $pitch}]
+}
+
+# payload, at the north edge on both sides of the ingress
+lassign [srams fakeram_256x64] payload0 payload1
+place_sram $payload0 [expr {$middle - 30.0 - 16.72}] [expr {$core_top - 42.0}] MY
+place_sram $payload1 [expr {$middle + 30.0}] [expr {$core_top - 42.0}] R0
+
+# sent and acknowledge masks, two on each side of the collector in the middle
+set mask_middle [expr {($core_bottom + $link_band + $core_top) / 2}]
+lassign [srams fakeregfile_128x64] mask0 mask1 mask2 mask3
+place_sram $mask0 [expr {$middle - 20.0 - 8.36}] [expr {$mask_middle + 1.0}] MY
+place_sram $mask1 [expr {$middle - 20.0 - 8.36}] [expr {$mask_middle - 1.0 - 33.6}] MY
+place_sram $mask2 [expr {$middle + 20.0}] [expr {$mask_middle + 1.0}] R0
+place_sram $mask3 [expr {$middle + 20.0}] [expr {$mask_middle - 1.0 - 33.6}] R0
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![$inst isPlaced]} {
+    error "SRAM [$inst getName] has no place"
+  }
+}

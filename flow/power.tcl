@@ -1,0 +1,35 @@
+source flow/platform.tcl
+read_stage 1_floorplan
+set block [ord::get_db_block]
+
+# taps
+# ASAP7 asks for a tap within 30 um along both wells; rows are kept 2 um off
+# the SRAMs, and row pieces too short to carry a tap are dropped.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2 -halo_width_y 2
+
+# supply grid
+# Rails on M1 and M2 at every row edge, M5 straps upright and M6 straps across,
+# both at 5.4 um, and M6 as the block's supply pins. An SRAM (3 mW) takes about
+# 4.3 mA through its M4 rails and the M5 straps above it, which gives well
+# under 1% of drop at 5.4 um between feeds. The SRAMs' rails join M5 over them.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram.* fakeregfile.*} -halo {2 2 2 2}
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
+
+save_stage 2_power

@@ -1,0 +1,279 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flow [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$flow/placed.def"}]
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach master {fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46 fakeram_256x128} {
+  read_lef $platform/lef/$master.lef
+}
+read_def $def
+set block [ord::get_db_block]
+set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set failed 0
+
+proc judge {name ok detail} {
+  puts [format "%s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  if {!$ok} { incr ::failed }
+}
+
+proc um {value} { expr {$value / $::dbu} }
+
+proc box {object} {
+  set shape [$object getBBox]
+  list [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]
+}
+
+# outline and utilization
+set core [$block getCoreArea]
+lassign [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] core_left core_bottom core_right core_top
+set width [expr {$core_right - $core_left}]
+set height [expr {$core_top - $core_bottom}]
+judge outline [expr {abs($width / $height - 1.4) < 0.01}] [format "core %.2f x %.2f um, ratio %.3f" $width $height [expr {$width / $height}]]
+
+set synthesized [dict create {*}[read [open $flow/reports/floorplan.txt]]]
+set planned [expr {([dict get $synthesized cell_area_um2] + [dict get $synthesized sram_area_um2]) / ($width * $height)}]
+set placed 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set placed [expr {$placed + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+judge utilization [expr {abs($planned - 0.54) < 0.005}] \
+  [format "synthesized cells and SRAMs %.1f%% of the core, placed design %.1f%%" [expr {100 * $planned}] [expr {100 * $placed / ($width * $height)}]]
+
+# SRAMs: inside the core, apart, turned R0 or MY, and with a 2 um keep-out
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend srams $inst }
+}
+set bad {}
+foreach sram $srams {
+  lassign [box $sram] left bottom right top
+  if {$left < $core_left || $bottom < $core_bottom || $right > $core_right || $top > $core_top} {
+    lappend bad "[$sram getName] outside the core"
+  }
+  if {[$sram getOrient] ni {R0 MY}} {
+    lappend bad "[$sram getName] turned [$sram getOrient]"
+  }
+  foreach other $srams {
+    if {$other eq $sram} continue
+    lassign [box $other] other_left other_bottom other_right other_top
+    if {$left < $other_right && $other_left < $right && $bottom < $other_top && $other_bottom < $top} {
+      lappend bad "[$sram getName] overlaps [$other getName]"
+    }
+  }
+}
+judge srams [expr {[llength $srams] == 14 && ![llength $bad]}] "[llength $srams] placed [join [lrange $bad 0 3] {; }]"
+
+set keep_out {}
+foreach sram $srams {
+  lassign [box $sram] left bottom right top
+  lappend keep_out [list [expr {$left - 2}] [expr {$bottom - 2}] [expr {$right + 2}] [expr {$top + 2}] [$sram getName]]
+}
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [box $inst] left bottom right top
+  foreach zone $keep_out {
+    lassign $zone zone_left zone_bottom zone_right zone_top name
+    if {$left < $zone_right && $zone_left < $right && $bottom < $zone_top && $zone_bottom < $top} {
+      lappend intruders "[$inst getName] at $name"
+    }
+  }
+}
+judge keep_out [expr {![llength $intruders]}] "[llength $intruders] cells within 2 um of an SRAM [join [lrange $intruders 0 2] {; }]"
+
+# SRAM pins face the cells that they connect to
+set wrong {}
+foreach sram $srams {
+  lassign [box $sram] left bottom right top
+  set sum 0.0
+  set count 0
+  foreach term [$sram getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || $net eq "" || [$net isSpecial]} continue
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $sram || [[$cell getMaster] isBlock]} continue
+      lassign [box $cell] cell_left - cell_right -
+      set sum [expr {$sum + ($cell_left + $cell_right) / 2}]
+      incr count
+    }
+  }
+  set centre [expr {$sum / max($count, 1)}]
+  set facing [expr {[$sram getOrient] eq "MY" ? "east" : "west"}]
+  set toward [expr {$centre > ($left + $right) / 2 ? "east" : "west"}]
+  if {$facing ne $toward} {
+    lappend wrong [format "%s faces %s, its cells lie %s (x %.1f)" [$sram getName] $facing $toward $centre]
+  }
+}
+judge sram_pins [expr {![llength $wrong]}] [join [lrange $wrong 0 3] {; }]
+
+# pin sides
+set die [$block getDieArea]
+lassign [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]] die_left die_bottom die_right die_top
+set middle [expr {($die_left + $die_right) / 2}]
+set sides {
+  {^mesh_} north
+  {^link} south
+  {^(ahb_|scan_|test_|fab_)} west
+}
+set misplaced {}
+set pin_layers {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  set side ""
+  foreach pin [$term getBPins] {
+    foreach shape [$pin getBoxes] {
+      set layer [[$shape getTechLayer] getName]
+      dict set pin_layers $layer 1
+      set x [um [expr {([$shape xMin] + [$shape xMax]) / 2}]]
+      set y [um [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+      if {abs($y - $die_top) < 1} { set side north } elseif {abs($y - $die_bottom) < 1} { set side south } \
+      elseif {abs($x - $die_left) < 1} { set side west } elseif {abs($x - $die_right) < 1} { set side east }
+    }
+  }
+  if {[[$term getNet] isSpecial]} continue
+  set expected ""
+  foreach {pattern edge} $sides {
+    if {[regexp $pattern $name]} { set expected $edge; break }
+  }
+  if {$expected eq "" || $side ne $expected} {
+    lappend misplaced "$name on '$side'"
+  }
+  if {$name in {mesh_clk link_clk} && abs($x - $middle) > 2} {
+    lappend misplaced [format "%s %.1f um from the middle" $name [expr {$x - $middle}]]
+  }
+}
+judge pin_sides [expr {![llength $misplaced]}] "[llength $misplaced] off their side [join [lrange $misplaced 0 3] {; }]"
+
+# routing layers
+set top_signal 0
+foreach script [glob flow/*.tcl] {
+  foreach {- low high} [regexp -all -inline {set_routing_layers -signal M(\d)-M(\d)} [read [open $script]]] {
+    set top_signal [expr {max($top_signal, $high)}]
+  }
+}
+set high_pins [lsearch -all -inline -regexp [dict keys $pin_layers] {^M(8|9)$|^Pad$}]
+judge layers [expr {$top_signal > 0 && $top_signal <= 7 && ![llength $high_pins]}] \
+  "signals up to M$top_signal, pins on [lsort [dict keys $pin_layers]]"
+
+# scan chains
+# domain of a flop, found by walking its clock back to a controller
+proc domain_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set walked {}
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[dict exists $::clock_domains [$net getName]]} {
+      set domain [dict get $::clock_domains [$net getName]]
+      break
+    }
+    lappend walked [$net getName]
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst]; break }
+    }
+    if {$driver eq ""} { set domain none; break }
+    if {[regexp {^u_occ_(mesh|link|fab)\.} [$driver getName] -> domain]} break
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL" || $input eq ""} { set input [$driver findITerm A] }
+    if {$input eq "NULL" || $input eq ""} { set domain none; break }
+    set net [$input getNet]
+  }
+  foreach name $walked { dict set ::clock_domains $name $domain }
+  return $domain
+}
+set clock_domains {}
+
+# loads of a net, looking through buffers and inverters
+proc reached {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend found $term
+      }
+    }
+    foreach port [$net getBTerms] { lappend found $port }
+  }
+  return $found
+}
+
+set expected_domain {}
+for {set index 0} {$index < 16} {incr index} {
+  dict set expected_domain $index [expr {$index < 12 ? "mesh" : ($index < 15 ? "link" : "fab")}]
+}
+set problems {}
+set lengths {mesh {} link {} fab {}}
+set visited {}
+for {set index 0} {$index < 16} {incr index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set chain {}
+  set end ""
+  while {1} {
+    set next {}
+    foreach term [reached $net] {
+      if {[string match *dbBTerm* $term]} {
+        lappend next "port:[$term getName]"
+      } else {
+        lappend next "[[$term getMTerm] getName]:[[$term getInst] getName]"
+      }
+    }
+    set next [lsearch -all -inline -regexp $next {^(SI:|port:scan_out)}]
+    if {[llength [lsearch -all -regexp $next {^SI:}]] > 1} {
+      lappend problems "chain $index forks at [llength $chain]"
+      break
+    }
+    set step [lindex [lsearch -all -inline -regexp $next {^SI:}] 0]
+    if {$step eq ""} {
+      set end [lindex $next 0]
+      break
+    }
+    set inst [$block findInst [string range $step 3 end]]
+    if {[dict exists $visited [$inst getName]]} {
+      lappend problems "chain $index loops"
+      break
+    }
+    dict set visited [$inst getName] 1
+    lappend chain $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  set domains [lsort -unique [lmap inst $chain { domain_of $inst }]]
+  if {$end ne "port:scan_out\[$index\]"} { lappend problems "chain $index ends at '$end'" }
+  if {$domains ne [list [dict get $expected_domain $index]]} { lappend problems "chain $index holds $domains" }
+  if {[llength $chain] && [string match *sync_stage0* [[lindex $chain end] getName]]} {
+    lappend problems "chain $index ends on a synchronizer's first stage"
+  }
+  dict lappend lengths [dict get $expected_domain $index] [llength $chain]
+}
+set loose 0
+set unenabled 0
+set scan_en [[$block findBTerm scan_en] getNet]
+set enabled {}
+foreach term [reached $scan_en] {
+  if {![string match *dbBTerm* $term]} { dict set enabled [[$term getInst] getName] 1 }
+}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {![dict exists $visited [$inst getName]]} { incr loose }
+  if {![dict exists $enabled [$inst getName]]} { incr unenabled }
+}
+if {$loose} { lappend problems "$loose scan flops on no chain" }
+if {$unenabled} { lappend problems "$unenabled scan flops whose SE is not on scan_en" }
+set balance {}
+dict for {domain counts} $lengths {
+  set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
+  if {$spread > 1} { lappend problems "$domain chains differ by $spread flops" }
+  lappend balance "$domain [join $counts /]"
+}
+judge scan_chains [expr {![llength $problems]}] "[join $balance {, }] [join [lrange $problems 0 3] {; }]"
+
+puts "$failed failed"
+if {$failed} { exit 1 }
