@@ -8,11 +8,15 @@ foreach master {fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46 fakeram_256x
 }
 read_def build/flow/placed.def
 
+# SRAMs and pins over the placement density, without the supply grid
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
+gui::set_display_controls "Layers/M4" visible true
 gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M6" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::fit
-save_image -width 900 runs/placed.png
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+# Offscreen there is no window to fit, so the picture names its area and scale.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+save_image -resolution 0.3 -area $area [file normalize runs/placed.png]

@@ -18,6 +18,41 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# Each clock controller keeps a handshake flop pair on the clock that its mode
+# does not select, so every mode defines all four clocks. These entries give
+# the other mode's clocks the same periods and uncertainties.
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["func", "capture"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+[[timing.clock]]
+name = ["mesh_clk"]
+modes = ["shift"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["link_clk"]
+modes = ["shift"]
+period_ns = 0.909
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["fab_clk"]
+modes = ["shift"]
+period_ns = 4.0
+uncertainty_ns = [0.010, 0.120]
+
+# Scan ports carry data only in shift. In func and capture they are timed
+# against their chain's clock with no outside delay.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["model/macros/fakeram_256x64.sv"]
@@ -36,6 +71,6 @@ model = ["model/macros/fakeram_256x128.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; scan_out is tied low in the RTL"

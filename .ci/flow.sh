@@ -1,0 +1,19 @@
+#!/bin/sh
+# Synthesis and layout through placement, then the checks that hold them.
+set -eu
+cd "$(dirname "$0")/.."
+
+started=$(date +%s)
+step() {
+  echo "== $1"
+  shift
+  "$@"
+  echo "   $(( $(date +%s) - started )) s so far"
+}
+
+step synthesis make synth
+step layout make place
+step equivalence make equivalence
+step constraints make early
+step floorplan make check-floorplan
+echo "flow passed in $(( $(date +%s) - started )) s"
