@@ -36,32 +36,7 @@ foreach clock {mesh_clk link_clk fab_clk} {
 }
 close $summary
 
-# checks
-# The stage fails on an unconstrained endpoint, an SRAM off its place or over
-# another cell, and a supply pin or grid shape left unconnected.
-check_setup -verbose -unconstrained_endpoints > $out/reports/check_setup.txt
-set text [read [open $out/reports/check_setup.txt]]
-if {[regexp {unconstrained} $text]} {
-  error "unconstrained endpoints, see $out/reports/check_setup.txt"
-}
-check_placement -verbose -report_file_name $out/reports/placement.txt
-foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $out/reports/grid_$net.txt
-}
-set loose {}
-foreach inst [$block getInsts] {
-  foreach term [$inst getITerms] {
-    if {[[$term getMTerm] getSigType] in {POWER GROUND}} {
-      set net [$term getNet]
-      if {$net eq "NULL" || $net eq "" || ![$net isSpecial]} {
-        lappend loose "[$inst getName]/[[$term getMTerm] getName]"
-      }
-    }
-  }
-}
-if {[llength $loose]} {
-  error "supply pins without a supply net: [join [lrange $loose 0 9] {, }]"
-}
+source flow/checks.tcl
 
 write_verilog $out/placed.v
 save_stage placed
