@@ -562,9 +562,13 @@ package dvmp_model_pkg;
       entry_holder[entry] = op.index;
       entry_freed_at[entry] = now;
 
-      for (int t = 0; t < NT; t++)
+      // a flush in progress may complete the operation before the bench sees it end
+      for (int t = 0; t < NT; t++) begin
+        if (op.sent[t] && !op.acked[t] && flushing[t])
+          op.flushed[t] = 1;
         if (op.sent[t] && !op.acked[t] && !op.flushed[t])
           fail($sformatf("%s completed before target %0d acknowledged it", op.name(), t));
+      end
 
       // the set taken at fanout lies between the acceptance and the completion
       delivered = op.sent | op.flushed;
@@ -597,7 +601,7 @@ package dvmp_model_pkg;
           if (older.generation != op.generation)
             continue;
           for (int t = 0; t < NT; t++)
-            if (older.sent[t] && !older.acked[t] && !older.flushed[t])
+            if (older.sent[t] && !older.acked[t] && !older.flushed[t] && !flushing[t])
               fail($sformatf("SYNC %s completed before target %0d acknowledged older %s", op.name(), t, older.name()));
         end
         completed_syncs.push_back(op);

@@ -206,11 +206,9 @@ module dvmp_tb;
     return "";
   endfunction
 
-  always @(negedge mesh_clk) begin
-    string reason = pending_failure();
-    if (reason != "")
-      bench_fail(reason);
-  end
+  always @(negedge mesh_clk)
+    if (pending_failure() != "")
+      bench_fail(pending_failure());
 
   initial begin
     #(1.0);
@@ -248,21 +246,14 @@ module dvmp_tb;
         bench_fail($sformatf("%0d request credits with %0d requests in flight", request_credits,
                              model.pending_count()));
       if (request_overrun) begin
-        bit [127:0] flit = '0;
         request_overrun = 0;
-        flit[3:0] = OP_TLBI;
-        flit[18:7] = 12'hFFF;
-        flit[29:19] = 11'h7FF;
-        flit[49:30] = 20'(model.new_tag());
         mesh_req_flitv <= 1;
-        mesh_req_flit <= flit;
+        mesh_req_flit <= {78'd0, 20'(model.new_tag()), 11'h7FF, 12'hFFF, 3'd0, OP_TLBI};
       end else if (!request_hold && request_queue.size() > 0 && request_credits > 0) begin
-        bit [127:0] flit = request_queue.pop_front();
-        dvmp_op op;
         mesh_req_flitv <= 1;
-        mesh_req_flit <= flit;
+        mesh_req_flit <= request_queue[0];
         request_credits--;
-        op = model.accept(flit, $realtime);
+        void'(model.accept(request_queue.pop_front(), $realtime));
         accept_times.push_back($realtime);
         accept_cycles.push_back(mesh_cycle);
       end
@@ -444,14 +435,16 @@ module dvmp_tb;
     ahb_hwrite <= write;
     ahb_hsize <= size;
 
-    // address phase
-    do begin
+    // address phase, taken at the next rising edge with hready high
+    while (!ahb_hreadyout || !fab_rst_n) begin
       @(negedge fab_clk);
       if (!fab_rst_n) begin
         ahb_aborted = 1;
         break;
       end
-    end while (!ahb_hreadyout);
+    end
+    if (!ahb_aborted)
+      @(negedge fab_clk);
 
     // data phase
     if (!ahb_aborted) begin
@@ -651,8 +644,8 @@ module dvmp_tb;
   task automatic mesh_reset_pulse(int cycles);
     bit [31:0] rdata;
     bit error;
-    @(negedge mesh_clk);
-    #(mesh_period / 4.0);
+    @(posedge mesh_clk);
+    #(0.1);
     mesh_rst_n = 0;
     mesh_wait(3);
     mesh_in_reset = 1;
@@ -682,8 +675,10 @@ module dvmp_tb;
   endtask
 
   task automatic link_reset_pulse(int cycles);
-    @(negedge link_clk);
-    #(LINK_PERIOD / 3.0);
+    // assert just after a rising edge, so that the receive flit driven before it
+    // has been captured and counted as the model counts it
+    @(posedge link_clk);
+    #(0.1);
     link_rst_n = 0;
     partner[0].link_reset();
     partner[1].link_reset();

@@ -24,13 +24,25 @@ runs=(
 if [ -n "${RTL:-}" ]; then
   rtl=($RTL)
 else
-  rtl=($(ls "$root"/rtl/*.sv))
+  rtl=($(ls "$root"/rtl/*.sv) $(ls "$root"/model/macros/*.sv))
 fi
+
+# kit cells instantiated in the RTL (clock gates, controller gates)
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+libraries=()
+for model in asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+             asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v; do
+  if [ ! -f "$cells/$model" ]; then
+    echo "missing cell model $cells/$model"
+    exit 1
+  fi
+  libraries+=(-v "$cells/$model")
+done
 
 cd "$root"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module dvmp_tb -Mdir "$build/obj" -o dvmp_tb \
-  -Itb model/dvmp_model.sv tb/dvmp_link_partner.sv "${rtl[@]}" tb/dvmp_tb.sv \
+  -Itb model/dvmp_model.sv tb/dvmp_link_partner.sv "${rtl[@]}" tb/dvmp_tb.sv "${libraries[@]}" \
   > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
   tail -30 "$build/build.log"
