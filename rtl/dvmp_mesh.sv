@@ -208,6 +208,7 @@ module dvmp_mesh #(
   ) u_tracker (
     .clk              (mesh_clk),
     .reset            (mesh_reset),
+    .test_enable      (scan_en),
     .free_valid       (free_valid),
     .free_tag         (free_tag),
     .free_ready       (free_ready),
@@ -271,6 +272,7 @@ module dvmp_mesh #(
   ) u_queues (
     .clk                (mesh_clk),
     .reset              (mesh_reset),
+    .test_enable        (scan_en),
     .enqueue            (enqueue),
     .enqueue_tag        (enqueue_tag),
     .send_advance       (send_advance),

@@ -4,6 +4,7 @@ module dvmp_queues #(
 ) (
   input  logic                       clk,
   input  logic                       reset,
+  input  logic                       test_enable,
 
   input  logic [NUM_TARGETS-1:0]     enqueue,
   input  logic [7:0]                 enqueue_tag,
@@ -22,18 +23,33 @@ module dvmp_queues #(
   localparam int INDEX_BITS = $clog2(QUEUE_DEPTH);
 
   for (genvar t = 0; t < NUM_TARGETS; t++) begin : g_target
-    logic [7:0] slot [QUEUE_DEPTH];
+    logic [QUEUE_DEPTH-1:0][7:0] slot;
     logic [5:0] enqueue_q;
     logic [5:0] send_q;
     logic [5:0] ack_q;
     logic [5:0] ack_next;
     logic [7:0] head_q;
 
-    // tag storage
-    always_ff @(posedge clk) begin
-      if (enqueue[t]) begin
-        slot[enqueue_q[INDEX_BITS-1:0]] <= enqueue_tag;
+    // tag storage, one clock gate per place
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_slot
+      logic write;
+      logic slot_clk;
+      logic [7:0] tag_q;
+
+      assign write = enqueue[t] && (enqueue_q[INDEX_BITS-1:0] == INDEX_BITS'(i));
+
+      dvmp_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write),
+        .test_enable (test_enable),
+        .clk_gated   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        tag_q <= enqueue_tag;
       end
+
+      assign slot[i] = tag_q;
     end
 
     // positions
@@ -62,12 +78,12 @@ module dvmp_queues #(
     // The head is read again every cycle, one place on when popped, so it
     // is current in the cycle after a pop. A tag enqueued into an empty
     // queue appears one cycle later, long before it can be acknowledged.
+    logic [INDEX_BITS-1:0] head_index;
+
+    assign head_index = pop[t] ? ack_next[INDEX_BITS-1:0] : ack_q[INDEX_BITS-1:0];
+
     always_ff @(posedge clk) begin
-      if (pop[t]) begin
-        head_q <= slot[ack_next[INDEX_BITS-1:0]];
-      end else begin
-        head_q <= slot[ack_q[INDEX_BITS-1:0]];
-      end
+      head_q <= slot[head_index];
     end
 
     assign enqueue_position[6*t +: 6] = enqueue_q;

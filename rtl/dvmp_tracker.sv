@@ -3,6 +3,7 @@ module dvmp_tracker #(
 ) (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          test_enable,
 
   // free list
   output logic                          free_valid,
@@ -55,8 +56,8 @@ module dvmp_tracker #(
   localparam int PREFETCH = 16;
 
   logic [1:0] state_q [256];
-  logic [1:0] class_q [256];
-  logic [4:0] pending_q [256];
+  logic [255:0][1:0] class_q;
+  logic [255:0][4:0] pending_q;
   logic [255:0] pool_q;
 
   // prefetch of free entries
@@ -117,18 +118,30 @@ module dvmp_tracker #(
     end
   end
 
-  // allocation-order list
-  logic [9:0] list_q [256];
+  // allocation-order list, one clock gate per row
+  logic [255:0][9:0] list_q;
   logic [8:0] list_write_q;
   logic [8:0] list_read_q;
   logic list_filled;
 
   assign list_filled = list_write_q != list_read_q;
 
-  always_ff @(posedge clk) begin
-    if (alloc) begin
-      list_q[list_write_q[7:0]] <= {alloc_class, free_tag};
+  for (genvar r = 0; r < 256; r++) begin : g_list
+    logic row_clk;
+    logic [9:0] row_q;
+
+    dvmp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (alloc && (list_write_q[7:0] == 8'(r))),
+      .test_enable (test_enable),
+      .clk_gated   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_q <= {alloc_class, free_tag};
     end
+
+    assign list_q[r] = row_q;
   end
 
   always_ff @(posedge clk) begin
@@ -225,16 +238,35 @@ module dvmp_tracker #(
     end
 
     // class and counter are read only while the entry is in use
-    always_ff @(posedge clk) begin
-      if (alloc_hit) begin
-        class_q[e] <= alloc_class;
-      end
-      if (load_hit) begin
-        pending_q[e] <= pending_count;
-      end else if (decrement_hit) begin
-        pending_q[e] <= pending_next[e % 2];
-      end
+    logic class_clk;
+    logic pending_clk;
+    logic [1:0] entry_class_q;
+    logic [4:0] entry_pending_q;
+
+    dvmp_clock_gate u_class_gate (
+      .clk         (clk),
+      .enable      (alloc_hit),
+      .test_enable (test_enable),
+      .clk_gated   (class_clk)
+    );
+
+    dvmp_clock_gate u_pending_gate (
+      .clk         (clk),
+      .enable      (load_hit || decrement_hit),
+      .test_enable (test_enable),
+      .clk_gated   (pending_clk)
+    );
+
+    always_ff @(posedge class_clk) begin
+      entry_class_q <= alloc_class;
     end
+
+    always_ff @(posedge pending_clk) begin
+      entry_pending_q <= load_hit ? pending_count : pending_next[e % 2];
+    end
+
+    assign class_q[e] = entry_class_q;
+    assign pending_q[e] = entry_pending_q;
 
     assign entry_done[e] = state_q[e] == STATE_DONE;
     assign entry_release[e] = (state_q[e] == STATE_WAITING) && (pending_q[e] == 5'd0);
