@@ -110,8 +110,17 @@ module dvmp_scheduler #(
     end
   end
 
+  // The check uses send tags registered a cycle earlier. They are current
+  // here, because a commit drops the pick of its own cycle and a target whose
+  // send position jumps is flushing or the link is in reset.
+  logic [H-1:0][7:0] send_tag_q;
+
+  always_ff @(posedge clk) begin
+    send_tag_q <= send_tag;
+  end
+
   for (genvar i = 0; i < H; i++) begin : g_same
-    assign same[i] = eligible[i] && (send_tag[8*i +: 8] == winner_tag_q);
+    assign same[i] = eligible[i] && (send_tag_q[i] == winner_tag_q);
   end
 
   // pipeline: commit, payload access, data, then a two-entry output queue
