@@ -258,7 +258,7 @@ module dvmp_tb;
         accept_cycles.push_back(mesh_cycle);
       end
     end else if (live && mesh_req_lcrdv && mesh_reset_cycles > 2) begin
-      bench_fail("request credit granted during mesh reset");
+      bench_fail($sformatf("request credit granted in mesh cycle %0d of mesh reset", mesh_reset_cycles));
     end
   end
 
@@ -310,7 +310,7 @@ module dvmp_tb;
         response_credits++;
       end
     end else if (live && mesh_rsp_flitv && mesh_reset_cycles > 2) begin
-      bench_fail("completion sent during mesh reset");
+      bench_fail($sformatf("completion sent in mesh cycle %0d of mesh reset", mesh_reset_cycles));
     end
   end
 
@@ -359,7 +359,7 @@ module dvmp_tb;
           n = 8;
         if (n == 0)
           continue;
-        foreach (flit_times[t][k])
+        for (int k = 0; k < flit_times[t].size(); k++)
           if (flit_times[t][k] > now - w * mesh_period + 0.01)
             count++;
         if (count > n)
@@ -702,6 +702,9 @@ module dvmp_tb;
       bench_fail(model.final_check());
     if (pending_failure() != "")
       bench_fail(pending_failure());
+    // a failure ends the run at the next time step, so nothing may follow it
+    if (finished)
+      return;
     $display("run %s: %0d requests accepted, %0d completed, %0d and %0d flits at the link ports", test_name,
              model.accepted, model.completed, partner[0].flits, partner[1].flits);
     finished = 1;

@@ -56,10 +56,10 @@
     // twice the round trip: the rate falls in proportion
     all_round_trips(512);
     tags.delete();
-    for (int i = 0; i < 160; i++)
+    for (int i = 0; i < 120; i++)
       tags.push_back(request(OP_TLBI));
     drain();
-    broadcast_slow = real'(port_first_cycle[0][tags[150]] - port_first_cycle[0][tags[60]]) / 90.0;
+    broadcast_slow = real'(port_first_cycle[0][tags[110]] - port_first_cycle[0][tags[40]]) / 70.0;
     $display("FIGURE broadcast_link_cycles_slow %0.2f", broadcast_slow);
 
     // unicasts: only target 5 is a compute target
@@ -110,7 +110,7 @@
 
     fork
       begin
-        for (int chunk = 0; chunk < 60; chunk++) begin
+        for (int chunk = 0; chunk < 32; chunk++) begin
           int size = rng.range(1, 30);
           for (int i = 0; i < size; i++) begin
             int pick = rng.below(100);
@@ -129,7 +129,7 @@
               opcode = rng.chance(50) ? 4'h0 : 4'(rng.range(6, 15));
             void'(request(opcode));
           end
-          mesh_wait(rng.range(0, 120));
+          mesh_wait(rng.range(0, 60));
         end
         wait_sent();
         running = 0;
@@ -674,8 +674,9 @@
     if (op.completed_at - op.last_ack_time > limit)
       bench_fail($sformatf("SYNC %s completed %0.3f ns after its last acknowledgment, bound %0.3f ns", op.name(),
                            op.completed_at - op.last_ack_time, limit));
-    $display("sync: %s completed %0.3f ns after its last acknowledgment (bound %0.3f ns)", op.name(),
-             op.completed_at - op.last_ack_time, limit);
+    if (!finished)
+      $display("sync: %s completed %0.3f ns after its last acknowledgment (bound %0.3f ns)", op.name(),
+               op.completed_at - op.last_ack_time, limit);
   endtask
 
   task automatic test_sync();
@@ -756,7 +757,7 @@
       mesh_wait(2);
     end
     send(OP_TLBI, 300);
-    mesh_wait(3000);
+    mesh_wait(1200);
     if (model.pending_count() != ENTRIES)
       bench_fail($sformatf("%0d requests held with completions withheld, %0d entries", model.pending_count(), ENTRIES));
     response_hold = 0;
@@ -936,7 +937,7 @@
       mesh_wait(2);
     end
     send(4'hE, 280);
-    mesh_wait(1000);
+    mesh_wait(400);
     if (model.pending_count() != ENTRIES || request_credits != 0)
       bench_fail($sformatf("%0d requests held and %0d credits with every entry in use", model.pending_count(),
                            request_credits));

@@ -24,7 +24,8 @@ runs=(
 if [ -n "${RTL:-}" ]; then
   rtl=($RTL)
 else
-  rtl=($(ls "$root"/rtl/*.sv) $(ls "$root"/model/macros/*.sv))
+  rtl=($(cd "$root" && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+       $(ls "$root"/model/macros/*.sv))
 fi
 
 # kit cells instantiated in the RTL (clock gates, controller gates)
