@@ -13,7 +13,10 @@ Ports
 
 Every input is captured in a register next to its pin and every output is
 driven from one. A port never accepts a transfer while the logic behind it is
-in reset.
+in reset. A reset port is sampled by a two-stage synchronizer, so a domain's
+outputs go quiet (no flit valid, no credit grant) from the third rising edge of
+its clock after the reset port falls, and stay quiet until the domain's reset
+handshake has completed.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +377,9 @@ that carries the request is at the port, provided a transmit credit is held.
 A retry request that arrives during a replay restarts the replay from its own
 n. A retry or acknowledgment for a number outside the unacknowledged window is
 ignored and sets ``IRQ_STATUS.LINK_ERROR``. Every flit, replayed or new, takes
-one transmit credit.
+one transmit credit. The far end must treat a retry from n as the
+acknowledgment of n-1 and never acknowledge a flit that a retry has released,
+because such an acknowledgment lies outside the window.
 
 Rate limiters
 -------------
@@ -523,6 +528,11 @@ zero and ignore writes. Unused bits read zero.
 
 N is at most 8 in every rule. A value above 8 is taken as 8.
 
+The four ENTRY registers read one capture of the selected entry. A read of
+any of them that finds no capture, or finds one that it has already returned,
+starts a new capture and waits for it. A write to ENTRY_SELECT discards the
+capture.
+
 Ordering
 --------
 
@@ -544,6 +554,15 @@ reaches it.
 Retirement sets the entry's done state. The completion is sent later, under
 completion credits, and an entry returns to the free list only when its
 completion has been sent and every queue that held it has released it.
+
+With a completion credit held and no other completion waiting, the completion
+of a SYNC leaves at most 16 mesh cycles after the receive flit that carries the
+SYNC's last acknowledgment is at the link port. The figure is the sum of the
+link rx register and count update (3 link cycles), the count's synchronizer
+and decode (3 mesh cycles), the two-cycle sync retirement, the completion pick
+(2 mesh cycles), the sent-mask read of the IDs (3 mesh cycles) and the output
+register, with one mesh cycle for the phase of the two clocks. Each completion
+that leaves ahead of it adds one mesh cycle.
 
 Where requests meet
 -------------------
@@ -573,6 +592,10 @@ Where requests meet
      - fanout waits; operations behind it wait too
    * - a completion ready with no completion credit
      - waits; the entry stays allocated, so no credit is granted for it
+   * - an acknowledgment of an operation sent before a link reset arrives after the reset
+     - counted if its number is the expected one, because the target did receive the operation; the operation may still be sent again after the rewind, and the second acknowledgment is dropped as a repeat. A queue place is released only once its operation has been sent since the last rewind
+   * - two targets of one bank pop in one cycle, and that bank's ack-mask port is taken by an allocation in the next
+     - the collector's candidate for the next cycle is prepared again from the heads after the pop, so an entry already released is never written or released twice
 
 Flushing a target
 -----------------
@@ -590,11 +613,24 @@ the count seen there equals P. The target is scheduled again after that. A
 link reset during a flush sends the marker again. No flit is sent for the
 marker.
 
+A target must not be flushed again until the traffic sent before its previous
+flush has drained (one longest round trip after that flush completes). A flit
+or acknowledgment delayed past two flushes can lie ahead of the moved window
+and would set ``IRQ_STATUS.ACK_AHEAD``.
+
 Reset of one domain
 -------------------
 
 Each domain's reset is asserted asynchronously at its port and released
-through a synchronizer. Every crossing has a reset handshake: a domain
+through a synchronizer. A second mesh reset must not be applied until the
+traffic sent before the first has drained (one longest round trip), because the
+epoch has one bit and an acknowledgment delayed across two mesh resets would
+carry the current epoch again.
+
+An AHB-Lite access whose address phase falls after fab_rst_n has risen but
+before the fabric domain's reset handshake has completed is held with wait
+states and carried out once the handshake completes. While fab_rst_n is low,
+ahb_hreadyout is high and no transfer is taken, as AHB-Lite requires. Every crossing has a reset handshake: a domain
 entering reset signals each partner domain, which clears its own side of the
 crossing, ignores the crossing's inputs and acknowledges, and the domain stays
 in reset until every acknowledgment has arrived. The table gives what survives.
