@@ -1,5 +1,5 @@
 module dvmp #(
-  parameter int NUM_TARGETS = 16
+  parameter int NUM_TARGETS = 12
 ) (
   // clocks and resets
   input  logic         mesh_clk,
