@@ -22,9 +22,10 @@ Sizing
 ===============  ==========  ===============================================
 Parameter        Value       Rule
 ===============  ==========  ===============================================
-NUM_TARGETS      16 planned  Even, 12 to 24. Set once after the first
-                             synthesis to the value whose netlist comes
-                             nearest 50,000 instances, then frozen with the
+NUM_TARGETS      12          Even, 12 to 24, 16 planned. Set after the
+                             first synthesis to the value whose netlist
+                             comes nearest 50,000 instances (the sizing
+                             record in runs/), then frozen with the
                              outline.
 QUEUE_DEPTH      32          Tags held by each target queue.
 SYNC_SLOTS       4           SYNCs tracked at once by the sync lane.
@@ -32,15 +33,16 @@ Tracker entries  256         Operations in flight, from acceptance to
                              freeing.
 ===============  ==========  ===============================================
 
-The figures below are derived planning figures. None has been measured yet.
+The figures below are derived planning figures, given at the 12 targets
+that the first synthesis set.
 
 ==============  ======================================================  ==========================
-Figure          Derivation                                              At 16 targets
+Figure          Derivation                                              At 12 targets
 ==============  ======================================================  ==========================
-Broadcast time  Each port sends one flit per target of its half, one    8 link cycles (7.3 ns)
+Broadcast time  Each port sends one flit per target of its half, one    6 link cycles (5.5 ns)
                 per link cycle, and the two ports work in parallel. A
                 broadcast takes NUM_TARGETS/2 link cycles.
-Round trip      A queue place is held from fanout until the             256 link cycles (233 ns)
+Round trip      A queue place is held from fanout until the             192 link cycles (175 ns)
                 acknowledgment is collected. Broadcasts keep full rate
                 while the round trip to the slowest target is at most
                 QUEUE_DEPTH x NUM_TARGETS/2 link cycles. Beyond that
@@ -483,7 +485,7 @@ insertion delay, fast clocks    350 ps                                 not yet r
 skew within a domain            80 ps                                  not yet run
 port register offset            30 ps                                  not yet run
 ``ingress_cycles_per_op``       1.0            1.0                     not yet run
-``broadcast_link_cycles``       NUM_TARGETS/2  8                       not yet run
+``broadcast_link_cycles``       NUM_TARGETS/2  6                       not yet run
 sustained unicast rate                         one per 2 mesh cycles   not yet run
 static IR drop                  3% per rail                            not yet run
 SLVT share                      32%                                    not yet run
