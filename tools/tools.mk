@@ -36,7 +36,7 @@ $(FLOW)/equivalence/pass: $(FLOW)/placed.odb tools/equivalence.yaml
 	  -o $(FLOW)/equivalence/reference/dvmp.v --findings $(FLOW)/equivalence/reference/findings.txt \
 	  $$(cat $(FLOW)/synth/sources.f) > $(FLOW)/equivalence/reference.log 2>&1 \
 	  || { tail -20 $(FLOW)/equivalence/reference.log; exit 1; }
-	sed -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' -e '/^ *scan_out,$$/d' \
+	sed -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' -e '/^ *scan_out,$$/d' -e 's/, scan_out);/);/' \
 	  $(FLOW)/placed.v > $(FLOW)/equivalence/netlist/dvmp.v
 	cp -r $(FLOW)/synth/stages $(FLOW)/equivalence/stages
 	sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" tools/equivalence.yaml > $(FLOW)/equivalence/job.yaml
