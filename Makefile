@@ -42,10 +42,10 @@ early: $(FLOW)/placed.odb
 	signoff run signoff/dvmp.toml --early $(FLOW)/placed.def
 
 check-floorplan: $(FLOW)/placed.odb
-	openroad -no_init -exit tests/floorplan/check.tcl
+	FLOW_DIR=$(FLOW) openroad -no_init -exit tests/floorplan/check.tcl
 
 picture: $(FLOW)/placed.odb
-	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl
+	FLOW_DIR=$(FLOW) QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl
 
 ci-flow:
 	sh .ci/flow.sh

@@ -28,13 +28,15 @@ set_output_delay {*}[at_mean_arrival fab_clk] -min 0 $ahb_outputs
 
 # scan ports
 # Chains 0 to 11 hold mesh flops, 12 to 14 link flops and 15 fabric flops. Their
-# ports carry data only in shift, so here each one is timed against its chain's
-# clock with no outside delay, which keeps every endpoint constrained.
+# ports carry data only in shift, so here each one is held to a tenth of a mesh
+# period against its chain's clock, which keeps every endpoint constrained.
 foreach {clock chains} {mesh_clk {0 11} link_clk {12 14} fab_clk {15 15}} {
   lassign $chains first last
   for {set chain $first} {$chain <= $last} {incr chain} {
-    set_input_delay {*}[at_mean_arrival $clock] 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}[at_mean_arrival $clock] 0 [get_ports "scan_out\[$chain\]"]
+    set_input_delay {*}[at_mean_arrival $clock] -max 100 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}[at_mean_arrival $clock] -max 100 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}[at_mean_arrival $clock] -min 0 [get_ports "scan_out\[$chain\]"]
   }
 }
 

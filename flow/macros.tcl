@@ -41,12 +41,12 @@ set fifo_y [expr {$core_bottom + $link_band - 16.8}]
 set pitch 14.04
 set offset 0
 foreach fifo [srams fakeregfile_32x46 0] {
-  place_sram $fifo [expr {$middle - 6.0 - 6.08 - $offset}] $fifo_y MY
+  place_sram $fifo [expr {$middle - 16.0 - 6.08 - $offset}] $fifo_y MY
   set offset [expr {$offset + $pitch}]
 }
 set offset 0
 foreach fifo [srams fakeregfile_32x46 1] {
-  place_sram $fifo [expr {$middle + 6.0 + $offset}] $fifo_y R0
+  place_sram $fifo [expr {$middle + 16.0 + $offset}] $fifo_y R0
   set offset [expr {$offset + $pitch}]
 }
 

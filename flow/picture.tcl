@@ -6,7 +6,7 @@ foreach flavour {R L SL} {
 foreach master {fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46 fakeram_256x128} {
   read_lef $platform/lef/$master.lef
 }
-read_def build/flow/placed.def
+read_def $::env(FLOW_DIR)/placed.def
 
 # SRAMs and pins over the placement density, without the supply grid
 gui::set_display_controls "Layers/*" visible false

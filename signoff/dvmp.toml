@@ -46,12 +46,12 @@ period_ns = 4.0
 uncertainty_ns = [0.010, 0.120]
 
 # Scan ports carry data only in shift. In func and capture they are timed
-# against their chain's clock with no outside delay.
+# against their chain's clock with a budget of a tenth of a mesh period.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "capture"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[macro]]
 name = "fakeram_256x64"
