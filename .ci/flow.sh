@@ -1,5 +1,4 @@
 #!/bin/sh
-# Synthesis and layout through placement, then the checks that hold them.
 set -eu
 cd "$(dirname "$0")/.."
 

@@ -1,5 +1,4 @@
-# Port budgets for func and capture. Budgets count from the mean clock arrival
-# at the port registers.
+# budgets count from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 
 # mesh request and response

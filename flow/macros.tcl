@@ -1,7 +1,7 @@
 # SRAM placement
 # Every SRAM has its pins on the left edge (M4), so R0 faces them west and MY
 # faces them east. Places are snapped to 2.16 um in y, which keeps the rows and
-# the M4 pin tracks in step, and to 0.432 um in x.
+# the M4 pin tracks in step, and to 0.432 um in x, both rounded down.
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
@@ -24,7 +24,7 @@ proc srams {master {port ""}} {
 proc place_sram {inst x y orientation} {
   global dbu
   $inst setOrient $orientation
-  $inst setLocation [expr {int(floor($x / 0.432 + 1e-6)) * 432 * $dbu / 1000}] [expr {round($y / 2.16) * 2160 * $dbu / 1000}]
+  $inst setLocation [expr {int(floor($x / 0.432 + 1e-6)) * 432 * $dbu / 1000}] [expr {int(floor($y / 2.16 + 1e-6)) * 2160 * $dbu / 1000}]
   $inst setPlacementStatus FIRM
 }
 

@@ -6,7 +6,7 @@ set db [ord::get_db]
 # scan chains
 # Sixteen chains that never mix domains: 0 to 11 mesh, 12 to 14 link and 15
 # fabric, as the constraints time their ports. Each domain's flops are cut into
-# bands of equal count by height; a chain runs east along the lower half of its
+# bands of equal count by height. A chain runs east along the lower half of its
 # band and back west along the upper half, so both ends lie near the west pins.
 set first_chain {mesh 0 link 12 fab 15}
 set chain_count {mesh 12 link 3 fab 1}
