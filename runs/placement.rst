@@ -49,10 +49,20 @@ Runs
      - +75.9
      - +1711.8
      - passes
+   * - D
+     - 35ffeda
+     - placed
+     - 68,294
+     - 18,134
+     - +17.2 / 0
+     - +157.6
+     - +1711.5
+     - passes
 
-Area is that of every placed cell, taps and SRAMs included, in a core of
-216.97 by 154.98 um (run C). No run reached routing, so overflow, hold and DRC
-counts have no entry yet.
+Area is that of every placed cell, taps and SRAMs included. Run D has
+NUM_TARGETS at 12, in a core of 206.01 by 147.15 um; the runs before it had
+16. No run reached routing, so overflow, hold and DRC counts have no entry
+yet.
 
 SRAM orientation
 ----------------
@@ -73,44 +83,62 @@ macro centre of about 101.5), because the two groups left the link logic no
 room between them. Moving each group 16 um from the middle (run C) gave that
 logic a 32 um channel, and every SRAM now faces its cells.
 
-Worst paths of run C
---------------------
+Worst paths
+-----------
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Run
+     - Clock
      - Slack (ps)
      - Start
      - End
-   * - mesh_clk
+   * - C
+     - mesh_clk
      - -22.8
      - u_mesh.g_limiter[0].u_limiter.permit
      - u_mesh.g_limiter[11].u_limiter.in_flight[5]
-   * - mesh_clk
+   * - C
+     - mesh_clk
      - +0.5
      - u_mesh.u_queues.g_target[4].head_q[6]
      - u_mesh.u_queues.g_target[4].head_q[4]
-   * - mesh_clk
-     - +1.4
-     - u_mesh.u_queues.g_target[5].head_q[0]
-     - u_mesh.u_collector.g_bank[0].priority_q[15]
-   * - link_clk
+   * - C
+     - link_clk
      - +75.9
      - u_link0.u_link_rx.flit[31]
      - u_link0.u_link_tx.limit[4]
-   * - link_clk
-     - +93.7
-     - u_link0.u_link_rx.flit[31]
-     - u_link0.u_link_tx.replay_next[6]
+   * - D
+     - mesh_clk
+     - +17.2
+     - u_mesh.u_tracker.prefetch_read_q[2]
+     - u_mesh.u_queues.g_target[2].head_q[0]
+   * - D
+     - mesh_clk
+     - +45.5
+     - u_mesh.u_regs.reduced_n_reg[99]
+     - u_mesh.g_limiter[8].u_limiter.permit
+   * - D
+     - mesh_clk
+     - +56.8
+     - u_mesh.u_queues.g_target[5].ack_q[3]
+     - u_mesh.u_collector.g_bank[0].priority_q[11]
+   * - D
+     - link_clk
+     - +157.6
+     - u_reset_sync_link.u_sync.sync_stages
+     - u_link1.u_link_tx.sent_gray[24]
 
-The worst mesh path runs 18 cells deep: a limiter's permit selects the port's
-targets for a push, and that choice feeds the in-flight count of every other
-limiter of the port through a chain of full adders (969 ps of arrival against
-946 ps required). In run A the worst path was a queue head update, 14 cells
-from u_mesh.u_queues.g_target[3].head_q[5] to head_q[7].
+In run C the worst mesh path ran 18 cells deep: a limiter's permit selects the
+port's targets for a push, and that choice feeds the in-flight count of every
+other limiter of the port through a chain of full adders (969 ps of arrival
+against 946 ps required). With twelve targets (run D) the longest mesh paths
+are the queue head updates from the tracker's prefetch read, and the longest
+link path is the fan-out of the link reset synchronizer, which the clock tree
+and repair after it will buffer.
 
-Figures of run C
+Figures of run D
 ----------------
 
 .. list-table::
@@ -119,38 +147,38 @@ Figures of run C
    * - Figure
      - Value
    * - placed cells (taps and SRAMs aside)
-     - 85,370
+     - 72,883
    * - flops (scan / controller)
-     - 20,202 / 27
+     - 17,642 / 27
    * - clock gates
-     - 1,286
+     - 1,158
    * - buffers / inverters
-     - 2,507 / 16,779
+     - 2,202 / 14,597
    * - taps
-     - 5,138
+     - 4,778
    * - SLVT share of placed cells
-     - 2.8% (synthesis 2.1%)
+     - 2.7% (synthesis 1.2%)
    * - utilization, synthesized cells and SRAMs / placed design
-     - 53.9% / 60.0%
+     - 54.0% / 59.8%
    * - scan chains (mesh, link, fabric)
-     - 12 of 1,461 or 1,462, 3 of 857 or 858, 1 of 96
+     - 12 of 1,263 or 1,264, 3 of 795, 1 of 92
 
-The picture ``placed.png`` shows run C: placement density with the SRAMs.
+The picture ``placed.png`` shows run D: placement density with the SRAMs.
 
-Checks of run C
----------------
+Checks
+------
 
-The placed netlist of run C was proved equal to the RTL in 48 s, with scan
-held off and the x that the RTL leaves (reads past the end of the FIFO slot
-arrays) taken as don't-care. The same proof of run A, with x held to its
-simulated value, ended after 18 minutes without a verdict (exit 2). The early
-sign-off run on run C's DEF passed lock, taps, constraints, exceptions and SDC
-in all three modes (SIGNOFF PARTIAL, 9.5 minutes).
+The placed netlist of run C was proved equal to the RTL in 48 s and that of
+run D in 36 s, with scan held off and the x that the RTL leaves (reads past
+the end of the FIFO slot arrays) taken as don't-care. The same proof of run
+A, with x held to its simulated value, ended after 18 minutes without a
+verdict (exit 2). The early sign-off run passed lock, taps, constraints,
+exceptions and SDC in all three modes on the DEF of run C (9.5 minutes) and
+of run D (7.7 minutes).
 
 Open
 ----
 
-The synthesized netlist holds about 80,000 cells against a planned 50,000.
-The mesh clock misses by 22.8 ps at placement, within the 50 ps allowed there
-but with no clock tree yet. Static IR drop, hold and clock insertion were not
-measured, since the flow stops before the clock tree.
+Static IR drop, hold and clock insertion were not measured, since the flow
+stops before the clock tree. Timing here uses ideal clocks and placement
+parasitics.
