@@ -195,7 +195,7 @@ proc reached {net} {
     foreach term [$net getITerms] {
       if {![$term isInputSignal]} continue
       set inst [$term getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       } else {
         lappend found $term
