@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place equivalence early check-floorplan picture ci ci-flow clean-flow
+.PHONY: synth floorplan place equivalence early check-floorplan picture ci ci-flow clean-flow bench occ xcheck model
 
 synth: $(FLOW)/synth/dvmp.v
 
@@ -50,7 +50,22 @@ picture: $(FLOW)/placed.odb
 ci-flow:
 	sh .ci/flow.sh
 
-ci: ci-flow
+# lock, design and the twelve testbench runs
+bench:
+	signoff run signoff/dvmp.toml --only lock,design,bench --out build/signoff/bench
+
+# clock controller pulses, and control outputs after reset in four states
+occ:
+	sh tests/occ/run.sh
+
+xcheck:
+	sh tools/xcheck.sh
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi BUILD=$(CURDIR)/build/model
+
+ci: bench occ xcheck ci-flow
 
 clean-flow:
 	rm -rf $(FLOW)
