@@ -329,6 +329,7 @@ module dvmp #(
   // fabric domain
   dvmp_ahb_bridge u_ahb (
     .fab_clk         (fab_clk_gated),
+    .fab_rst_n       (fab_rst_n),
     .fab_reset       (fab_reset),
     .mesh_in_reset_f (mesh_in_reset_f),
     .mesh_clk        (mesh_clk_gated),

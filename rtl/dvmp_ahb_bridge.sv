@@ -1,5 +1,6 @@
 module dvmp_ahb_bridge (
   input  logic        fab_clk,
+  input  logic        fab_rst_n,
   input  logic        fab_reset,
   input  logic        mesh_in_reset_f,
   input  logic        mesh_clk,
@@ -38,23 +39,32 @@ module dvmp_ahb_bridge (
   } state_t;
 
   state_t state;
+  logic pin_reset;
   logic address_phase;
   logic data_phase;
+  logic start;
   logic size_word;
   logic request;
   logic ack_synced;
   logic irq_synced;
 
   // address phase
-  // Only hreadyout and the address registers see the pins through a gate,
-  // because hreadyout must fall in the first data phase cycle.
+  // The capture and hreadyout are reset from the pin, not from the domain
+  // reset, so that an address phase in the first cycles after fab_rst_n
+  // rises is held with wait states until the reset handshake completes. The
+  // pin may rise at any time, because no address phase is driven while it
+  // is low and neither register changes when it rises.
+  assign pin_reset = ~fab_rst_n;
   assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready;
+  assign start = data_phase && !fab_reset && (state == IDLE);
 
   always_ff @(posedge fab_clk) begin
-    if (fab_reset) begin
+    if (pin_reset) begin
       data_phase <= 1'b0;
-    end else begin
-      data_phase <= address_phase;
+    end else if (address_phase) begin
+      data_phase <= 1'b1;
+    end else if (start) begin
+      data_phase <= 1'b0;
     end
   end
 
@@ -66,14 +76,14 @@ module dvmp_ahb_bridge (
     end
   end
 
-  // write data, valid in the first data phase cycle
+  // write data, held by the manager through the wait states
   always_ff @(posedge fab_clk) begin
-    if (state == IDLE && data_phase) begin
+    if (data_phase && state == IDLE) begin
       reg_wdata <= ahb_hwdata;
     end
   end
 
-  // access and response
+  // access
   // A new request waits until the acknowledgment of the previous one has
   // fallen. While the mesh domain is in reset the acknowledgment is ignored
   // and every access ends with an error.
@@ -81,27 +91,20 @@ module dvmp_ahb_bridge (
     if (fab_reset) begin
       state <= IDLE;
       request <= 1'b0;
-      ahb_hreadyout <= 1'b1;
-      ahb_hresp <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
-          ahb_hresp <= 1'b0;
-          if (data_phase) begin
+          if (start) begin
             if (!size_word || mesh_in_reset_f) begin
               state <= ERROR;
-              ahb_hresp <= 1'b1;
             end else begin
               state <= START;
             end
-          end else begin
-            ahb_hreadyout <= !address_phase;
           end
         end
         START: begin
           if (mesh_in_reset_f) begin
             state <= ERROR;
-            ahb_hresp <= 1'b1;
           end else if (!ack_synced) begin
             state <= REQUEST;
             request <= 1'b1;
@@ -111,26 +114,50 @@ module dvmp_ahb_bridge (
           if (mesh_in_reset_f) begin
             state <= ERROR;
             request <= 1'b0;
-            ahb_hresp <= 1'b1;
           end else if (ack_synced) begin
             request <= 1'b0;
             if (reg_error) begin
               state <= ERROR;
-              ahb_hresp <= 1'b1;
             end else begin
               state <= IDLE;
-              ahb_hreadyout <= 1'b1;
             end
           end
         end
         ERROR: begin
           state <= IDLE;
-          ahb_hreadyout <= 1'b1;
         end
         default: begin
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // response
+  // The first error cycle has hreadyout low and hresp high, the second
+  // both high.
+  logic finish_ok;
+  logic finish_error;
+
+  assign finish_ok = (state == REQUEST) && !mesh_in_reset_f && ack_synced && !reg_error;
+  assign finish_error = ((state == IDLE) && start && (!size_word || mesh_in_reset_f))
+    || ((state == START) && mesh_in_reset_f)
+    || ((state == REQUEST) && (mesh_in_reset_f || (ack_synced && reg_error)));
+
+  always_ff @(posedge fab_clk) begin
+    if (pin_reset) begin
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp <= 1'b0;
+    end else if (fab_reset) begin
+      ahb_hreadyout <= !address_phase && !data_phase;
+      ahb_hresp <= 1'b0;
+    end else if (finish_error) begin
+      ahb_hresp <= 1'b1;
+    end else if (finish_ok || (state == ERROR)) begin
+      ahb_hreadyout <= 1'b1;
+    end else if (state == IDLE && !data_phase) begin
+      ahb_hreadyout <= !address_phase;
+      ahb_hresp <= 1'b0;
     end
   end
 
