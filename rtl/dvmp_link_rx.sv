@@ -123,7 +123,10 @@ module dvmp_link_rx #(
   // stage 2: expected numbers
   // Each target compares against its own expected number, so the two
   // acknowledgments of a flit never pass through a shared multiplexer. A
-  // flush marker wins over an acknowledgment of the same target.
+  // marker applies only when it moves the expected number forward, and then
+  // wins over an acknowledgment of the same target. A rewind marker after a
+  // link reset usually lands on the expected number itself, and must not
+  // drop an acknowledgment counted in the same cycle.
   logic [H-1:0]      counted;
   logic [H-1:0]      marker_applies;
   logic [H-1:0][5:0] marker_distance;
@@ -132,7 +135,7 @@ module dvmp_link_rx #(
     for (int i = 0; i < H; i++) begin
       counted[i] = (check_hit[0][i] & (check_seq[0] == expected[i])) | (check_hit[1][i] & (check_seq[1] == expected[i]));
       marker_distance[i] = marker_position - expected[i];
-      marker_applies[i] = marker_valid & marker_target[i] & (marker_distance[i] <= 6'd32);
+      marker_applies[i] = marker_valid & marker_target[i] & (marker_distance[i] != 6'd0) & (marker_distance[i] <= 6'd32);
     end
   end
 
