@@ -234,7 +234,10 @@ module dvmp_link_tx #(
     replay_flit <= replay_read_data;
   end
 
-  dvmp_replay_ram u_replay_ram (
+  // bits 29:22 and the upper kind bit are always zero
+  dvmp_replay_ram #(
+    .USED_BITS ({{98{1'b1}}, 8'd0, {21{1'b1}}, 1'b0})
+  ) u_replay_ram (
     .clk                    (link_clk),
     .enable_d               (launch | restart_read | replay_read),
     .write_d                (launch),

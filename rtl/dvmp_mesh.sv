@@ -424,6 +424,10 @@ module dvmp_mesh #(
   end
 
   // payload macros, same address in both
+  localparam logic [63:0] PAYLOAD_HIGH_BITS = 64'((65'd1 << 34) - 65'd1);
+  localparam logic [63:0] TARGET_BITS = 64'((65'd1 << T) - 65'd1);
+  localparam logic [63:0] SENT_BITS = TARGET_BITS | {1'b0, {23{1'b1}}, 40'd0};
+
   dvmp_payload_ram u_payload_lo (
     .clk                    (mesh_clk),
     .enable_d               (payload_enable),
@@ -433,7 +437,9 @@ module dvmp_mesh #(
     .read_data_unregistered (payload_low)
   );
 
-  dvmp_payload_ram u_payload_hi (
+  dvmp_payload_ram #(
+    .USED_BITS (PAYLOAD_HIGH_BITS)
+  ) u_payload_hi (
     .clk                    (mesh_clk),
     .enable_d               (payload_enable),
     .write_d                (payload_write),
@@ -445,7 +451,9 @@ module dvmp_mesh #(
   assign payload_data = {payload_high[33:0], payload_low};
 
   // sent and ack masks, banked by entry bit 0
-  dvmp_mask_ram u_sent_mask_even (
+  dvmp_mask_ram #(
+    .USED_BITS (SENT_BITS)
+  ) u_sent_mask_even (
     .clk                    (mesh_clk),
     .write_enable_d         (sent_write_enable[0]),
     .write_address_d        (sent_write_row),
@@ -456,7 +464,9 @@ module dvmp_mesh #(
     .read_data_unregistered (sent_read_data[0])
   );
 
-  dvmp_mask_ram u_sent_mask_odd (
+  dvmp_mask_ram #(
+    .USED_BITS (SENT_BITS)
+  ) u_sent_mask_odd (
     .clk                    (mesh_clk),
     .write_enable_d         (sent_write_enable[1]),
     .write_address_d        (sent_write_row),
@@ -467,7 +477,9 @@ module dvmp_mesh #(
     .read_data_unregistered (sent_read_data[1])
   );
 
-  dvmp_mask_ram u_ack_mask_even (
+  dvmp_mask_ram #(
+    .USED_BITS (TARGET_BITS)
+  ) u_ack_mask_even (
     .clk                    (mesh_clk),
     .write_enable_d         (ack_write_enable[0]),
     .write_address_d        (ack_write_row[0]),
@@ -478,7 +490,9 @@ module dvmp_mesh #(
     .read_data_unregistered (ack_read_data[0])
   );
 
-  dvmp_mask_ram u_ack_mask_odd (
+  dvmp_mask_ram #(
+    .USED_BITS (TARGET_BITS)
+  ) u_ack_mask_odd (
     .clk                    (mesh_clk),
     .write_enable_d         (ack_write_enable[1]),
     .write_address_d        (ack_write_row[1]),

@@ -1,9 +1,13 @@
-module dvmp_payload_ram (
+module dvmp_payload_ram #(
+  parameter logic [63:0] USED_BITS = '1
+) (
   input  logic        clk,
   input  logic        enable_d,
   input  logic        write_d,
   input  logic [7:0]  address_d,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] write_data_d,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [63:0] read_data_unregistered
 );
 
@@ -16,7 +20,18 @@ module dvmp_payload_ram (
     enable_q <= enable_d;
     write_q <= write_d;
     address_q <= address_d;
-    write_data_q <= write_data_d;
+  end
+
+  // Bits that are never used are written as zero from a constant, to keep
+  // constant registers out of the netlist.
+  for (genvar i = 0; i < 64; i++) begin : g_data
+    if (USED_BITS[i]) begin : g_used
+      always_ff @(posedge clk) begin
+        write_data_q[i] <= write_data_d[i];
+      end
+    end else begin : g_unused
+      assign write_data_q[i] = 1'b0;
+    end
   end
 
   fakeram_256x64 u_macro (

@@ -41,6 +41,8 @@ module dvmp_tx_fifo #(
     return (slot == 2'(SLOTS - 1)) ? 2'd0 : slot + 2'd1;
   endfunction
 
+  localparam logic [RAM_BITS-1:0] USED_BITS = RAM_BITS'({2'b11, 12'((13'd1 << H) - 13'd1), {98{1'b1}}});
+
   // The padding width goes negative, and elaboration stops, if an entry
   // outgrows the three macros.
   logic [RAM_BITS-1:0] write_word;
@@ -114,12 +116,13 @@ module dvmp_tx_fifo #(
 
   // macros
   for (genvar ram = 0; ram < RAM_COUNT; ram++) begin : g_ram
-    dvmp_fifo_ram u_ram (
+    dvmp_fifo_ram #(
+      .USED_BITS (USED_BITS[ram*RAM_WIDTH +: RAM_WIDTH])
+    ) u_ram (
       .write_clk              (mesh_clk),
       .write_enable_d         (push_accept),
       .write_address_d        (write_pointer[4:0]),
       .write_data_d           (write_word[ram*RAM_WIDTH +: RAM_WIDTH]),
-      .write_mask_d           ({RAM_WIDTH{1'b1}}),
       .read_clk               (link_clk),
       .read_enable_d          (~link_reset),
       .read_address_d         (read_pointer_next[4:0]),
