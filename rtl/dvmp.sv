@@ -68,6 +68,7 @@ module dvmp #(
   logic link_flag;
   logic fab_flag;
   logic mesh_reset;
+  logic mesh_crossing_clear;
   logic link_reset;
   logic fab_reset;
   logic link_ack_to_mesh;
@@ -163,35 +164,41 @@ module dvmp #(
   );
 
   // reset handshakes
+  // Only the mesh domain clears crossing registers late.
+  /* verilator lint_off PINCONNECTEMPTY */
   dvmp_reset_ctrl #(
     .NUM_PARTNERS (2)
   ) u_reset_ctrl_mesh (
-    .clk           (mesh_clk_gated),
-    .reset_request (mesh_reset_request),
-    .partner_ack   ({fab_ack_to_mesh, link_ack_to_mesh}),
-    .flag          (mesh_flag),
-    .domain_reset  (mesh_reset)
+    .clk            (mesh_clk_gated),
+    .reset_request  (mesh_reset_request),
+    .partner_ack    ({fab_ack_to_mesh, link_ack_to_mesh}),
+    .flag           (mesh_flag),
+    .crossing_clear (mesh_crossing_clear),
+    .domain_reset   (mesh_reset)
   );
 
   dvmp_reset_ctrl #(
     .NUM_PARTNERS (1)
   ) u_reset_ctrl_link (
-    .clk           (link_clk_gated),
-    .reset_request (link_reset_request),
-    .partner_ack   (mesh_ack_to_link),
-    .flag          (link_flag),
-    .domain_reset  (link_reset)
+    .clk            (link_clk_gated),
+    .reset_request  (link_reset_request),
+    .partner_ack    (mesh_ack_to_link),
+    .flag           (link_flag),
+    .crossing_clear (),
+    .domain_reset   (link_reset)
   );
 
   dvmp_reset_ctrl #(
     .NUM_PARTNERS (1)
   ) u_reset_ctrl_fab (
-    .clk           (fab_clk_gated),
-    .reset_request (fab_reset_request),
-    .partner_ack   (mesh_ack_to_fab),
-    .flag          (fab_flag),
-    .domain_reset  (fab_reset)
+    .clk            (fab_clk_gated),
+    .reset_request  (fab_reset_request),
+    .partner_ack    (mesh_ack_to_fab),
+    .flag           (fab_flag),
+    .crossing_clear (),
+    .domain_reset   (fab_reset)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   dvmp_reset_partner u_mesh_partner_link (
     .clk              (link_clk_gated),
@@ -227,6 +234,7 @@ module dvmp #(
   ) u_mesh (
     .mesh_clk        (mesh_clk_gated),
     .mesh_reset      (mesh_reset),
+    .crossing_clear  (mesh_crossing_clear),
     .link_in_reset_m (link_in_reset_m),
     .fab_in_reset_m  (fab_in_reset_m),
     .scan_en         (scan_en),

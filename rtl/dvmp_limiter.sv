@@ -45,8 +45,9 @@ module dvmp_limiter (
   // in-flight count
   // The seen count steps by at most one a cycle, and sends that it has not
   // taken yet stay counted in flight. During a link reset the flits in flight
-  // enter the history one a cycle as if sent, because sent_count restarts and
-  // a flit sent just before the reset must still space the next one.
+  // are discarded and enter the history one a cycle as if sent, so that a
+  // flit sent just before the reset still spaces the next one, and the seen
+  // count takes up the sent count as it stands.
   assign seen_new = link_in_reset ? (in_flight != 6'd0) : (sent_count != seen_count);
   assign link_reset_end = link_reset_held && !link_in_reset;
 
@@ -57,7 +58,7 @@ module dvmp_limiter (
       in_flight <= '0;
     end else begin
       link_reset_held <= link_in_reset;
-      seen_count <= link_in_reset ? 6'd0 : seen_count + 6'(seen_new);
+      seen_count <= link_in_reset ? sent_count : seen_count + 6'(seen_new);
       in_flight <= link_reset_end ? 6'(push) : in_flight + 6'(push) - 6'(seen_new);
     end
   end

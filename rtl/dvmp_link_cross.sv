@@ -3,7 +3,6 @@ module dvmp_link_cross #(
 ) (
   input  logic                          mesh_clk,
   input  logic                          mesh_reset,
-  input  logic                          link_in_reset_m,
 
   // link domain registers
   input  logic [NUM_TARGETS/2-1:0][5:0] count_gray,
@@ -61,18 +60,15 @@ module dvmp_link_cross #(
   );
 
   // counts
-  // Sent counts restart with a link reset, so they read zero until the
-  // link domain is out of reset and its restarted codes have arrived.
+  // Both counts run on through a link reset and restart only with a mesh
+  // reset, while this side is held in reset.
   always_ff @(posedge mesh_clk) begin
     for (int i = 0; i < H; i++) begin
       if (mesh_reset) begin
         ack_count[i] <= 6'd0;
-      end else begin
-        ack_count[i] <= gray_to_binary(count_synced[i]);
-      end
-      if (mesh_reset || link_in_reset_m) begin
         sent_count[i] <= 6'd0;
       end else begin
+        ack_count[i] <= gray_to_binary(count_synced[i]);
         sent_count[i] <= gray_to_binary(sent_synced[i]);
       end
     end

@@ -128,7 +128,6 @@ module dvmp_link_port #(
   ) u_link_cross (
     .mesh_clk        (mesh_clk),
     .mesh_reset      (mesh_reset),
-    .link_in_reset_m (link_in_reset_m),
     .count_gray      (count_gray),
     .sent_gray       (sent_gray),
     .status_crossing (status_crossing),

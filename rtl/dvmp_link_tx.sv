@@ -162,9 +162,11 @@ module dvmp_link_tx #(
     end
   end
 
+  // The sent counts run on through a link reset. Clearing them would change
+  // several bits of the Gray code before the mesh side masks the crossing.
   always_comb begin
     for (int i = 0; i < H; i++) begin
-      if (link_reset || mesh_in_reset_l) begin
+      if (mesh_in_reset_l) begin
         sent_next[i] = 6'd0;
       end else begin
         sent_next[i] = sent[i] + 6'(launch & lowest[i]);

@@ -6,6 +6,7 @@ module dvmp_mesh #(
 ) (
   input  logic              mesh_clk,
   input  logic              mesh_reset,
+  input  logic              crossing_clear,
   input  logic              link_in_reset_m,
   input  logic              fab_in_reset_m,
   input  logic              scan_en,
@@ -511,6 +512,7 @@ module dvmp_mesh #(
   ) u_regs (
     .clk              (mesh_clk),
     .reset            (mesh_reset),
+    .crossing_clear   (crossing_clear),
     .fab_in_reset     (fab_in_reset_m),
     .reg_req          (reg_req),
     .reg_write        (reg_write),

@@ -5,6 +5,7 @@ module dvmp_regs #(
 ) (
   input  logic                       clk,
   input  logic                       reset,
+  input  logic                       crossing_clear,
   input  logic                       fab_in_reset,
 
   // bridge
@@ -175,7 +176,6 @@ module dvmp_regs #(
     if (reset || fab_in_reset) begin
       state <= IDLE;
       request_armed <= 1'b0;
-      reg_ack <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -192,7 +192,6 @@ module dvmp_regs #(
             state <= DIAGNOSE;
           end else begin
             state <= ACKNOWLEDGE;
-            reg_ack <= 1'b1;
           end
         end
         DIAGNOSE: begin
@@ -203,7 +202,6 @@ module dvmp_regs #(
         ACKNOWLEDGE: begin
           if (!request) begin
             state <= IDLE;
-            reg_ack <= 1'b0;
           end
         end
         default: begin
@@ -478,10 +476,22 @@ module dvmp_regs #(
     end
   end
 
+  // acknowledgment and read data toward the fabric
+  // A mesh reset clears the acknowledgment only once the fabric domain has
+  // seen the reset flag, and the read data never, so the bridge cannot take
+  // read data that is changing under a high acknowledgment.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      reg_rdata <= '0;
-    end else if (state == EXECUTE && !(diag_read && diag_stale)) begin
+    if (crossing_clear || fab_in_reset) begin
+      reg_ack <= 1'b0;
+    end else if (!reset && state == EXECUTE && !(diag_read && diag_stale)) begin
+      reg_ack <= 1'b1;
+    end else if (!reset && state == ACKNOWLEDGE && !request) begin
+      reg_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && state == EXECUTE && !(diag_read && diag_stale)) begin
       reg_rdata <= access_write ? 32'd0 : read_data;
     end
   end

@@ -5,6 +5,7 @@ module dvmp_reset_ctrl #(
   input  logic                    reset_request,
   input  logic [NUM_PARTNERS-1:0] partner_ack,
   output logic                    flag,
+  output logic                    crossing_clear,
   output logic                    domain_reset
 );
 
@@ -50,6 +51,7 @@ module dvmp_reset_ctrl #(
   end
 
   assign flag = flag_raised;
+  assign crossing_clear = flag_raised & acks_high;
   assign domain_reset = reset_held | reset_request;
 
 endmodule
