@@ -278,4 +278,21 @@ module dvmp_tracker #(
   assign read_pending = pending_q[read_tag];
   assign read_class = class_q[read_tag];
 
+  // checks
+  // A collector take writes the ack mask one cycle ahead of its decrement.
+  // The entry cannot be freed in between, because its counter still holds
+  // the take, so a live entry at the decrement means a live entry at the
+  // write.
+  for (genvar b = 0; b < 2; b++) begin : g_check
+    logic [7:0] entry;
+
+    assign entry = {decrement_row[b], 1'(b)};
+
+    decrement_live : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      !decrement_valid[b] || ((state_q[entry] != STATE_FREE) && (pending_q[entry] >= decrement_count[b])));
+  end
+
+  release_once : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !(update_valid && update_free) || ((state_q[update_tag] != STATE_FREE) && (pending_q[update_tag] == 5'd0)));
+
 endmodule
