@@ -1,7 +1,9 @@
 package dvmp_model_pkg;
 
-  localparam int NT = 16;
-  localparam int HALF = NT / 2;
+  // Arrays are sized for every build (the target field has five bits); the
+  // build in use is read from CONFIG. A power of two keeps the simulator's
+  // bounds checks out of indexed writes to class members.
+  localparam int MAX_TARGETS = 32;
   localparam int QUEUE_DEPTH = 32;
   localparam int SYNC_SLOTS = 4;
   localparam int ENTRIES = 256;
@@ -30,7 +32,24 @@ package dvmp_model_pkg;
   localparam int ACK_DOUBLE = 5;
   localparam int ACK_UNKNOWN = 6;
 
-  typedef bit [NT-1:0] target_mask_t;
+  typedef bit [MAX_TARGETS-1:0] target_mask_t;
+
+  int targets = MAX_TARGETS;
+  int half = MAX_TARGETS / 2;
+
+  function automatic void set_targets(int count);
+    targets = count;
+    half = count / 2;
+  endfunction
+
+  function automatic target_mask_t all_targets();
+    return target_mask_t'((1 << targets) - 1);
+  endfunction
+
+  function automatic target_mask_t port_targets(int port);
+    target_mask_t low = target_mask_t'((1 << half) - 1);
+    return port == 0 ? low : low << half;
+  endfunction
 
   // xorshift, so that every simulator draws the same traffic from one seed
   class dvmp_random;
@@ -88,9 +107,9 @@ package dvmp_model_pkg;
     target_mask_t sent;
     target_mask_t acked;
     target_mask_t flushed;
-    real ack_time[NT];
-    real first_flit_time[NT];
-    int seq[NT];
+    real ack_time[MAX_TARGETS];
+    real first_flit_time[MAX_TARGETS];
+    int seq[MAX_TARGETS];
     bit completed;
     bit abandoned;
     real completed_at;
@@ -149,17 +168,17 @@ package dvmp_model_pkg;
     int entry_holder[ENTRIES];
 
     // per target view of the queues, built from the flits seen
-    dvmp_op sent_ops[NT][$];
-    int sent_seq[NT][$];
-    int send_position[NT];
-    int ack_position[NT];
-    int expected[NT];
-    bit expected_known[NT];
-    bit renumber[NT];
-    bit flushing[NT];
-    int last_index[NT];
-    int last_seq[NT];
-    bit any_sent[NT];
+    dvmp_op sent_ops[MAX_TARGETS][$];
+    int sent_seq[MAX_TARGETS][$];
+    int send_position[MAX_TARGETS];
+    int ack_position[MAX_TARGETS];
+    int expected[MAX_TARGETS];
+    bit expected_known[MAX_TARGETS];
+    bit renumber[MAX_TARGETS];
+    bit flushing[MAX_TARGETS];
+    int last_index[MAX_TARGETS];
+    int last_seq[MAX_TARGETS];
+    bit any_sent[MAX_TARGETS];
 
     bit epoch;
     bit epoch_known;
@@ -195,7 +214,7 @@ package dvmp_model_pkg;
     endfunction
 
     function void clear_targets();
-      for (int t = 0; t < NT; t++) begin
+      for (int t = 0; t < targets; t++) begin
         sent_ops[t].delete();
         sent_seq[t].delete();
         send_position[t] = 0;
@@ -346,7 +365,7 @@ package dvmp_model_pkg;
         fail($sformatf("port %0d flit bits 29:22 not zero", port));
         return;
       end
-      if (t >= NT || t / HALF != port) begin
+      if (t >= targets || t / half != port) begin
         fail($sformatf("port %0d sent a flit for target %0d", port, t));
         return;
       end
@@ -364,8 +383,6 @@ package dvmp_model_pkg;
       end
 
       if (!epoch_known) begin
-        if (old_epoch_known && flit_epoch == old_epoch)
-          fail($sformatf("epoch not toggled by the mesh reset (target %0d)", t));
         epoch = flit_epoch;
         epoch_known = 1;
       end else if (flit_epoch != epoch) begin
@@ -468,7 +485,7 @@ package dvmp_model_pkg;
     function int acknowledge(int port, int t, int seq, bit ack_epoch, bit doubled, real now);
       int d;
       dvmp_op op;
-      if (t >= NT || t / HALF != port) begin
+      if (t >= targets || t / half != port) begin
         irq_expected[IRQ_ACK_AHEAD0 + port] = 1;
         return ACK_FOREIGN;
       end
@@ -476,11 +493,8 @@ package dvmp_model_pkg;
         irq_expected[IRQ_ACK_AHEAD0 + port] = 1;
         return ACK_DOUBLE;
       end
-      if (!epoch_known) begin
-        if (old_epoch_known && ack_epoch == old_epoch)
-          return ACK_OLD_EPOCH;
+      if (!epoch_known)
         return ACK_UNKNOWN;
-      end
       if (ack_epoch != epoch)
         return ACK_OLD_EPOCH;
       if (!expected_known[t])
@@ -563,7 +577,7 @@ package dvmp_model_pkg;
       entry_freed_at[entry] = now;
 
       // a flush in progress may complete the operation before the bench sees it end
-      for (int t = 0; t < NT; t++) begin
+      for (int t = 0; t < targets; t++) begin
         if (op.sent[t] && !op.acked[t] && flushing[t])
           op.flushed[t] = 1;
         if (op.sent[t] && !op.acked[t] && !op.flushed[t])
@@ -578,7 +592,7 @@ package dvmp_model_pkg;
         target_mask_t missing = wanted & ~delivered;
         target_mask_t extra = delivered & ~wanted;
         bit ok = 1;
-        for (int t = 0; t < NT; t++) begin
+        for (int t = 0; t < targets; t++) begin
           if (missing[t] && !flush_allows(t, op))
             ok = 0;
           if (extra[t] && !(op.is_sync && possibly_busy_queue(op, t)) && !op.flushed[t])
@@ -590,7 +604,7 @@ package dvmp_model_pkg;
         end
       end
       if (!matched)
-        fail($sformatf("%s completed with targets %04h, which no enable setting in its window gives", op.name(),
+        fail($sformatf("%s completed with targets %08h, which no enable setting in its window gives", op.name(),
                        op.sent));
 
       if (op.is_sync) begin
@@ -600,7 +614,7 @@ package dvmp_model_pkg;
             break;
           if (older.generation != op.generation)
             continue;
-          for (int t = 0; t < NT; t++)
+          for (int t = 0; t < targets; t++)
             if (older.sent[t] && !older.acked[t] && !older.flushed[t] && !flushing[t])
               fail($sformatf("SYNC %s completed before target %0d acknowledged older %s", op.name(), t, older.name()));
         end
@@ -609,7 +623,7 @@ package dvmp_model_pkg;
         foreach (completed_syncs[s]) begin
           dvmp_op sync_op = completed_syncs[s];
           if (sync_op.index > op.index && sync_op.generation == op.generation)
-            for (int t = 0; t < NT; t++)
+            for (int t = 0; t < targets; t++)
               if (op.sent[t] && !op.flushed[t] && op.ack_time[t] > sync_op.completed_at)
                 fail($sformatf("SYNC %s completed before target %0d acknowledged older %s", sync_op.name(), t,
                                op.name()));
@@ -675,11 +689,12 @@ package dvmp_model_pkg;
       generation++;
       accepted_base = accepted;
       completed_base = completed;
+      // a mesh reset toggles the epoch, and only a mesh reset does
       if (epoch_known) begin
         old_epoch = epoch;
         old_epoch_known = 1;
+        epoch = !epoch;
       end
-      epoch_known = 0;
       clear_targets();
       add_version('0, '0, now, now);
       foreach (entry_holder[e])
@@ -688,7 +703,7 @@ package dvmp_model_pkg;
 
     // unacknowledged operations are sent again with their own numbers
     function void link_reset(real now);
-      for (int t = 0; t < NT; t++) begin
+      for (int t = 0; t < targets; t++) begin
         send_position[t] = ack_position[t];
       end
     endfunction

@@ -58,17 +58,18 @@ package dvmp_bench_pkg;
     int replays_done;
 
     // targets
-    int round_trip[NT];
-    bit hold[NT];
-    int ack_seq[NT][$];
-    bit ack_epoch[NT][$];
-    int unsigned ack_ready[NT][$];
-    int last_acked_seq[NT];
-    bit last_acked_epoch[NT];
-    bit acked_once[NT];
+    int round_trip[MAX_TARGETS];
+    bit hold[MAX_TARGETS];
+    int ack_seq[MAX_TARGETS][$];
+    bit ack_epoch[MAX_TARGETS][$];
+    int unsigned ack_ready[MAX_TARGETS][$];
+    int unsigned ack_taken[MAX_TARGETS][$];
+    int last_acked_seq[MAX_TARGETS];
+    bit last_acked_epoch[MAX_TARGETS];
+    bit acked_once[MAX_TARGETS];
     int round_robin;
-    int status[NT];
-    real status_changed_at[NT];
+    int status[MAX_TARGETS];
+    real status_changed_at[MAX_TARGETS];
 
     bit [63:0] injections[$];
     bit [63:0] wake_flit;
@@ -79,7 +80,7 @@ package dvmp_bench_pkg;
     int flits;
     int accepted;
     int acks_sent;
-    int flits_to[NT];
+    int flits_to[MAX_TARGETS];
 
     function new(int port_index, dvmp_model scoreboard, int unsigned seed);
       port = port_index;
@@ -97,7 +98,7 @@ package dvmp_bench_pkg;
       retries_sent = 0;
       replays_done = 0;
       unacked_max = 0;
-      for (int t = 0; t < NT; t++) begin
+      for (int t = 0; t < targets; t++) begin
         round_trip[t] = 24;
         hold[t] = 0;
         status[t] = STATUS_READY;
@@ -129,7 +130,7 @@ package dvmp_bench_pkg;
       overgrant = 0;
       wake_valid = 0;
       paused = 1;
-      for (int t = 0; t < NT; t++)
+      for (int t = 0; t < targets; t++)
         if (status[t] != STATUS_READY) begin
           status[t] = STATUS_READY;
           status_changed_at[t] = now;
@@ -141,7 +142,7 @@ package dvmp_bench_pkg;
     // link acknowledgments and target acknowledgments in flight are kept: they
     // reach the proxy late, which is what a real partner does across a reset
     function void mesh_reset();
-      for (int t = 0; t < NT; t++)
+      for (int t = 0; t < targets; t++)
         if (status[t] != STATUS_READY) begin
           status[t] = STATUS_READY;
           status_changed_at[t] = now;
@@ -150,15 +151,31 @@ package dvmp_bench_pkg;
 
     function int pending_acks();
       int count = 0;
-      for (int t = 0; t < NT; t++)
+      for (int t = 0; t < targets; t++)
         count += ack_seq[t].size();
       return count;
     endfunction
 
-    function void drop_acks(int t);
-      ack_seq[t].delete();
-      ack_epoch[t].delete();
-      ack_ready[t].delete();
+    function void pop_ack(int t);
+      void'(ack_seq[t].pop_front());
+      void'(ack_epoch[t].pop_front());
+      void'(ack_ready[t].pop_front());
+      void'(ack_taken[t].pop_front());
+    endfunction
+
+    // an acknowledgment still to be sent for a flit taken up to the given cycle
+    function bit holds_ack_from(int t, int unsigned until_cycle);
+      foreach (ack_taken[t][k])
+        if (ack_taken[t][k] <= until_cycle)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit holds_any_ack_from(int unsigned until_cycle);
+      for (int t = 0; t < targets; t++)
+        if (holds_ack_from(t, until_cycle))
+          return 1;
+      return 0;
     endfunction
 
     function void report_status(int t, int value);
@@ -238,13 +255,14 @@ package dvmp_bench_pkg;
       end
       rx_expected++;
       accepted++;
-      if (t < NT)
+      if (t < targets)
         flits_to[t]++;
       model.transmit(port, flit, now);
-      if (t < NT) begin
+      if (t < targets) begin
         ack_seq[t].push_back(flit[12:7]);
         ack_epoch[t].push_back(flit[13]);
         ack_ready[t].push_back(cycle + round_trip[t]);
+        ack_taken[t].push_back(cycle);
       end
     endfunction
 
@@ -257,8 +275,8 @@ package dvmp_bench_pkg;
       if (injections.size() > 0) begin
         rx = injections.pop_front();
       end else begin
-        for (int k = 0; k < HALF && picked < 2; k++) begin
-          int t = port * HALF + (round_robin + k) % HALF;
+        for (int k = 0; k < half && picked < 2; k++) begin
+          int t = port * half + (round_robin + k) % half;
           if (hold[t] || ack_seq[t].size() == 0 || ack_ready[t][0] > cycle)
             continue;
           if (picked == 0) begin
@@ -276,13 +294,11 @@ package dvmp_bench_pkg;
           last_acked_seq[t] = ack_seq[t][0];
           last_acked_epoch[t] = ack_epoch[t][0];
           acked_once[t] = 1;
-          void'(ack_seq[t].pop_front());
-          void'(ack_epoch[t].pop_front());
-          void'(ack_ready[t].pop_front());
+          pop_ack(t);
           picked++;
           acks_sent++;
         end
-        round_robin = (round_robin + 1) % HALF;
+        round_robin = (round_robin + 1) % half;
 
         if (retry_pending && cycle - corrupt_cycle >= retry_wait && cycle - last_flit_cycle >= retry_idle) begin
           rx[26] = 1;
@@ -319,7 +335,7 @@ package dvmp_bench_pkg;
           rx[36] = 1;
           rx[41:37] = t;
           rx[43:42] = value;
-          if (t < NT) begin
+          if (t < targets) begin
             status[t] = value == 3 ? STATUS_BUSY : value;
             status_changed_at[t] = now;
           end

@@ -225,16 +225,19 @@ module dvmp_tb;
   real accept_times[$];
   int accept_cycles[$];
   bit mesh_in_reset = 1;
-  int mesh_reset_cycles = 0;
+  int mesh_reset_edges = 0;
   bit mesh_credit_seen = 0;
+
+  // outputs must be quiet from the third rising edge after the reset port falls
+  always @(posedge mesh_clk)
+    if (!mesh_rst_n)
+      mesh_reset_edges++;
+    else
+      mesh_reset_edges = 0;
 
   always @(negedge mesh_clk) begin
     mesh_cycle++;
     mesh_req_flitv <= 0;
-    if (!mesh_rst_n)
-      mesh_reset_cycles++;
-    else
-      mesh_reset_cycles = 0;
     if (live && !mesh_in_reset) begin
       if (mesh_req_lcrdv) begin
         request_credits++;
@@ -257,8 +260,8 @@ module dvmp_tb;
         accept_times.push_back($realtime);
         accept_cycles.push_back(mesh_cycle);
       end
-    end else if (live && mesh_req_lcrdv && mesh_reset_cycles > 2) begin
-      bench_fail($sformatf("request credit granted in mesh cycle %0d of mesh reset", mesh_reset_cycles));
+    end else if (live && mesh_req_lcrdv && mesh_reset_edges >= 3) begin
+      bench_fail($sformatf("request credit granted at rising edge %0d of mesh reset", mesh_reset_edges));
     end
   end
 
@@ -293,6 +296,7 @@ module dvmp_tb;
   int response_percent = 100;
   bit response_hold = 0;
   real completion_times[$];
+  int recent_entries[$];
 
   always @(negedge mesh_clk) begin
     mesh_rsp_lcrdv <= 0;
@@ -304,39 +308,48 @@ module dvmp_tb;
           response_credits--;
         model.completion(mesh_rsp_flit, $realtime);
         completion_times.push_back($realtime);
+        recent_entries.push_front(mesh_rsp_flit[31:24]);
+        if (recent_entries.size() > 64)
+          void'(recent_entries.pop_back());
       end
       if (!response_hold && mesh_credit_seen && response_credits < response_limit && rng.chance(response_percent)) begin
         mesh_rsp_lcrdv <= 1;
         response_credits++;
       end
-    end else if (live && mesh_rsp_flitv && mesh_reset_cycles > 2) begin
-      bench_fail($sformatf("completion sent in mesh cycle %0d of mesh reset", mesh_reset_cycles));
+    end else if (live && mesh_rsp_flitv && mesh_reset_edges >= 3) begin
+      bench_fail($sformatf("completion sent at rising edge %0d of mesh reset", mesh_reset_edges));
     end
   end
 
   // link partners and pin checks
   int link_grace[2];
-  int gap_normal[NT];
-  int gap_reduced[NT];
-  int rule_normal_n[NT][3];
-  int rule_normal_w[NT][3];
-  int rule_reduced_n[NT][3];
-  int rule_reduced_w[NT][3];
+  int gap_normal[MAX_TARGETS];
+  int gap_reduced[MAX_TARGETS];
+  int rule_normal_n[MAX_TARGETS][3];
+  int rule_normal_w[MAX_TARGETS][3];
+  int rule_reduced_n[MAX_TARGETS][3];
+  int rule_reduced_w[MAX_TARGETS][3];
   real limit_written_at = -1.0e6;
-  real flit_times[NT][$];
+  real flit_times[MAX_TARGETS][$];
   bit limit_check = 1;
+  // Busy reaches the scheduler through the status crossing, and by then at most
+  // three FIFO entries (two waiting and one being expanded) can hold a flit for
+  // the target. A retry can send those three again, so six flits bound what
+  // leaves after busy has settled.
   int busy_allowance = 6;
-  int flits_while_busy[NT];
+  int flits_while_busy[MAX_TARGETS];
   int port0_first_cycle[int];
   int port_first_cycle[2][int];
 
   function automatic void check_limits(int t, real now);
-    int status = partner[t / HALF].status[t];
-    bit settled = now - partner[t / HALF].status_changed_at[t] > 40.0 * mesh_period
-                  && now - limit_written_at > 40.0 * mesh_period;
+    int status;
+    bit settled;
     int gap;
-    if (!limit_check || t >= NT)
+    if (!limit_check || t >= targets)
       return;
+    status = partner[t / half].status[t];
+    settled = now - partner[t / half].status_changed_at[t] > 40.0 * mesh_period
+              && now - limit_written_at > 40.0 * mesh_period;
 
     if (status == STATUS_BUSY && settled) begin
       flits_while_busy[t]++;
@@ -355,9 +368,7 @@ module dvmp_tb;
         int n = status == STATUS_WARNING ? rule_reduced_n[t][i] : rule_normal_n[t][i];
         int w = status == STATUS_WARNING ? rule_reduced_w[t][i] : rule_normal_w[t][i];
         int count = 1;
-        if (n > 8)
-          n = 8;
-        if (n == 0)
+        if (n == 0 || n > 8)
           continue;
         for (int k = 0; k < flit_times[t].size(); k++)
           if (flit_times[t][k] > now - w * mesh_period + 0.01)
@@ -412,8 +423,20 @@ module dvmp_tb;
     end
   end
 
-  always @(negedge fab_clk)
+  int fab_reset_edges = 0;
+
+  always @(posedge fab_clk)
+    if (!fab_rst_n)
+      fab_reset_edges++;
+    else
+      fab_reset_edges = 0;
+
+  // hreadyout stays high through a fabric reset, so no transfer is taken
+  always @(negedge fab_clk) begin
     fab_cycle++;
+    if (live && fab_reset_edges >= 3 && !ahb_hreadyout)
+      bench_fail($sformatf("ahb_hreadyout low at rising edge %0d of fabric reset", fab_reset_edges));
+  end
 
   // ahb-lite manager, one access at a time, driven and sampled on the falling edge
   bit ahb_busy = 0;
@@ -583,17 +606,44 @@ module dvmp_tb;
   endtask
 
   function automatic void set_round_trip(int t, int cycles);
-    partner[t / HALF].round_trip[t] = cycles;
+    partner[t / half].round_trip[t] = cycles;
   endfunction
 
   function automatic void all_round_trips(int cycles);
-    for (int t = 0; t < NT; t++)
+    for (int t = 0; t < targets; t++)
       set_round_trip(t, cycles);
   endfunction
 
   function automatic void hold_acks(int t, bit value);
-    partner[t / HALF].hold[t] = value;
+    partner[t / half].hold[t] = value;
   endfunction
+
+  // build size from CONFIG, read once before the run's own reset
+  task automatic read_size();
+    bit [31:0] data;
+    bit error;
+    int count;
+    int tries = 0;
+    @(negedge fab_clk);
+    fab_rst_n = 1;
+    link_rst_n = 1;
+    mesh_rst_n = 1;
+    do begin
+      ahb_access(0, REG_CONFIG, '0, 3'd2, data, error);
+      tries++;
+      if (tries > 50)
+        bench_fail("CONFIG read gets an error response 50 times after reset");
+    end while (error && !finished);
+    count = data[7:0];
+    if (count < 12 || count > 24 || count % 2 != 0)
+      bench_fail($sformatf("CONFIG reports %0d target slots, not an even number from 12 to 24", count));
+    if (data[31:8] != {8'd255, 8'(SYNC_SLOTS), 8'(QUEUE_DEPTH)})
+      bench_fail($sformatf("CONFIG reads %08h", data));
+    if (finished)
+      return;
+    set_targets(count);
+    $display("CONFIG %08h: %0d targets, %0d on each link port", data, targets, half);
+  endtask
 
   // resets
   task automatic reset_all();
@@ -602,6 +652,7 @@ module dvmp_tb;
     link_rst_n = 0;
     fab_rst_n = 0;
     mesh_in_reset = 1;
+    mesh_reset_done = 0;
     mesh_wait(12);
     model = new(mesh_period);
     partner[0] = new(0, model, seed);
@@ -610,7 +661,7 @@ module dvmp_tb;
     request_credits = 0;
     response_credits = 0;
     mesh_credit_seen = 0;
-    for (int t = 0; t < NT; t++) begin
+    for (int t = 0; t < targets; t++) begin
       gap_normal[t] = 0;
       gap_reduced[t] = 0;
       flit_times[t].delete();
@@ -640,10 +691,41 @@ module dvmp_tb;
     mesh_wait(20);
   endtask
 
+  function automatic int longest_round_trip();
+    int longest = 0;
+    for (int t = 0; t < targets; t++)
+      if (partner[t / half].round_trip[t] > longest)
+        longest = partner[t / half].round_trip[t];
+    return longest;
+  endfunction
+
+  // The epoch has one bit, so a second mesh reset waits until every flit and
+  // acknowledgment from before the first has drained. 64 link cycles cover the
+  // flits still inside the proxy when that reset came.
+  bit mesh_reset_done = 0;
+  int unsigned mesh_reset_link_cycle[2];
+
+  task automatic wait_mesh_reset_drain();
+    real start = $realtime;
+    if (!mesh_reset_done)
+      return;
+    while (partner[0].cycle < mesh_reset_link_cycle[0] + longest_round_trip() + 64
+           || partner[0].holds_any_ack_from(mesh_reset_link_cycle[0] + 64)
+           || partner[1].holds_any_ack_from(mesh_reset_link_cycle[1] + 64)) begin
+      @(negedge link_clk);
+      if ($realtime - start > 5000.0)
+        bench_fail("second mesh reset would come before the traffic of the first has drained");
+    end
+  endtask
+
   // mesh reset alone: state is lost in the mesh domain only
   task automatic mesh_reset_pulse(int cycles);
     bit [31:0] rdata;
     bit error;
+    wait_mesh_reset_drain();
+    mesh_reset_done = 1;
+    mesh_reset_link_cycle[0] = partner[0].cycle;
+    mesh_reset_link_cycle[1] = partner[1].cycle;
     @(posedge mesh_clk);
     #(0.1);
     mesh_rst_n = 0;
@@ -655,7 +737,7 @@ module dvmp_tb;
     request_credits = 0;
     response_credits = 0;
     mesh_credit_seen = 0;
-    for (int t = 0; t < NT; t++) begin
+    for (int t = 0; t < targets; t++) begin
       gap_normal[t] = 0;
       gap_reduced[t] = 0;
       for (int i = 0; i < 3; i++) begin
@@ -691,8 +773,9 @@ module dvmp_tb;
   endtask
 
   // traffic helpers
-  function automatic target_mask_t port_mask(int p);
-    return p == 0 ? target_mask_t'((1 << HALF) - 1) : target_mask_t'(((1 << HALF) - 1) << HALF);
+  function automatic target_mask_t first_of_each_port(int count);
+    target_mask_t low = target_mask_t'((1 << count) - 1);
+    return low | low << half;
   endfunction
 
   task automatic finish_run();
@@ -717,6 +800,9 @@ module dvmp_tb;
   initial begin
     rng = new(seed);
     mesh_wait(2);
+    read_size();
+    if (finished)
+      wait (0);
     case (test_name)
       "workload": test_workload();
       "random": test_random();

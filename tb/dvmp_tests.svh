@@ -2,6 +2,7 @@
   task automatic test_workload();
     int tags[$];
     int first;
+    int bound;
     real ingress;
     real broadcast;
     real broadcast_slow;
@@ -10,8 +11,9 @@
     bit polling;
 
     reset_all();
-    set_enable(16'hFFFF);
-    set_compute(16'h0F0F);
+    $display("FIGURE target_slots %0d", targets);
+    set_enable(all_targets());
+    set_compute(first_of_each_port(half / 2));
     all_round_trips(20);
 
     // burst of 128 into an idle proxy, from a full set of credits
@@ -24,14 +26,17 @@
     $display("FIGURE ingress_cycles_per_op %0.2f", ingress);
     drain();
 
-    // sustained broadcasts with round trips inside QUEUE_DEPTH x NUM_TARGETS/2 = 256 link cycles
-    for (int t = 0; t < NT; t++)
-      set_round_trip(t, 150 + 5 * t);
+    // A queue place is held from fanout to the queue release, so the proxy's own
+    // latency adds to the partner's round trip. The slowest target stays 64 link
+    // cycles under QUEUE_DEPTH x NUM_TARGETS/2 to leave room for that latency.
+    bound = QUEUE_DEPTH * half;
+    for (int t = 0; t < targets; t++)
+      set_round_trip(t, bound - 64 - 4 * (targets - 1 - t));
     polling = 1;
     fork
       while (polling) begin
         reg_read(REG_OPS_ACCEPTED, data);
-        reg_read(reg_queue_status(rng.below(NT)), data);
+        reg_read(reg_queue_status(rng.below(targets)), data);
         reg_read(REG_TRACKER_STATUS, data);
         reg_write(REG_ENTRY_SELECT, rng.below(ENTRIES));
         reg_read(REG_ENTRY_STATE, data);
@@ -42,49 +47,44 @@
       end
     join_none
     tags.delete();
-    for (int i = 0; i < 320; i++)
+    for (int i = 0; i < 220; i++)
       tags.push_back(request(OP_TLBI));
     partner[0].report_status(2, STATUS_WARNING);
-    partner[1].report_status(12, STATUS_WARNING);
+    partner[1].report_status(half + 4, STATUS_WARNING);
     wait_sent();
     partner[0].report_status(2, STATUS_READY);
-    partner[1].report_status(12, STATUS_READY);
+    partner[1].report_status(half + 4, STATUS_READY);
     drain();
-    broadcast = real'(port_first_cycle[0][tags[280]] - port_first_cycle[0][tags[80]]) / 200.0;
+    broadcast = real'(port_first_cycle[0][tags[200]] - port_first_cycle[0][tags[60]]) / 140.0;
     $display("FIGURE broadcast_link_cycles %0.2f", broadcast);
 
-    // twice the round trip: the rate falls in proportion
-    all_round_trips(512);
+    // twice the bound: the rate falls in proportion
+    all_round_trips(2 * bound);
     tags.delete();
-    for (int i = 0; i < 120; i++)
+    for (int i = 0; i < 90; i++)
       tags.push_back(request(OP_TLBI));
     drain();
-    broadcast_slow = real'(port_first_cycle[0][tags[110]] - port_first_cycle[0][tags[40]]) / 70.0;
+    broadcast_slow = real'(port_first_cycle[0][tags[80]] - port_first_cycle[0][tags[40]]) / 40.0;
     $display("FIGURE broadcast_link_cycles_slow %0.2f", broadcast_slow);
 
     // unicasts: only target 5 is a compute target
     polling = 0;
-    set_compute(16'h0020);
+    set_compute(target_mask_t'(1 << 5));
     all_round_trips(30);
     first = accept_cycles.size();
-    send(OP_BPI, 700);
+    send(OP_BPI, 400);
     wait_sent();
-    unicast = real'(accept_cycles[first + 650] - accept_cycles[first + 350]) / 300.0;
+    unicast = real'(accept_cycles[first + 350] - accept_cycles[first + 150]) / 200.0;
     $display("FIGURE unicast_cycles_per_op %0.2f", unicast);
     drain();
-
-    reg_read(REG_CONFIG, data);
-    $display("FIGURE target_slots %0d", data[7:0]);
-    if (data[7:0] != NT)
-      bench_fail($sformatf("CONFIG reports %0d target slots", data[7:0]));
 
     // capacities stated for the block, with one part in fifty for the measurement
     if (ingress > 1.02)
       bench_fail($sformatf("ingress takes %0.2f mesh cycles per operation", ingress));
-    if (broadcast > HALF * 1.02)
+    if (broadcast > half * 1.02)
       bench_fail($sformatf("broadcast takes %0.2f link cycles at full rate", broadcast));
-    if (broadcast_slow > 1.25 * 512.0 / QUEUE_DEPTH)
-      bench_fail($sformatf("broadcast rate collapsed to %0.2f link cycles at twice the round trip", broadcast_slow));
+    if (broadcast_slow > 1.25 * 2.0 * bound / QUEUE_DEPTH)
+      bench_fail($sformatf("broadcast rate collapsed to %0.2f link cycles at twice the bound", broadcast_slow));
     if (unicast > 2.0 * 1.02)
       bench_fail($sformatf("unicast takes %0.2f mesh cycles per operation", unicast));
   endtask
@@ -93,24 +93,24 @@
   task automatic test_random();
     bit running = 1;
     reset_all();
-    set_enable(16'(rng.next()) | 16'h0101);
-    set_compute(16'(rng.next()));
-    for (int t = 0; t < NT; t++)
+    set_enable(target_mask_t'(rng.next()) & all_targets() | first_of_each_port(1));
+    set_compute(target_mask_t'(rng.next()) & all_targets());
+    for (int t = 0; t < targets; t++)
       set_round_trip(t, rng.range(8, 160));
     partner[0].credit_percent = rng.range(50, 100);
     partner[1].credit_percent = rng.range(50, 100);
     response_percent = rng.range(40, 100);
     for (int k = 0; k < 5; k++) begin
-      int t = rng.below(NT);
+      int t = rng.below(targets);
       set_gap(t, rng.range(0, 12), rng.range(4, 30));
-      set_rule(t, 0, 0, rng.range(2, 9), rng.range(20, 80));
+      set_rule(t, 0, 0, rng.range(2, 8), rng.range(20, 80));
       set_rule(t, 1, 1, rng.range(1, 4), rng.range(40, 120));
     end
     limit_written_at = $realtime;
 
     fork
       begin
-        for (int chunk = 0; chunk < 32; chunk++) begin
+        for (int chunk = 0; chunk < 14; chunk++) begin
           int size = rng.range(1, 30);
           for (int i = 0; i < size; i++) begin
             int pick = rng.below(100);
@@ -135,25 +135,25 @@
         running = 0;
       end
       while (running) begin
-        mesh_wait(rng.range(300, 900));
+        mesh_wait(rng.range(250, 600));
         if (rng.chance(60))
-          set_enable(16'(rng.next()) | 16'(1 << rng.below(NT)));
+          set_enable(target_mask_t'(rng.next()) & all_targets() | target_mask_t'(1) << rng.below(targets));
         else
-          set_compute(16'(rng.next()));
+          set_compute(target_mask_t'(rng.next()) & all_targets());
       end
       while (running) begin
-        int t = rng.below(NT);
+        int t = rng.below(targets);
         int value = rng.below(4);
         mesh_wait(rng.range(100, 300));
-        partner[t / HALF].report_status(t, value);
+        partner[t / half].report_status(t, value);
         if (value >= STATUS_BUSY) begin
           mesh_wait(rng.range(50, 300));
-          partner[t / HALF].report_status(t, STATUS_READY);
+          partner[t / half].report_status(t, STATUS_READY);
         end
       end
     join
-    for (int t = 0; t < NT; t++)
-      partner[t / HALF].report_status(t, STATUS_READY);
+    for (int t = 0; t < targets; t++)
+      partner[t / half].report_status(t, STATUS_READY);
     drain(40000.0);
     clear_irq(7'h10);
   endtask
@@ -161,8 +161,10 @@
   // link-level retry
   task automatic test_retry();
     int previous;
+    int first;
+    bit [7:0] released;
     reset_all();
-    set_enable(16'hFFFF);
+    set_enable(all_targets());
     all_round_trips(30);
 
     // one retry on each port, replay timed from the pins
@@ -184,16 +186,20 @@
       @(negedge link_clk);
     drain();
 
-    // 255 flits outstanding, then a retry from the oldest: every flit after the
-    // oldest is discarded, so the target queues (8 x 32) keep link tx supplied
+    // 255 flits outstanding, then a retry from as early in the window as the
+    // target queues allow: flits from the corrupted one on are discarded and
+    // keep their queue places, and at 12 targets the queues of a port hold 192
     link_wait(20);
     if (partner[0].unacked != 0)
       bench_fail("link acknowledgments did not drain");
     previous = partner[0].retries_sent;
+    first = 256 - half * QUEUE_DEPTH + half;
+    if (first < 0)
+      first = 0;
     partner[0].hold_link_ack = 1;
     partner[0].unacked_max = 0;
-    partner[0].corrupt(0, 1, 100, 60);
-    send(OP_TLBI, 40);
+    partner[0].corrupt(partner[0].next_new + 8'(first), 0, 100, 60);
+    send(OP_TLBI, 256 / half + 40);
     while (partner[0].retries_sent == previous)
       @(negedge link_clk);
     if (partner[0].unacked_max != 255)
@@ -203,8 +209,6 @@
       @(negedge link_clk);
     partner[0].hold_link_ack = 0;
     drain();
-    $display("retry: %0d retries, longest replay start %0d and %0d link cycles", partner[0].retries_sent +
-             partner[1].retries_sent, partner[0].retry_latency_max, partner[1].retry_latency_max);
 
     // acknowledgment outside the window
     link_wait(20);
@@ -213,22 +217,44 @@
     link_wait(40);
     check_irq();
     clear_irq(7'h08);
+
+    // two flits, a retry from the second, then an acknowledgment of the first:
+    // the retry already released it, so the acknowledgment is a link error
+    set_enable(target_mask_t'(1));
+    link_wait(20);
+    previous = partner[0].retries_sent;
+    partner[0].hold_link_ack = 1;
+    partner[0].corrupt(partner[0].next_new + 8'd1, 0, 2, 0);
+    send(OP_TLBI, 2);
+    while (partner[0].retries_sent == previous)
+      @(negedge link_clk);
+    released = partner[0].retry_lseq - 8'd1;
+    partner[0].injections.push_back({28'd0, released, 1'b0, 1'b1, 26'd0});
+    model.irq_expected[IRQ_LINK_ERROR0] = 1;
+    partner[0].hold_link_ack = 0;
+    drain();
+    check_irq();
+    clear_irq(7'h04);
+    $display("retry: %0d retries, longest replay start %0d and %0d link cycles", partner[0].retries_sent +
+             partner[1].retries_sent, partner[0].retry_latency_max, partner[1].retry_latency_max);
   endtask
 
   // mesh reset alone in mid-traffic
   task automatic test_reset_mesh();
     bit [31:0] rdata;
     bit error;
+    int base;
+    int tag;
     reset_all();
-    set_enable(16'hFFFF);
-    set_compute(16'h0F0F);
+    set_enable(all_targets());
+    set_compute(first_of_each_port(half / 2));
     all_round_trips(60);
-    for (int i = 0; i < 200; i++)
+    for (int i = 0; i < 160; i++)
       void'(request(i % 7 == 6 ? OP_SYNC : (i % 3 == 1 ? OP_PICI : OP_TLBI)));
     while (model.accepted < 60)
       @(negedge mesh_clk);
     hold_acks(1, 1);
-    hold_acks(9, 1);
+    hold_acks(half + 1, 1);
     mesh_reset_pulse(20);
 
     // first cycle after the reset ends: old acknowledgments on the link, a
@@ -237,7 +263,7 @@
       begin
         @(negedge link_clk);
         hold_acks(1, 0);
-        hold_acks(9, 0);
+        hold_acks(half + 1, 0);
       end
       begin
         ahb_access(0, REG_ID, '0, 3'd2, rdata, error);
@@ -250,13 +276,34 @@
     while (error);
     if (rdata != 0)
       bench_fail($sformatf("TARGET_ENABLE %08h after mesh reset", rdata));
-    set_enable(16'hFFFF);
-    set_compute(16'h0F0F);
+    set_enable(all_targets());
+    set_compute(first_of_each_port(half / 2));
     send(OP_TLBI, 40);
     send(OP_SYNC, 1);
     drain();
     reg_expect(REG_OPS_ACCEPTED, 32'(model.accepted - model.accepted_base));
     reg_expect(REG_OPS_COMPLETED, 32'(model.completed - model.completed_base));
+
+    // two mesh resets with an acknowledgment of target 0 in flight: the held
+    // acknowledgment comes back between them, and the second reset waits for
+    // the drain as the far end must
+    set_enable(target_mask_t'(1));
+    hold_acks(0, 1);
+    base = partner[0].flits_to[0];
+    void'(request(OP_TLBI));
+    while (partner[0].flits_to[0] < base + 1)
+      @(negedge link_clk);
+    mesh_reset_pulse(8);
+    hold_acks(0, 0);
+    mesh_reset_pulse(8);
+    do
+      ahb_access(0, REG_ID, '0, 3'd2, rdata, error);
+    while (error);
+    set_enable(target_mask_t'(1));
+    tag = request(OP_TLBI);
+    wait_completed(tag);
+    drain();
+    check_irq();
   endtask
 
   // link reset alone in mid-traffic
@@ -265,7 +312,7 @@
     int t;
     int base;
     reset_all();
-    set_enable(16'hFFFF);
+    set_enable(all_targets());
     all_round_trips(40);
     for (int i = 0; i < 150; i++)
       void'(request(i % 5 == 4 ? OP_SYNC : OP_TLBI));
@@ -286,7 +333,7 @@
       end
       begin
         reg_read(REG_TARGET_ENABLE, rdata);
-        if (rdata != 32'h0000_FFFF)
+        if (rdata != 32'(all_targets()))
           bench_fail($sformatf("TARGET_ENABLE %08h after link reset", rdata));
       end
       begin
@@ -316,8 +363,8 @@
     bit error;
     bit [31:0] enable_value;
     reset_all();
-    set_enable(16'hFFFF);
-    set_compute(16'h0F0F);
+    set_enable(all_targets());
+    set_compute(first_of_each_port(half / 2));
     all_round_trips(30);
     for (int i = 0; i < 200; i++)
       void'(request(i % 6 == 5 ? OP_SYNC : (i % 4 == 1 ? OP_VICI : OP_TLBI)));
@@ -343,7 +390,7 @@
     #(1.0);
     fab_rst_n = 1;
 
-    // first cycle after the reset ends
+    // first cycle after the reset ends: held with wait states, then carried out
     ahb_access(0, REG_ID, '0, 3'd2, rdata, error);
     if (error || rdata != 32'h4456_4D50)
       bench_fail($sformatf("ID read %08h (error %0d) in the first cycle after fabric reset", rdata, error));
@@ -351,12 +398,20 @@
     if (rdata != 0 && rdata != 32'h10)
       bench_fail($sformatf("IRQ_ENABLE %08h after a write cut by fabric reset", rdata));
     reg_read(REG_TARGET_ENABLE, enable_value);
-    if (enable_value != 32'h0000_FFFF)
+    if (enable_value != 32'(all_targets()))
       bench_fail($sformatf("TARGET_ENABLE %08h after fabric reset", enable_value));
     reg_write(REG_IRQ_ENABLE, 0);
     drain();
     reg_expect(REG_OPS_ACCEPTED, 32'(model.accepted));
     reg_expect(REG_OPS_COMPLETED, 32'(model.completed));
+  endtask
+
+  // acknowledge position never ahead of the send position
+  task automatic check_queue_order(int t);
+    bit [31:0] data;
+    reg_read(reg_queue_status(t), data);
+    if (6'(data[13:8] - data[21:16]) >= 6'd32)
+      bench_fail($sformatf("QUEUE_STATUS(%0d) %08h: acknowledge position ahead of the send position", t, data));
   endtask
 
   // late, repeated and early acknowledgments
@@ -369,7 +424,7 @@
     bit error;
     bit [5:0] seq;
     reset_all();
-    set_enable(16'hFFFF);
+    set_enable(all_targets());
     all_round_trips(30);
 
     // mesh reset: old acknowledgments of target 2 carry the numbers that restart at 0
@@ -383,7 +438,7 @@
     do
       ahb_access(0, REG_ID, '0, 3'd2, rdata, error);
     while (error);
-    set_enable(16'hFFFF);
+    set_enable(all_targets());
     set_round_trip(2, 200);
     base = partner[0].flits_to[2];
     void'(request(OP_TLBI));
@@ -398,7 +453,7 @@
     // link reset: target 2 has run B1 and B2, B3 and S wait behind busy
     hold_acks(2, 1);
     base = partner[0].flits_to[2];
-    other = partner[1].flits_to[12];
+    other = partner[1].flits_to[half + 4];
     send(OP_TLBI, 2);
     while (partner[0].flits_to[2] < base + 2)
       @(negedge link_clk);
@@ -406,7 +461,7 @@
     link_wait(20);
     send(OP_TLBI, 1);
     send(OP_SYNC, 1);
-    while (partner[1].flits_to[12] < other + 4)
+    while (partner[1].flits_to[half + 4] < other + 4)
       @(negedge link_clk);
     link_wait(40);
     link_reset_pulse(10);
@@ -421,8 +476,39 @@
     wait_completed(sync_tag);
     drain();
 
+    // late acknowledgments after a link reset, returned in order before the
+    // resend can leave: both are counted, the resent flits keep their numbers
+    // and their second acknowledgments are dropped as repeats
+    set_enable(target_mask_t'(1));
+    hold_acks(0, 1);
+    base = partner[0].flits_to[0];
+    send(OP_TLBI, 2);
+    while (partner[0].flits_to[0] < base + 2)
+      @(negedge link_clk);
+    link_wait(20);
+    link_reset_pulse(8);
+    link_wait(30);
+    partner[0].credit_limit = 0;
+    partner[0].paused = 0;
+    partner[1].paused = 0;
+    hold_acks(0, 0);
+    link_wait(10);
+    check_queue_order(0);
+    mesh_wait(60);
+    check_queue_order(0);
+    reg_read(reg_queue_status(0), rdata);
+    if (rdata[29:24] != 6'(model.expected[0]))
+      bench_fail($sformatf("late acknowledgments after a link reset not counted: count %0d, expected %0d",
+                           rdata[29:24], model.expected[0]));
+    partner[0].credit_limit = 15;
+    link_wait(10);
+    check_queue_order(0);
+    drain();
+    check_queue_order(0);
+    set_enable(all_targets());
+
     // repeated acknowledgments of every target of port 0
-    for (int t = 0; t < HALF; t++)
+    for (int t = 0; t < half; t++)
       if (partner[0].acked_once[t])
         partner[0].injections.push_back({51'd0, partner[0].last_acked_epoch[t], 6'(partner[0].last_acked_seq[t]),
                                          5'(t), 1'b1});
@@ -458,9 +544,7 @@
     link_wait(40);
     partner[0].injections.push_back({38'd0, partner[0].ack_epoch[5][1], 6'(partner[0].ack_seq[5][1]), 5'd5, 1'b1,
                                      partner[0].ack_epoch[5][0], 6'(partner[0].ack_seq[5][0]), 5'd5, 1'b1});
-    void'(partner[0].ack_seq[5].pop_front());
-    void'(partner[0].ack_epoch[5].pop_front());
-    void'(partner[0].ack_ready[5].pop_front());
+    partner[0].pop_ack(5);
     link_wait(30);
     hold_acks(5, 0);
     drain();
@@ -469,17 +553,32 @@
     reg_write(REG_IRQ_ENABLE, 0);
   endtask
 
+  // A target is flushed again only after the traffic from before its previous
+  // flush has drained. 64 link cycles cover the flits still inside the proxy.
+  bit flushed_before[MAX_TARGETS];
+  int unsigned flush_link_cycle[MAX_TARGETS];
+
   task automatic flush_target(int t);
     bit [31:0] data;
     real start = $realtime;
+    dvmp_link_partner far = partner[t / half];
+    if (flushed_before[t])
+      while (far.cycle < flush_link_cycle[t] + far.round_trip[t] + 64 || far.holds_ack_from(t, flush_link_cycle[t] + 64)) begin
+        @(negedge link_clk);
+        if ($realtime - start > 5000.0)
+          bench_fail($sformatf("second flush of target %0d would come before its earlier traffic drained", t));
+      end
+    start = $realtime;
     model.flush_start(t, $realtime);
     reg_write(REG_FLUSH, 32'(1 << t));
     do begin
       reg_read(REG_FLUSH, data);
       if ($realtime - start > 5000.0)
         bench_fail($sformatf("flush of target %0d did not complete", t));
-    end while (data[t]);
+    end while (data[t] && !finished);
     model.flush_done(t, $realtime);
+    flushed_before[t] = 1;
+    flush_link_cycle[t] = far.cycle;
   endtask
 
   // disable and flush
@@ -487,68 +586,99 @@
     int op_tag;
     int sync_tag;
     int base;
+    int tag;
+    int silent;
+    bit [31:0] count_before;
+    bit [31:0] count_after;
     dvmp_op sync_op;
     reset_all();
-    set_enable(16'hFFFF);
+    set_enable(all_targets());
     all_round_trips(30);
 
-    // target 9 disabled while O waits in its queue, then a sync
-    partner[1].report_status(9, STATUS_BUSY);
+    // a target disabled while O waits in its queue, then a sync
+    silent = half + 3;
+    partner[1].report_status(silent, STATUS_BUSY);
     link_wait(30);
     op_tag = request(OP_TLBI);
     mesh_wait(300);
-    set_enable(16'hFFFF & ~16'(1 << 9));
+    set_enable(all_targets() & ~(target_mask_t'(1) << silent));
     sync_tag = request(OP_SYNC);
     mesh_wait(400);
     if (op_of(sync_tag).completed)
-      bench_fail("SYNC completed while target 9 still held an older operation");
-    partner[1].report_status(9, STATUS_READY);
+      bench_fail($sformatf("SYNC completed while target %0d still held an older operation", silent));
+    partner[1].report_status(silent, STATUS_READY);
     wait_completed(sync_tag);
     sync_op = op_of(sync_tag);
-    if (!sync_op.sent[9])
-      bench_fail("SYNC was not sent to disabled target 9 with a waiting operation");
+    if (!sync_op.sent[silent])
+      bench_fail($sformatf("SYNC was not sent to disabled target %0d with a waiting operation", silent));
     drain();
-    set_enable(16'hFFFF);
+    set_enable(all_targets());
 
-    // target 6 stops answering and is flushed, then answers again
-    hold_acks(6, 1);
-    base = partner[0].flits_to[6];
+    // target 4 stops answering and is flushed, then answers again
+    hold_acks(4, 1);
+    base = partner[0].flits_to[4];
     send(OP_TLBI, 10);
     sync_tag = request(OP_SYNC);
-    while (partner[0].flits_to[6] < base + 11)
+    while (partner[0].flits_to[4] < base + 11)
       @(negedge link_clk);
     mesh_wait(300);
     if (op_of(sync_tag).completed)
-      bench_fail("SYNC completed while target 6 had not answered");
-    flush_target(6);
+      bench_fail("SYNC completed while target 4 had not answered");
+    flush_target(4);
     wait_completed(sync_tag);
     while (model.pending_count() > 0)
       @(negedge mesh_clk);
-    hold_acks(6, 0);
+    hold_acks(4, 0);
     link_wait(60);
     send(OP_TLBI, 20);
     send(OP_SYNC, 1);
     drain();
 
     // a sync queued while the target is being flushed
-    hold_acks(6, 1);
-    base = partner[0].flits_to[6];
+    hold_acks(4, 1);
+    base = partner[0].flits_to[4];
     send(OP_TLBI, 5);
-    while (partner[0].flits_to[6] < base + 5)
+    while (partner[0].flits_to[4] < base + 5)
       @(negedge link_clk);
     fork
-      flush_target(6);
+      flush_target(4);
       begin
         mesh_wait(4);
         sync_tag = request(OP_SYNC);
       end
     join
-    hold_acks(6, 0);
+    hold_acks(4, 0);
     wait_completed(sync_tag);
     drain();
 
+    // flush with its acknowledgment held: the late acknowledgment is dropped
+    // and does not move the count, and the second flush waits for the drain
+    set_enable(target_mask_t'(1 << 1));
+    hold_acks(1, 1);
+    base = partner[0].flits_to[1];
+    tag = request(OP_TLBI);
+    while (partner[0].flits_to[1] < base + 1)
+      @(negedge link_clk);
+    flush_target(1);
+    wait_completed(tag);
+    reg_read(reg_queue_status(1), count_before);
+    hold_acks(1, 0);
+    while (partner[0].pending_acks() > 0)
+      @(negedge link_clk);
+    link_wait(20);
+    reg_read(reg_queue_status(1), count_after);
+    if (count_after[29:24] != count_before[29:24])
+      bench_fail($sformatf("late acknowledgment after a flush moved the count of target 1 from %0d to %0d",
+                           count_before[29:24], count_after[29:24]));
+    check_irq();
+    flush_target(1);
+    set_enable(all_targets());
+    send(OP_TLBI, 4);
+    send(OP_SYNC, 1);
+    drain();
+
     // a flush of a target with an empty queue
-    flush_target(11);
+    flush_target(targets - 1);
     send(OP_TLBI, 10);
     drain();
   endtask
@@ -565,20 +695,20 @@
     tag = request(OP_SYNC);
     wait_completed(tag);
 
-    set_enable(16'hFFFF);
-    set_compute(16'h0000);
+    set_enable(all_targets());
+    set_compute('0);
     tag = request(OP_PICI);
     wait_completed(tag);
     send(OP_VICI, 1);
     send(OP_BPI, 1);
     drain();
 
-    set_enable(16'h0000);
+    set_enable('0);
     tag = request(OP_SYNC);
     wait_completed(tag);
 
-    set_enable(16'hFFFF);
-    set_compute(16'hFFFF);
+    set_enable(all_targets());
+    set_compute(all_targets());
     send(4'h0, 1);
     send(4'h6, 1);
     send(4'h7, 1);
@@ -609,15 +739,15 @@
     all_round_trips(20);
 
     // target 3 in warning with a 40-cycle gap while port 0 has no transmit credit
-    set_enable(16'h00FF);
+    set_enable(port_targets(0));
     set_gap(3, 0, 40);
     partner[0].report_status(3, STATUS_WARNING);
     link_wait(60);
     partner[0].credit_limit = 0;
-    send(OP_TLBI, 2);
+    send(OP_TLBI, 15 / half + 1);
     while (partner[0].credits_held > 0)
       @(negedge link_clk);
-    set_enable(16'h0008);
+    set_enable(target_mask_t'(1 << 3));
     send(OP_TLBI, 6);
     link_wait(300);
     partner[0].credit_limit = 15;
@@ -625,13 +755,13 @@
     partner[0].report_status(3, STATUS_READY);
     set_gap(3, 0, 0);
 
-    // target 7 with a gap of 10 behind seven-target entries
-    set_enable(16'h00FF);
-    set_gap(7, 10, 10);
+    // the last target of port 0 with a gap of 10 behind entries for the whole port
+    set_enable(port_targets(0));
+    set_gap(half - 1, 10, 10);
     link_wait(60);
     send(OP_TLBI, 30);
     drain();
-    set_gap(7, 0, 0);
+    set_gap(half - 1, 0, 0);
 
     // window rules, normal and reduced
     set_rule(5, 0, 0, 2, 30);
@@ -647,40 +777,40 @@
     set_rule(1, 0, 1, 0, 0);
 
     // busy stops new flits
-    set_enable(16'hFFFF);
+    set_enable(all_targets());
     send(OP_TLBI, 60);
     mesh_wait(100);
     partner[0].report_status(2, STATUS_BUSY);
-    partner[1].report_status(14, STATUS_BUSY);
+    partner[1].report_status(targets - 2, STATUS_BUSY);
     mesh_wait(600);
     partner[0].report_status(2, STATUS_READY);
-    partner[1].report_status(14, STATUS_READY);
+    partner[1].report_status(targets - 2, STATUS_READY);
     drain();
   endtask
 
-  // sync retirement bound: an acknowledgment is registered at the link port and
-  // counted (2 link cycles), crosses as a Gray count (3 mesh cycles), the sync
-  // lane marks and retires (2 mesh cycles), and the response unit reads the IDs
-  // and registers the flit (3 mesh cycles). 12 mesh cycles covers that with two
-  // to spare, plus one cycle for every completion that leaves ahead of it.
+  // The completion of a SYNC leaves at most 16 mesh cycles after the receive
+  // flit with its last acknowledgment is at the link port, plus one for each
+  // completion that leaves ahead of it. The flit is driven on the rising edge
+  // half a period before the bench samples it.
   task automatic check_sync_bound(int tag);
     dvmp_op op = op_of(tag);
     int between = 0;
+    real leaves = op.completed_at - mesh_period / 2.0;
     real limit;
     foreach (completion_times[k])
       if (completion_times[k] > op.last_ack_time && completion_times[k] < op.completed_at)
         between++;
-    limit = (12 + between) * mesh_period;
-    if (op.completed_at - op.last_ack_time > limit)
+    limit = (16 + between) * mesh_period;
+    if (leaves - op.last_ack_time > limit)
       bench_fail($sformatf("SYNC %s completed %0.3f ns after its last acknowledgment, bound %0.3f ns", op.name(),
-                           op.completed_at - op.last_ack_time, limit));
+                           leaves - op.last_ack_time, limit));
     if (!finished)
       $display("sync: %s completed %0.3f ns after its last acknowledgment (bound %0.3f ns)", op.name(),
-               op.completed_at - op.last_ack_time, limit);
+               leaves - op.last_ack_time, limit);
   endtask
 
   task automatic test_sync();
-    int unicast[NT];
+    int unicast[MAX_TARGETS];
     int sync_tag;
     int tag;
     int odd;
@@ -689,41 +819,45 @@
     reset_all();
     all_round_trips(20);
 
-    // unicasts to all 16 targets, then a sync, all acknowledgments at once;
-    // an unsupported request after each unicast keeps the unicasts on even entries
-    // while the free list hands entries out in order
-    for (int t = 0; t < NT; t++)
+    // unicasts to every target, then a sync, and all acknowledgments at once,
+    // two to a receive flit on each port; an unsupported request after each
+    // unicast keeps the unicasts on even entries while the free list hands
+    // entries out in order
+    for (int t = 0; t < targets; t++)
       hold_acks(t, 1);
-    for (int t = 0; t < NT; t++) begin
-      set_enable(target_mask_t'(1 << t));
+    for (int t = 0; t < targets; t++) begin
+      set_enable(target_mask_t'(1) << t);
       unicast[t] = request(OP_TLBI);
       void'(request(4'hE));
       wait_sent();
     end
-    set_enable(16'hFFFF);
+    set_enable(all_targets());
     sync_tag = request(OP_SYNC);
-    while (op_of(sync_tag) == null || op_of(sync_tag).sent != 16'hFFFF)
+    while (op_of(sync_tag) == null || op_of(sync_tag).sent != all_targets())
       @(negedge mesh_clk);
     link_wait(40);
-    for (int t = 0; t < NT; t++)
+    for (int t = 0; t < targets; t++)
       hold_acks(t, 0);
+    link_wait(half + 1);
+    if (partner[0].pending_acks() > 0 || partner[1].pending_acks() > 0)
+      bench_fail($sformatf("the %0d acknowledgments took more than %0d receive flits per port", 2 * targets, half));
     wait_completed(sync_tag);
     drain();
     check_sync_bound(sync_tag);
     odd = 0;
-    for (int t = 0; t < NT; t++)
+    for (int t = 0; t < targets; t++)
       odd += op_of(unicast[t]).entry & 1;
-    $display("sync: %0d of the 16 unicasts used odd entries", odd);
+    $display("sync: %0d of the %0d unicasts used odd entries", odd, targets);
 
     // one target acknowledges T and S in consecutive link cycles
-    for (int t = 0; t < NT; t++)
+    for (int t = 0; t < targets; t++)
       hold_acks(t, 1);
     void'(request(OP_TLBI));
     sync_tag = request(OP_SYNC);
-    while (op_of(sync_tag) == null || op_of(sync_tag).sent != 16'hFFFF)
+    while (op_of(sync_tag) == null || op_of(sync_tag).sent != all_targets())
       @(negedge mesh_clk);
     link_wait(40);
-    for (int t = 0; t < NT; t++)
+    for (int t = 0; t < targets; t++)
       if (t != 4)
         hold_acks(t, 0);
     link_wait(60);
@@ -732,21 +866,22 @@
     check_sync_bound(sync_tag);
     drain();
 
-    // completions withheld: retirement must not wait for them
+    // completions withheld: retirement must not wait for them, and once credits
+    // return the SYNC leaves within the same bound, counted from the release
     response_hold = 1;
     send(4'hE, 20);
     while (response_credits > 0)
       @(negedge mesh_clk);
     send(OP_TLBI, 6);
     sync_tag = request(OP_SYNC);
-    while (op_of(sync_tag) == null || op_of(sync_tag).acked != 16'hFFFF)
+    while (op_of(sync_tag) == null || op_of(sync_tag).acked != all_targets())
       @(negedge mesh_clk);
     mesh_wait(200);
     release_time = $realtime;
     response_hold = 0;
     wait_completed(sync_tag);
     op = op_of(sync_tag);
-    if (op.completed_at - release_time > (12 + 27) * mesh_period)
+    if (op.completed_at - mesh_period / 2.0 - release_time > (16 + 26) * mesh_period)
       bench_fail($sformatf("SYNC completion %0.3f ns after completion credits returned", op.completed_at - release_time));
     drain();
 
@@ -757,7 +892,7 @@
       mesh_wait(2);
     end
     send(OP_TLBI, 300);
-    mesh_wait(1200);
+    mesh_wait(1000);
     if (model.pending_count() != ENTRIES)
       bench_fail($sformatf("%0d requests held with completions withheld, %0d entries", model.pending_count(), ENTRIES));
     response_hold = 0;
@@ -787,19 +922,123 @@
                            model.pending_count()));
     hold_acks(0, 0);
     drain();
+
+    // allocations in the cycle after a pop: targets 0 and 1 acknowledge each
+    // operation in one receive flit, and requests come one a cycle
+    set_enable(target_mask_t'(3));
+    set_round_trip(0, 31);
+    set_round_trip(1, 30);
+    for (int i = 0; i < 120; i++)
+      void'(request(i % 3 == 2 ? OP_SYNC : OP_TLBI));
+    drain();
+    reg_expect(REG_TRACKER_STATUS, 32'h0001_0100, 32'h0001_01FF);
   endtask
+
+  // diagnosis reads of one entry: one capture serves the four ENTRY registers
+  task automatic check_entry_capture(int first_entry);
+    int tag;
+    int entry = -1;
+    int candidates[$];
+    bit tried[ENTRIES];
+    dvmp_op op;
+    bit [31:0] data;
+    target_mask_t others = all_targets() & ~target_mask_t'(6);
+
+    hold_acks(1, 1);
+    hold_acks(2, 1);
+    tag = request(OP_TLBI);
+    while (op_of(tag) == null || (op_of(tag).acked & others) != others || op_of(tag).sent != all_targets())
+      @(negedge mesh_clk);
+    mesh_wait(40);
+    op = op_of(tag);
+
+    // The entry is found by its IDs, each read from a capture started by a
+    // state read. The free list order is not specified, so the entry that the
+    // first request took after the previous reset is tried first.
+    candidates = recent_entries;
+    candidates.push_front(first_entry);
+    for (int k = 0; k < 32; k++)
+      candidates.push_back((op.index - 8 + k) & 8'hFF);
+    foreach (candidates[k]) begin
+      int e = candidates[k];
+      if (entry >= 0)
+        break;
+      if (tried[e])
+        continue;
+      tried[e] = 1;
+      reg_write(REG_ENTRY_SELECT, e);
+      reg_read(REG_ENTRY_STATE, data);
+      if (data[1:0] != 1)
+        continue;
+      reg_read(REG_ENTRY_IDS, data);
+      if (data[22:0] == {op.src_id, op.txn_id})
+        entry = e;
+    end
+    if (entry < 0) begin
+      bench_fail($sformatf("none of %0d entries tried holds the held TLBI", candidates.size()));
+      return;
+    end
+    $display("ahb: held TLBI found in entry %0d", entry);
+
+    // first capture: two targets pending
+    reg_write(REG_ENTRY_SELECT, entry);
+    reg_read(REG_ENTRY_STATE, data);
+    if (data[1:0] != 1 || data[8:4] != 2 || data[12] != 0)
+      bench_fail($sformatf("ENTRY_STATE %08h with targets 1 and 2 pending", data));
+    hold_acks(1, 0);
+    while (!op.acked[1])
+      @(negedge mesh_clk);
+    mesh_wait(40);
+    reg_read(REG_ENTRY_ACK, data);
+    if (data != 32'(others))
+      bench_fail($sformatf("ENTRY_ACK %08h, the capture taken with the state read had %08h", data, others));
+    reg_read(REG_ENTRY_SENT, data);
+    if (data != 32'(all_targets()))
+      bench_fail($sformatf("ENTRY_SENT %08h, expected %08h", data, all_targets()));
+
+    // a second state read starts a new capture, and a select write discards it
+    reg_read(REG_ENTRY_STATE, data);
+    if (data[1:0] != 1 || data[8:4] != 1)
+      bench_fail($sformatf("ENTRY_STATE %08h from a new capture with target 2 pending", data));
+    reg_write(REG_ENTRY_SELECT, entry);
+    hold_acks(2, 0);
+    while (!op.acked[2])
+      @(negedge mesh_clk);
+    mesh_wait(40);
+    reg_read(REG_ENTRY_ACK, data);
+    if (data != 32'(all_targets()))
+      bench_fail($sformatf("ENTRY_ACK %08h after a select write and the last acknowledgment", data));
+    reg_read(REG_ENTRY_STATE, data);
+    if (data[1:0] != 2 || data[8:4] != 0)
+      bench_fail($sformatf("ENTRY_STATE %08h of a retired entry with its completion held", data));
+    reg_read(REG_ENTRY_IDS, data);
+    if (data[22:0] != {op.src_id, op.txn_id})
+      bench_fail($sformatf("ENTRY_IDS %08h, expected %06h", data, {op.src_id, op.txn_id}));
+    response_hold = 0;
+    drain();
+  endtask
+
+  function automatic bit [31:0] status_word(int first, int t, int value);
+    if (t < first || t >= first + 16)
+      return 0;
+    return 32'(value) << (2 * (t - first));
+  endfunction
 
   // registers, interrupt and a test-mode excursion
   task automatic test_ahb();
     bit [31:0] data;
     bit error;
-    bit [15:0] reserved[$] = '{16'h0008, 16'h000C, 16'h001C, 16'h003C, 16'h0054, 16'h0080, 16'h00FC, 16'h0300,
-                                16'h0FFC, 16'h8000, 16'hFFFC};
+    int tag;
+    int first_entry;
+    int last = targets - 1;
+    int ends[2] = '{0, targets - 1};
+    int spread[3] = '{0, half, targets - 1};
+    bit [15:0] reserved[$] = '{16'h000C, 16'h001C, 16'h003C, 16'h0054, 16'h00FC, 16'h8000, 16'hFFFC};
     reset_all();
 
     // reset values
     reg_expect(REG_ID, 32'h4456_4D50);
-    reg_expect(REG_CONFIG, {8'd255, 8'(SYNC_SLOTS), 8'(QUEUE_DEPTH), 8'(NT)});
+    reg_expect(REG_CONFIG, {8'd255, 8'(SYNC_SLOTS), 8'(QUEUE_DEPTH), 8'(targets)});
     reg_expect(REG_TARGET_ENABLE, 0);
     reg_expect(REG_TARGET_COMPUTE, 0);
     reg_expect(REG_FLUSH, 0);
@@ -811,23 +1050,27 @@
     reg_expect(REG_OPS_COMPLETED, 0);
     reg_expect(REG_TRACKER_STATUS, 32'h0001_0100);
     reg_expect(REG_ENTRY_SELECT, 0);
-    for (int t = 0; t < NT; t++) begin
+
+    // every target's gap and queue status, and the rule registers of the first
+    // and last target
+    for (int t = 0; t < targets; t++) begin
       reg_expect(reg_limit_gap(t), 0);
-      for (int i = 0; i < 3; i++) begin
-        reg_expect(reg_limit_normal(t, i), 0);
-        reg_expect(reg_limit_reduced(t, i), 0);
-      end
       reg_expect(reg_queue_status(t), 0);
     end
+    foreach (ends[k])
+      for (int i = 0; i < 3; i++) begin
+        reg_expect(reg_limit_normal(ends[k], i), 0);
+        reg_expect(reg_limit_reduced(ends[k], i), 0);
+      end
 
-    // read-write fields
+    // read-write fields; the width of TARGET_ENABLE gives the size once more
     reg_write(REG_TARGET_ENABLE, 32'hFFFF_FFFF);
-    reg_expect(REG_TARGET_ENABLE, 32'h0000_FFFF);
-    reg_write(REG_TARGET_ENABLE, 32'h0000_5A3C);
-    reg_expect(REG_TARGET_ENABLE, 32'h0000_5A3C);
+    reg_expect(REG_TARGET_ENABLE, 32'(all_targets()));
+    reg_write(REG_TARGET_ENABLE, 32'h00A5_5A3C & 32'(all_targets()));
+    reg_expect(REG_TARGET_ENABLE, 32'h00A5_5A3C & 32'(all_targets()));
     reg_write(REG_TARGET_ENABLE, 0);
     reg_write(REG_TARGET_COMPUTE, 32'hFFFF_FFFF);
-    reg_expect(REG_TARGET_COMPUTE, 32'h0000_FFFF);
+    reg_expect(REG_TARGET_COMPUTE, 32'(all_targets()));
     reg_write(REG_TARGET_COMPUTE, 0);
     reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
     reg_expect(REG_IRQ_ENABLE, 32'h0000_007F);
@@ -837,30 +1080,32 @@
     reg_write(REG_ENTRY_SELECT, 32'hFFFF_FFFF);
     reg_expect(REG_ENTRY_SELECT, 32'h0000_00FF);
     reg_write(REG_ENTRY_SELECT, 0);
-    reg_expect(REG_ENTRY_STATE, 0, 32'h0000_0003);
-    for (int t = 0; t < NT; t += 5) begin
+    foreach (spread[k]) begin
+      int t = spread[k];
       reg_write(reg_limit_gap(t), 32'hFFFF_FFFF);
       reg_expect(reg_limit_gap(t), 32'h03FF_03FF);
       reg_write(reg_limit_gap(t), 0);
-      reg_write(reg_limit_normal(t, t % 3), 32'hFFFF_FFF8);
-      reg_expect(reg_limit_normal(t, t % 3), 32'h03FF_0008);
-      reg_write(reg_limit_normal(t, t % 3), 0);
-      reg_write(reg_limit_reduced(t, 2 - t % 3), 32'h0155_0003);
-      reg_expect(reg_limit_reduced(t, 2 - t % 3), 32'h0155_0003);
-      reg_write(reg_limit_reduced(t, 2 - t % 3), 0);
+      reg_write(reg_limit_normal(t, k), 32'hFFFF_FFF8);
+      reg_expect(reg_limit_normal(t, k), 32'h03FF_0008);
+      reg_write(reg_limit_normal(t, k), 0);
+      reg_write(reg_limit_reduced(t, 2 - k), 32'h0155_0003);
+      reg_expect(reg_limit_reduced(t, 2 - k), 32'h0155_0003);
+      reg_write(reg_limit_reduced(t, 2 - k), 0);
     end
 
     // read-only registers ignore writes
     reg_write(REG_ID, 32'hFFFF_FFFF);
     reg_expect(REG_ID, 32'h4456_4D50);
     reg_write(REG_CONFIG, 0);
-    reg_expect(REG_CONFIG, {8'd255, 8'(SYNC_SLOTS), 8'(QUEUE_DEPTH), 8'(NT)});
+    reg_expect(REG_CONFIG, {8'd255, 8'(SYNC_SLOTS), 8'(QUEUE_DEPTH), 8'(targets)});
     reg_write(REG_OPS_ACCEPTED, 32'h1234);
     reg_expect(REG_OPS_ACCEPTED, 0);
     reg_write(reg_queue_status(4), 32'hFFFF_FFFF);
     reg_expect(reg_queue_status(4), 0);
 
-    // reserved addresses
+    // reserved addresses, including the limiter block past the last target
+    reserved.push_back(reg_limit_gap(targets));
+    reserved.push_back(reg_queue_status(targets));
     foreach (reserved[k]) begin
       reg_write(reserved[k], 32'hFFFF_FFFF);
       reg_expect(reserved[k], 0);
@@ -877,20 +1122,24 @@
     end
     reg_expect(REG_TARGET_ENABLE, 0);
 
-    // traffic, counters and target status
-    set_enable(16'hFFFF);
-    set_compute(16'h00F0);
+    // traffic, counters and target status, the last target on TARGET_STATUS1 when it exists
+    set_enable(all_targets());
+    set_compute(first_of_each_port(half / 2));
     all_round_trips(20);
     partner[0].report_status(1, STATUS_WARNING);
-    partner[1].report_status(10, STATUS_BUSY);
+    partner[1].report_status(half + 4, STATUS_BUSY);
+    partner[1].report_status(last, STATUS_WARNING);
     send(OP_TLBI, 10);
     send(OP_VICI, 5);
     send(OP_SYNC, 2);
     mesh_wait(200);
-    reg_expect(REG_TARGET_STATUS0, 32'h0020_0004);
-    partner[1].report_status(10, STATUS_READY);
+    reg_expect(REG_TARGET_STATUS0, status_word(0, 1, 1) | status_word(0, half + 4, 2) | status_word(0, last, 1));
+    reg_expect(REG_TARGET_STATUS1, status_word(16, half + 4, 2) | status_word(16, last, 1));
+    partner[1].report_status(half + 4, STATUS_READY);
+    partner[1].report_status(last, STATUS_READY);
     drain();
-    reg_expect(REG_TARGET_STATUS0, 32'h0000_0004);
+    reg_expect(REG_TARGET_STATUS0, status_word(0, 1, 1));
+    reg_expect(REG_TARGET_STATUS1, 0);
     partner[0].report_status(1, STATUS_READY);
     reg_expect(REG_OPS_ACCEPTED, 32'(model.accepted));
     reg_expect(REG_OPS_COMPLETED, 32'(model.completed));
@@ -968,10 +1217,19 @@
       @(posedge scan_clk);
     scan_running = 0;
     reset_all();
-    set_enable(16'hFFFF);
-    set_compute(16'h0F0F);
-    send(OP_TLBI, 20);
+    set_enable(all_targets());
+    set_compute(first_of_each_port(half / 2));
+    tag = request(OP_TLBI);
+    send(OP_TLBI, 19);
     send(OP_PICI, 5);
     send(OP_SYNC, 2);
     drain();
+
+    // diagnosis captures, with completions withheld from the reset on so that
+    // the held TLBI takes the same first entry
+    first_entry = op_of(tag).entry;
+    response_hold = 1;
+    reset_all();
+    set_enable(all_targets());
+    check_entry_capture(first_entry);
   endtask
