@@ -21,10 +21,15 @@ proc srams {master {port ""}} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
+# A west-facing SRAM moves 32 nm east of the grid, which puts its pin column
+# between two M5 tracks as on a mirrored one. With the pins on a track, the
+# router dropped every pin's via into that one track, and the mask macros were
+# left with 600 shorts and spacing faults.
 proc place_sram {inst x y orientation} {
   global dbu
   $inst setOrient $orientation
-  $inst setLocation [expr {int(floor($x / 0.432 + 1e-6)) * 432 * $dbu / 1000}] [expr {int(floor($y / 2.16 + 1e-6)) * 2160 * $dbu / 1000}]
+  set shift [expr {$orientation eq "R0" ? 32 * $dbu / 1000 : 0}]
+  $inst setLocation [expr {int(floor($x / 0.432 + 1e-6)) * 432 * $dbu / 1000 + $shift}] [expr {int(floor($y / 2.16 + 1e-6)) * 2160 * $dbu / 1000}]
   $inst setPlacementStatus FIRM
 }
 

@@ -10,22 +10,31 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # supply grid
 # Rails on M1 and M2 at every row edge, M5 straps upright and M6 straps across,
-# both at 5.4 um, and M6 as the block's supply pins. An SRAM (3 mW) takes about
-# 4.3 mA through its M4 rails and the M5 straps above it, which gives well
-# under 1% of drop at 5.4 um between feeds. The SRAMs' rails join M5 over them.
+# both at 5.4 um, then M7 to M9 above them up to the supply pins on M9, where
+# the package feeds the block. An SRAM (3 mW) takes about 4.3 mA through its
+# M4 rails and the M5 straps above it. The SRAMs' rails join M5 over them.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-define_pdn_grid -name core -voltage_domains CORE -pins M6
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 21.6 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+
+# The default via arrays between M6 and M7, and between M8 and M9, break the
+# cut spacing of the kit's rules, so their cuts are spread.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram.* fakeregfile.*} -halo {2 2 2 2}
 add_pdn_connect -grid srams -layers {M4 M5}

@@ -121,20 +121,22 @@ set sides {
 }
 set misplaced {}
 set pin_layers {}
+# Supply pins stand on M9, which the grid may use, so only signal pins count.
 foreach term [$block getBTerms] {
   set name [$term getName]
   set side ""
+  set special [[$term getNet] isSpecial]
   foreach pin [$term getBPins] {
     foreach shape [$pin getBoxes] {
       set layer [[$shape getTechLayer] getName]
-      dict set pin_layers $layer 1
+      if {!$special} { dict set pin_layers $layer 1 }
       set x [um [expr {([$shape xMin] + [$shape xMax]) / 2}]]
       set y [um [expr {([$shape yMin] + [$shape yMax]) / 2}]]
       if {abs($y - $die_top) < 1} { set side north } elseif {abs($y - $die_bottom) < 1} { set side south } \
       elseif {abs($x - $die_left) < 1} { set side west } elseif {abs($x - $die_right) < 1} { set side east }
     }
   }
-  if {[[$term getNet] isSpecial]} continue
+  if {$special} continue
   set expected ""
   foreach {pattern edge} $sides {
     if {[regexp $pattern $name]} { set expected $edge; break }
