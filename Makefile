@@ -1,4 +1,4 @@
-# dvmp: synthesis, layout through global placement, and its checks
+# dvmp: synthesis, layout to GDS, and its checks
 # The programs behind each step are named in tools/tools.mk.
 
 FLOW := build/flow
@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place equivalence early check-floorplan picture ci ci-flow clean-flow bench occ xcheck model
+.PHONY: synth floorplan place cts route gds clock-report clock-report-final signoff equivalence early check-floorplan picture ci ci-flow clean-flow bench occ xcheck model
 
 synth: $(FLOW)/synth/dvmp.v
 
@@ -31,9 +31,41 @@ $(FLOW)/5_stitch.odb: $(FLOW)/4_place.odb flow/scan_stitch.tcl
 $(FLOW)/placed.odb: $(FLOW)/5_stitch.odb flow/repair.tcl $(CONSTRAINTS)
 	$(call layout,flow/repair.tcl,placed)
 
+$(FLOW)/6_cts.odb: $(FLOW)/placed.odb flow/cts.tcl $(CONSTRAINTS)
+	$(call layout,flow/cts.tcl,6_cts)
+
+$(FLOW)/final/dvmp.odb: $(FLOW)/6_cts.odb flow/route.tcl $(CONSTRAINTS)
+	$(call layout,flow/route.tcl,7_route)
+
+$(FLOW)/final/dvmp.gds: $(FLOW)/final/dvmp.odb flow/gds.py
+	FLOW_DIR=$(FLOW) klayout -zz -r flow/gds.py > $(FLOW)/gds.log 2>&1 || { tail -20 $(FLOW)/gds.log; exit 1; }
+
 floorplan: $(FLOW)/2_power.odb
 
 place: $(FLOW)/placed.odb
+
+cts: $(FLOW)/6_cts.odb
+
+route: $(FLOW)/final/dvmp.odb
+
+gds: $(FLOW)/final/dvmp.gds
+
+# insertion delay and skew of each domain, in func and capture, at both corners
+CLOCK_CASES := func/SS func/FF capture/SS capture/FF
+clock_report = mkdir -p $(FLOW)/clock && $(foreach case,$(CLOCK_CASES),CLOCK_DEF=$(1) CLOCK_MODE=$(patsubst %/,%,$(dir $(case))) \
+  CLOCK_CORNER=$(notdir $(case)) CLOCK_REPORT=$(FLOW)/clock/$(2)_$(subst /,_,$(case)).txt \
+  openroad -no_init -exit tests/clock/insertion.tcl > $(FLOW)/clock/$(2)_$(subst /,_,$(case)).log 2>&1 \
+  || { tail -20 $(FLOW)/clock/$(2)_$(subst /,_,$(case)).log; exit 1; }; ) cat $(FLOW)/clock/$(2)_*.txt
+
+clock-report: $(FLOW)/6_cts.odb
+	$(call clock_report,$(FLOW)/6_cts.def,cts)
+
+clock-report-final: $(FLOW)/final/dvmp.odb
+	$(call clock_report,$(FLOW)/final/dvmp.def,final)
+
+# the whole sign-off on the routed design
+signoff: $(FLOW)/final/dvmp.gds
+	signoff run signoff/dvmp.toml --out build/signoff/full
 
 equivalence: $(FLOW)/equivalence/pass
 

@@ -4,16 +4,28 @@ file mkdir $out/reports
 set_thread_count 8
 
 # slow corner, all three flavours, then the SRAM views
-foreach vt {RVT LVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
+# Stages from the clock tree on set fast_corner before this file, and then
+# time hold at the fast corner too. The SRAMs have one typical view for both.
 set sram_masters {fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46 fakeram_256x128}
-foreach master $sram_masters {
-  read_liberty $platform/lib/NLDM/$master.lib
+proc read_corner {corner letters args} {
+  global platform sram_masters
+  foreach vt {RVT LVT SLVT} {
+    read_liberty {*}$args $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${letters}_nldm_211120.lib.gz
+    read_liberty {*}$args $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${letters}_nldm_220122.lib.gz
+    read_liberty {*}$args $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${letters}_nldm_211120.lib.gz
+    read_liberty {*}$args $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${letters}_nldm_211120.lib.gz
+    read_liberty {*}$args $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${letters}_nldm_220123.lib
+  }
+  foreach master $sram_masters {
+    read_liberty {*}$args $platform/lib/NLDM/$master.lib
+  }
+}
+if {[info exists fast_corner]} {
+  define_corners slow fast
+  read_corner slow SS -corner slow
+  read_corner fast FF -corner fast
+} else {
+  read_corner slow SS
 }
 
 proc read_stage {name} {
