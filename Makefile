@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route gds clock-report clock-report-final signoff equivalence early check-floorplan picture ci ci-flow clean-flow bench occ xcheck model
+.PHONY: check-scan views synth floorplan place cts route gds clock-report clock-report-final signoff equivalence early check-floorplan picture ci ci-flow clean-flow bench occ xcheck model
 
 synth: $(FLOW)/synth/dvmp.v
 
@@ -101,3 +101,12 @@ ci: bench occ xcheck ci-flow
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# scan shift through every chain, and the chain description
+check-scan: $(FLOW)/placed.odb
+	sh tests/scan/run.sh $(FLOW)/placed.v
+
+$(FLOW)/views/dvmp.scan: $(FLOW)/placed.odb views/scan_chains.tcl
+	FLOW_DIR=$(FLOW) openroad -no_init -exit views/scan_chains.tcl
+
+views: $(FLOW)/views/dvmp.scan

@@ -15,4 +15,5 @@ step layout make place
 step equivalence make equivalence
 step constraints make early
 step floorplan make check-floorplan
+step scan make check-scan
 echo "flow passed in $(( $(date +%s) - started )) s"
