@@ -43,10 +43,10 @@ Broadcast time  Each port sends one flit per target of its half, one    6 link c
                 per link cycle, and the two ports work in parallel. A
                 broadcast takes NUM_TARGETS/2 link cycles.
 Round trip      A queue place is held from fanout until the             192 link cycles (175 ns)
-                acknowledgment is collected. Broadcasts keep full rate
-                while the round trip to the slowest target is at most
-                QUEUE_DEPTH x NUM_TARGETS/2 link cycles. Beyond that
-                the rate falls in proportion to the round trip.
+                acknowledgment is collected. Broadcasts keep full rate  less the proxy's own
+                while a place is held for at most QUEUE_DEPTH x         latency
+                NUM_TARGETS/2 link cycles. Beyond that the rate falls
+                in proportion to the round trip.
 Unicast rate    The payload macro has one port, and each unicast needs  one per two mesh cycles
                 one write and one read of it.
 Ingress burst   One operation per mesh cycle while credits and free     1 mesh cycle per operation
@@ -54,6 +54,15 @@ Ingress burst   One operation per mesh cycle while credits and free     1 mesh c
 Macro area      2 x 702 (payload) + 4 x 281 (masks) + 6 x 102 (FIFO)    5,950 um2
                 + 2 x 1,404 (replay) um2, from the LEF outlines.
 ==============  ======================================================  ==========================
+
+The time a place is held is the round trip at the pins plus the proxy's own
+latency: from fanout to the flit at the pin, and from the acknowledgment at the
+pin to the queue release. At 16 targets an idle proxy adds 21 to 28 link cycles
+(measured in simulation of the RTL at commit 027f534). When the targets of one
+broadcast acknowledge at different times, the collector needs one take for
+each, one per bank a cycle, and the release then waits up to about 60 link
+cycles in the same measurement. The bound on the round trip at the pins is
+therefore about 46 link cycles below QUEUE_DEPTH x NUM_TARGETS/2.
 
 The workload run of the testbench measures ``ingress_cycles_per_op`` on a
 burst of 128 TLB invalidations into an idle proxy, and
