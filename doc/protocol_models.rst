@@ -247,6 +247,16 @@ matter. Positions and sequence numbers are those of the small models.
    rewind. One whose number lies between the expected number and that mark is
    dropped as late without an error, and ``ACK_AHEAD`` is set only beyond it.
 
+   The specification settles this case differently, and the RTL follows the
+   specification: a late acknowledgment whose number is the expected one is
+   counted, because the target did receive the operation, and a queue place is
+   released only once its operation has been sent since the last rewind
+   ("DVM message proxy interface", section Where requests meet). The
+   operation may be sent again, and its second acknowledgment is dropped as a
+   repeat. The message model still checks its own rule, not this one, so the
+   specification's rule rests on the testbench (``test=late_acks``,
+   ``test=reset_link``) alone.
+
 2. An acknowledgment from two mesh resets back (message model, two faults).
 
    ::
@@ -261,6 +271,11 @@ matter. Positions and sequence numbers are those of the small models.
    a mesh reset until the previous epoch has drained, that is, until every
    flit of the previous epoch has been link acknowledged and no acknowledgment
    of it can still arrive (a wait of the longest acknowledgment round trip).
+
+   The specification makes this a rule of use instead: a second mesh reset is
+   not applied until the traffic of the first has drained ("DVM message proxy
+   interface", section Reset of one domain). The proxy does not hold its
+   handshake, and the model's rule is not in the RTL.
 
 3. A second flush ahead of a late acknowledgment (message model, two faults).
 
