@@ -122,11 +122,10 @@ foreach port {scan_clk} {
 }
 
 # port budgets on the built tree
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+# Setting the func mode anew drops the constraints read before the tree.
+read_modes
 
-# repair at both corners
+# repair in both modes at both corners
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin 10

@@ -61,12 +61,16 @@ place_sram $payload0 [expr {$middle - 30.0 - 16.72}] [expr {$core_top - 42.0}] M
 place_sram $payload1 [expr {$middle + 30.0}] [expr {$core_top - 42.0}] R0
 
 # sent and acknowledge masks, two on each side of the collector in the middle
+# The two masks of a side stand 12 um apart. Stacked closer, they made a wall
+# of 68 um that left east-west routes only M6 above them, and global routing
+# overflowed there.
 set mask_middle [expr {($core_bottom + $link_band + $core_top) / 2}]
+set mask_gap 12.0
 lassign [srams fakeregfile_128x64] mask0 mask1 mask2 mask3
-place_sram $mask0 [expr {$middle - 20.0 - 8.36}] [expr {$mask_middle + 1.0}] MY
-place_sram $mask1 [expr {$middle - 20.0 - 8.36}] [expr {$mask_middle - 1.0 - 33.6}] MY
-place_sram $mask2 [expr {$middle + 20.0}] [expr {$mask_middle + 1.0}] R0
-place_sram $mask3 [expr {$middle + 20.0}] [expr {$mask_middle - 1.0 - 33.6}] R0
+place_sram $mask0 [expr {$middle - 20.0 - 8.36}] [expr {$mask_middle + $mask_gap / 2}] MY
+place_sram $mask1 [expr {$middle - 20.0 - 8.36}] [expr {$mask_middle - $mask_gap / 2 - 33.6}] MY
+place_sram $mask2 [expr {$middle + 20.0}] [expr {$mask_middle + $mask_gap / 2}] R0
+place_sram $mask3 [expr {$middle + 20.0}] [expr {$mask_middle - $mask_gap / 2 - 33.6}] R0
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && ![$inst isPlaced]} {

@@ -8,17 +8,22 @@ set_thread_count 8
 # time hold at the fast corner too. The SRAMs have one typical view for both.
 set sram_masters {fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46 fakeram_256x128}
 proc read_corner {corner letters args} {
-  global platform sram_masters
+  global platform sram_masters corner_files
+  set files {}
   foreach vt {RVT LVT SLVT} {
-    read_liberty {*}$args $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${letters}_nldm_211120.lib.gz
-    read_liberty {*}$args $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${letters}_nldm_220122.lib.gz
-    read_liberty {*}$args $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${letters}_nldm_211120.lib.gz
-    read_liberty {*}$args $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${letters}_nldm_211120.lib.gz
-    read_liberty {*}$args $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${letters}_nldm_220123.lib
+    lappend files $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${letters}_nldm_211120.lib.gz
+    lappend files $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${letters}_nldm_220122.lib.gz
+    lappend files $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${letters}_nldm_211120.lib.gz
+    lappend files $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${letters}_nldm_211120.lib.gz
+    lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${letters}_nldm_220123.lib
   }
   foreach master $sram_masters {
-    read_liberty {*}$args $platform/lib/NLDM/$master.lib
+    lappend files $platform/lib/NLDM/$master.lib
   }
+  foreach file $files {
+    read_liberty {*}$args $file
+  }
+  dict set corner_files $corner $files
 }
 if {[info exists fast_corner]} {
   define_corners slow fast
@@ -37,4 +42,23 @@ proc save_stage {name} {
   global out
   write_db $out/$name.odb
   write_def $out/$name.def
+}
+
+# func and capture after the tree
+# Capture mode times paths that func mode holds off by case analysis (the
+# scan-mode reset path among them), so both modes are repaired together, each
+# at both corners.
+proc read_modes {} {
+  global corner_files
+  set ::clock_tree_built 1
+  set_mode func
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+  read_sdc -mode capture constraints/capture.sdc
+  foreach corner {slow fast} {
+    define_scene capture_$corner -mode capture -liberty [dict get $corner_files $corner]
+  }
+  set_mode capture
+  set_propagated_clock [all_clocks]
+  set_mode func
 }

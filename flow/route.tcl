@@ -1,9 +1,7 @@
 set fast_corner 1
 source flow/platform.tcl
 read_stage 6_cts
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+read_modes
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
@@ -33,10 +31,14 @@ global_route -end_incremental
 
 # reports before detailed routing
 estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $out/reports/global_setup.txt
 report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} > $out/reports/global_hold.txt
-report_worst_slack -max > $out/reports/global_slack.txt
-report_worst_slack -min >> $out/reports/global_slack.txt
+foreach mode {func capture} {
+  set_mode $mode
+  report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $out/reports/global_setup_$mode.txt
+  report_worst_slack -max > $out/reports/global_slack_$mode.txt
+  report_worst_slack -min >> $out/reports/global_slack_$mode.txt
+}
+set_mode func
 
 # detailed route
 detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
@@ -48,9 +50,4 @@ filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
 
-# final views
-file mkdir $out/final
-write_db $out/final/dvmp.odb
-write_def $out/final/dvmp.def
-write_verilog $out/final/dvmp.v
 save_stage 7_route
