@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
-.PHONY: check-scan views synth floorplan place cts route gds clock-report clock-report-final signoff equivalence early check-floorplan picture ci ci-flow clean-flow bench occ xcheck model
+.PHONY: check-scan views synth floorplan place cts route eco gds clock-report clock-report-final signoff equivalence early check-floorplan picture picture-routed ci ci-flow clean-flow bench occ xcheck model
 
 synth: $(FLOW)/synth/dvmp.v
 
@@ -34,8 +34,11 @@ $(FLOW)/placed.odb: $(FLOW)/5_stitch.odb flow/repair.tcl $(CONSTRAINTS)
 $(FLOW)/6_cts.odb: $(FLOW)/placed.odb flow/cts.tcl $(CONSTRAINTS)
 	$(call layout,flow/cts.tcl,6_cts)
 
-$(FLOW)/final/dvmp.odb: $(FLOW)/6_cts.odb flow/route.tcl $(CONSTRAINTS)
+$(FLOW)/7_route.odb: $(FLOW)/6_cts.odb flow/route.tcl $(CONSTRAINTS)
 	$(call layout,flow/route.tcl,7_route)
+
+$(FLOW)/final/dvmp.odb: $(FLOW)/7_route.odb flow/eco.tcl $(CONSTRAINTS)
+	$(call layout,flow/eco.tcl,8_eco)
 
 $(FLOW)/final/dvmp.gds: $(FLOW)/final/dvmp.odb flow/gds.py
 	FLOW_DIR=$(FLOW) klayout -zz -r flow/gds.py > $(FLOW)/gds.log 2>&1 || { tail -20 $(FLOW)/gds.log; exit 1; }
@@ -46,7 +49,9 @@ place: $(FLOW)/placed.odb
 
 cts: $(FLOW)/6_cts.odb
 
-route: $(FLOW)/final/dvmp.odb
+route: $(FLOW)/7_route.odb
+
+eco: $(FLOW)/final/dvmp.odb
 
 gds: $(FLOW)/final/dvmp.gds
 
@@ -78,6 +83,10 @@ check-floorplan: $(FLOW)/placed.odb
 
 picture: $(FLOW)/placed.odb
 	FLOW_DIR=$(FLOW) QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl
+
+picture-routed: $(FLOW)/final/dvmp.odb
+	FLOW_DIR=$(FLOW) PICTURE_DEF=$(FLOW)/final/dvmp.def PICTURE=runs/routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl
 
 ci-flow:
 	sh .ci/flow.sh
