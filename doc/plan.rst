@@ -125,6 +125,39 @@ capture. The mesh cross-point and the die-to-die adapter budget their own
 ports on this figure. Skew within a domain is at most 80 ps, and the port
 registers of a domain are clocked within 30 ps of that domain's mean arrival.
 
+The trees are built after placement, one a domain, from the output of the
+domain's controller. Each controller is fenced in a region of 6.48 by 2.16 um
+at the pin of its clock: mesh_clk at the middle of the north edge, link_clk at
+the middle of the south edge between the two FIFO groups, and fab_clk on the
+west edge. The port, the controller's functional gate and its output gate
+therefore take about 30 ps of the 350 ps, and the tree spends the rest.
+
+The trees use buffers only (a BUFx24 root and BUFx12f to BUFx4f below it, all
+SLVT), so that every net of an ungated branch has the polarity of the root.
+They are planned with the resistance of M6 across and M5 upright, about a
+third of the platform's default for clock wires, and routed on M5 to M7. The
+tree builder is held to 50 ps of skew, which leaves room for the routing. Its
+ICG cells (about 1,160 in the mesh domain) are balanced against the ungated
+branches by the tree builder.
+
+The SRAM clock pins are taken off the clock nets before the tree is built,
+since the tree builder would otherwise give the macros a tree of their own,
+balanced apart from the registers. Each pin then gets a buffer of its own
+beside it, driven from the net that feeds the nearest ungated leaf buffer, so
+that it is clocked at the level of the registers around it. scan_clk reaches
+only the controllers' scan flops in func and capture, and gets a buffer where
+the tree builder leaves none. The clock nets use M1 to M7 only.
+
+Insertion delay and skew are reported for each domain in func and capture at
+the slow and fast corners (``make clock-report`` on the tree, ``make
+clock-report-final`` on the routed design). The figures are those of the tree
+itself, so on-chip variation is left out. Insertion is the latest arrival of
+the rising clock at a register clock pin or SRAM clock pin, from the clock
+port. Skew is the spread of those arrivals over the domain. The falling-edge
+flops inside each controller stand ahead of its gates and are not sinks of the
+tree. The report fails where insertion on mesh_clk or link_clk passes 350 ps
+or skew passes 80 ps.
+
 Port budgets count from the mean clock arrival at the port registers. The
 insertion delay is therefore not taken from a port budget, only a port
 register's offset from the mean. The time left inside the block is the period
@@ -463,7 +496,11 @@ tall along the south edge, and mesh logic takes the rest of the core.
 
 Each reset pin sits beside its clock pin. The signal pins of each macro lie
 on its west edge in the LEF view, and a macro whose logic lies to its west is
-mirrored. The replay buffers are 84 um tall and reach above the band. The
+mirrored. A macro that faces west stands 32 nm east of the 0.432 um placement
+grid, so that its pin column lies between two M5 tracks, as that of a mirrored
+one does. The two mask macros of each side stand 12 um apart, which leaves
+M2 and M4 a channel for the routes between the collector and the logic beyond
+the masks. The replay buffers are 84 um tall and reach above the band. The
 link pins (392 with the link clock and reset) are spread along the 166 um of
 the south edge between them. The north edge holds 198 pins over 200 um, and
 the west edge 131 pins over the 59 um above the replay buffer.
@@ -478,6 +515,26 @@ and the whole limit belongs to its own grid. Each SRAM macro is taken as
 3 mW, 42 mW for the 14. That is an estimate, and every IR figure that rests
 on it is an estimate too. Standard-cell power comes from the activity of the
 workload run. SLVT cells make up at most 32% of instances.
+
+=====  =========  ==========  ==========  =====================================
+Layer  Direction  Width (um)  Pitch (um)  Use
+=====  =========  ==========  ==========  =====================================
+M1     upright    0.018       row         rails at every row edge
+M2     across     0.018       row         rails at every row edge
+M5     upright    0.12        5.4         straps, joined to the SRAMs' M4 rails
+M6     across     0.288       5.4         straps
+M7     upright    0.544       21.6        straps
+M8     across     1.6         10.8        straps
+M9     upright    1.6         10.8        straps, and the block's supply pins
+=====  =========  ==========  ==========  =====================================
+
+The vias between M6 and M7 stand at a cut pitch of 0.078 um and those between
+M8 and M9 at 0.114 um, because the default arrays break the kit's cut
+spacing. The package is taken to feed each rail through bumps on a 50 um
+grid, with the VDD and VSS columns 25 um apart and bump rows at 25, 75 and
+125 um. Each bump is a 16 um pad over the M9 straps of its rail. The
+requirements give no bump map, so this is an assumption, and the drop is
+computed with these bumps as its only sources.
 
 Figures to be measured
 ----------------------
