@@ -521,9 +521,10 @@ Layer  Direction  Width (um)  Pitch (um)  Use
 =====  =========  ==========  ==========  =====================================
 M1     upright    0.018       row         rails at every row edge
 M2     across     0.018       row         rails at every row edge
-M5     upright    0.12        5.4         straps, joined to the SRAMs' M4 rails
+M5     upright    0.12        5.4         straps
+M5     upright    0.12        1.08        straps over each SRAM, into its M4 rails
 M6     across     0.288       5.4         straps
-M7     upright    0.544       21.6        straps
+M7     upright    0.544       10.8        straps
 M8     across     1.6         10.8        straps
 M9     upright    1.6         10.8        straps, and the block's supply pins
 =====  =========  ==========  ==========  =====================================

@@ -8,6 +8,12 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHL* DLL* ICG* SDF* DFF*}
 
+# port buffers
+# Every port that switches gets a buffer of its own. Inputs under case
+# analysis already have the trees that repair built.
+buffer_ports -inputs -outputs
+detailed_placement
+
 # clock wires
 # The tree is planned on M6 across and M5 upright, which have about a third of
 # the resistance that the platform gives clock wires.

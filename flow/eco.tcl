@@ -14,7 +14,7 @@ proc extract {name} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out/$name.spef
   read_spef $out/$name.spef
-  foreach mode {func capture} {
+  foreach mode {func capture shift} {
     set_mode $mode
     report_worst_slack -max > $out/reports/${name}_slack_$mode.txt
     report_worst_slack -min >> $out/reports/${name}_slack_$mode.txt

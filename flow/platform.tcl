@@ -44,21 +44,24 @@ proc save_stage {name} {
   write_def $out/$name.def
 }
 
-# func and capture after the tree
+# every mode after the tree
 # Capture mode times paths that func mode holds off by case analysis (the
-# scan-mode reset path among them), so both modes are repaired together, each
-# at both corners.
+# scan-mode reset path among them), and shift mode clocks every tree with
+# scan_clk, so that the crossings get hold checks. All three are repaired
+# together, each at both corners.
 proc read_modes {} {
   global corner_files
   set ::clock_tree_built 1
   set_mode func
   read_sdc constraints/func.sdc
   set_propagated_clock [all_clocks]
-  read_sdc -mode capture constraints/capture.sdc
-  foreach corner {slow fast} {
-    define_scene capture_$corner -mode capture -liberty [dict get $corner_files $corner]
+  foreach mode {capture shift} {
+    read_sdc -mode $mode constraints/$mode.sdc
+    foreach corner {slow fast} {
+      define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_files $corner]
+    }
+    set_mode $mode
+    set_propagated_clock [all_clocks]
   }
-  set_mode capture
-  set_propagated_clock [all_clocks]
   set_mode func
 }

@@ -32,7 +32,7 @@ global_route -end_incremental
 # reports before detailed routing
 estimate_parasitics -global_routing
 report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} > $out/reports/global_hold.txt
-foreach mode {func capture} {
+foreach mode {func capture shift} {
   set_mode $mode
   report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $out/reports/global_setup_$mode.txt
   report_worst_slack -max > $out/reports/global_slack_$mode.txt
