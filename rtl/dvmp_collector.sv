@@ -102,9 +102,37 @@ module dvmp_collector #(
       end
     end
 
-    // An allocation clears its ack mask row through this bank's write port
-    // in the same cycle, so the take waits.
-    assign stall = alloc && (alloc_tag[0] == 1'(b));
+    // clear at allocation
+    // The clear of an allocated row waits in a register for a cycle in
+    // which this bank takes nothing, and the take waits only when the clear
+    // has already waited once or a second clear of the bank arrives. A
+    // clear is thus written at most two cycles after its allocation, long
+    // before the entry can be acknowledged.
+    logic clear_valid_q;
+    logic clear_waited_q;
+    logic [6:0] clear_row_q;
+    logic clear_arriving;
+    logic clear_write;
+
+    assign clear_arriving = alloc && (alloc_tag[0] == 1'(b));
+    assign stall = clear_valid_q && (clear_waited_q || clear_arriving);
+    assign clear_write = clear_valid_q && !(|match[b]);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        clear_valid_q <= 1'b0;
+        clear_waited_q <= 1'b0;
+      end else begin
+        clear_valid_q <= clear_arriving || (clear_valid_q && !clear_write);
+        clear_waited_q <= !clear_arriving && clear_valid_q && !clear_write;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (clear_arriving) begin
+        clear_row_q <= alloc_tag[7:1];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -147,9 +175,9 @@ module dvmp_collector #(
 
     // ack mask write port
     always_comb begin
-      if (stall) begin
+      if (clear_write) begin
         ack_write_enable[b] = 1'b1;
-        ack_write_row[b] = alloc_tag[7:1];
+        ack_write_row[b] = clear_row_q;
         ack_write_data[b] = '0;
         ack_write_mask[b] = '1;
       end else begin

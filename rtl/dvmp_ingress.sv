@@ -104,9 +104,37 @@ module dvmp_ingress #(
     end
   end
 
-  // payload port: the allocation write wins, the schedulers alternate
-  assign payload_grant[0] = payload_request[0] && !alloc && (!turn_q || !payload_request[1]);
-  assign payload_grant[1] = payload_request[1] && !alloc && (turn_q || !payload_request[0]);
+  // write buffer
+  // A scheduler read takes the payload port when no write is waiting, or
+  // when the waiting write can still stand aside for one cycle (no new
+  // allocation, and it has not yet stood aside), and an allocation of that
+  // cycle waits in the buffer. A write is thus issued at most two cycles
+  // after its allocation, and the earliest read of an entry comes five
+  // cycles after it (list, fanout decision, enqueue, pick), so a read never
+  // meets its own entry's write in the buffer.
+  logic held_valid;
+  logic held_waited;
+  logic held_first;
+  logic [7:0] held_tag;
+  logic [97:0] held_dvm;
+  logic [11:0] held_txn_id;
+  logic [10:0] held_src_id;
+  logic read_granted;
+  logic write_direct;
+  logic write_held;
+  logic write_valid;
+  logic [7:0] write_tag;
+  logic [11:0] write_txn_id;
+  logic [10:0] write_src_id;
+
+  assign held_first = held_valid && (alloc || held_waited);
+
+  // payload port: the schedulers alternate
+  assign payload_grant[0] = payload_request[0] && !held_first && (!turn_q || !payload_request[1]);
+  assign payload_grant[1] = payload_request[1] && !held_first && (turn_q || !payload_request[0]);
+  assign read_granted = |payload_grant;
+  assign write_held = held_valid && !read_granted;
+  assign write_direct = alloc && !held_valid && !read_granted;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -118,27 +146,57 @@ module dvmp_ingress #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_valid <= 1'b0;
+      held_waited <= 1'b0;
+    end else begin
+      held_valid <= (alloc && (held_valid || read_granted)) || (held_valid && read_granted);
+      held_waited <= held_valid && read_granted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc) begin
+      held_tag <= free_tag;
+      held_dvm <= dvm;
+      held_txn_id <= txn_id;
+      held_src_id <= src_id;
+    end
+  end
+
   logic [7:0] read_tag;
   logic [NUM_TARGETS-1:0] read_targets;
 
   assign read_tag = payload_grant[1] ? payload_tag[1] : payload_tag[0];
   assign read_targets = payload_grant[1] ? {payload_targets[1], H'(0)} : NUM_TARGETS'(payload_targets[0]);
 
-  assign payload_enable = alloc || (|payload_grant);
-  assign payload_write = alloc;
-  assign payload_address = alloc ? free_tag : read_tag;
-  assign payload_write_data = dvm;
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      read_after_write : assert (!(read_granted && held_valid && (read_tag == held_tag)));
+    end
+  end
 
-  // sent mask: whole word at allocation, else the scheduler's bits
+  assign write_valid = write_held || write_direct;
+  assign write_tag = held_valid ? held_tag : free_tag;
+  assign write_txn_id = held_valid ? held_txn_id : txn_id;
+  assign write_src_id = held_valid ? held_src_id : src_id;
+
+  assign payload_enable = write_valid || read_granted;
+  assign payload_write = write_valid;
+  assign payload_address = write_valid ? write_tag : read_tag;
+  assign payload_write_data = held_valid ? held_dvm : dvm;
+
+  // sent mask: whole word with the payload write, else the scheduler's bits
   // Both need the payload port, so they never meet in one cycle.
   always_comb begin
-    if (alloc) begin
-      sent_write_enable = {free_tag[0], !free_tag[0]};
-      sent_write_row = free_tag[7:1];
-      sent_write_data = {1'b0, src_id, txn_id, 40'd0};
+    if (write_valid) begin
+      sent_write_enable = {write_tag[0], !write_tag[0]};
+      sent_write_row = write_tag[7:1];
+      sent_write_data = {1'b0, write_src_id, write_txn_id, 40'd0};
       sent_write_mask = '1;
     end else begin
-      sent_write_enable = {(|payload_grant) && read_tag[0], (|payload_grant) && !read_tag[0]};
+      sent_write_enable = {read_granted && read_tag[0], read_granted && !read_tag[0]};
       sent_write_row = read_tag[7:1];
       sent_write_data = 64'(read_targets);
       sent_write_mask = 64'(read_targets);

@@ -59,7 +59,12 @@ module dvmp_tx_fifo #(
   logic [5:0] read_gray;
   logic [5:0] read_gray_synced;
   logic [5:0] read_pointer_seen;
-  logic [5:0] waiting;
+  logic [5:0] read_pointer_seen_before;
+  logic [5:0] read_pointer_seen_before2;
+  logic [5:0] write_gray_now;
+  logic [5:0] write_gray_before;
+  logic [5:0] write_gray_before2;
+  logic [5:0] write_pointer_next;
   logic       push_accept;
 
   dvmp_sync #(
@@ -81,12 +86,22 @@ module dvmp_tx_fifo #(
   );
 
   // mesh side
+  // Room is read straight from the synchronized read pointer: it matches the
+  // Gray code of the write pointer or of one of its two predecessors exactly
+  // while at most two entries wait. Comparing whole Gray codes needs no
+  // conversion after the synchronizer, so a push is seen two cycles sooner.
   assign push_accept = push_valid & push_ready;
-  assign waiting = write_pointer - read_pointer_seen;
+  assign write_pointer_next = write_pointer + 6'd1;
+
+  assign push_ready = ~mesh_reset & ~link_in_reset_m
+    & ((read_gray_synced == write_gray_now) | (read_gray_synced == write_gray_before) | (read_gray_synced == write_gray_before2));
 
   always_ff @(posedge mesh_clk) begin
     read_pointer_seen <= gray_to_binary(read_gray_synced);
   end
+
+  assign read_pointer_seen_before = read_pointer_seen - 6'd1;
+  assign read_pointer_seen_before2 = read_pointer_seen - 6'd2;
 
   // While the link side is in reset its read pointer holds still, and the
   // write side empties by taking it. The link side ignores this jump because
@@ -94,24 +109,20 @@ module dvmp_tx_fifo #(
   always_ff @(posedge mesh_clk) begin
     if (link_in_reset_m) begin
       write_pointer <= read_pointer_seen;
-    end else begin
-      write_pointer <= write_pointer + 6'(push_accept);
+      write_gray_now <= read_pointer_seen ^ (read_pointer_seen >> 1);
+      write_gray_before <= read_pointer_seen_before ^ (read_pointer_seen_before >> 1);
+      write_gray_before2 <= read_pointer_seen_before2 ^ (read_pointer_seen_before2 >> 1);
+    end else if (push_accept) begin
+      write_pointer <= write_pointer_next;
+      write_gray_now <= write_pointer_next ^ (write_pointer_next >> 1);
+      write_gray_before <= write_gray_now;
+      write_gray_before2 <= write_gray_before;
     end
   end
 
   // published one cycle after the pointer moves, when the macro holds the row
   always_ff @(posedge mesh_clk) begin
-    write_gray <= write_pointer ^ (write_pointer >> 1);
-  end
-
-  always_ff @(posedge mesh_clk) begin
-    if (mesh_reset || link_in_reset_m) begin
-      push_ready <= 1'b0;
-    end else if (push_accept) begin
-      push_ready <= (waiting <= 6'd1);
-    end else begin
-      push_ready <= (waiting <= 6'd2);
-    end
+    write_gray <= write_gray_now;
   end
 
   // macros
