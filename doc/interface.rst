@@ -575,9 +575,9 @@ Where requests meet
    * - two acknowledgments for one entry in one cycle (two targets)
      - both are taken by one masked write of the ack mask, and the pending count drops by two
    * - allocation clear of an entry's ack mask and a collector write to the same bank in one cycle
-     - the clear is written; the collector write of that bank waits one cycle
-   * - ingress write and a scheduler read of the payload macro in one cycle
-     - the ingress write goes first; the scheduler reads in a later cycle
+     - the collector write goes first and the clear waits; the clear goes first once it has waited a cycle or another clear of that bank arrives, so it is written at most two cycles after allocation
+   * - allocation write and a scheduler read of the payload macro in one cycle
+     - the scheduler reads and the write waits in a one-entry buffer; the waiting write goes first when a new allocation arrives or when it has waited one cycle, so every write is issued at most two cycles after allocation, before the earliest read of its entry
    * - both schedulers want the payload macro in one cycle
      - they alternate, port 0 first after reset
    * - a register write to TARGET_ENABLE, TARGET_COMPUTE or a limiter while traffic flows

@@ -403,16 +403,26 @@ replay         The 128-bit transmit flit as first sent.
 The access rules are:
 
 - The payload macros take one access per cycle, at the same address in both.
-  The ingress write goes first, and the schedulers read in later cycles,
-  alternating when both wait.
+  A scheduler read wins the cycle, and an allocation write that loses waits in
+  a one-entry buffer. The waiting write goes first when a new allocation
+  arrives or when it has already waited one cycle, so every write is issued
+  at most two cycles after its allocation. The earliest scheduler read of an
+  entry comes five cycles after its allocation (allocation-order list, fanout,
+  enqueue, pick), so no read finds its own entry's write still waiting. The
+  schedulers alternate when both wait.
 - The sent mask's write port takes the full-word write at allocation, which
   clears the sent bits and stores the IDs, and the schedulers' masked writes.
-  The two do not meet in one cycle because each needs the payload macro in
-  that cycle. The read port serves the response unit's ID reads first and the
+  The allocation word moves with the payload write, so the two do not meet in
+  one cycle because each needs the payload macro in that cycle. The read port serves the response unit's ID reads first and the
   diagnosis registers after.
 - The ack mask's write port takes the full-word clear at allocation and the
-  collector's masked writes. The clear wins, and the collector write of that
-  bank waits one cycle. The read port serves diagnosis only.
+  collector's masked writes. The collector write goes first and the clear
+  waits in a register. The clear goes first once it has waited a cycle or
+  another clear of the bank arrives, so it is written at most two cycles after
+  allocation, long before the entry can be acknowledged. A clear that always
+  won stalled the collector on every allocation, which held the queues full
+  and cut the unicast rate (runs/unicast.rst). The read port serves diagnosis
+  only.
 - The FIFO macros are written in the mesh domain and read in the link domain.
   The push rule keeps at most three entries in use, and 32 rows is simply the
   smallest two-clock macro in the kit.

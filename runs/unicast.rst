@@ -5,7 +5,7 @@ The plan gives one unicast per two mesh cycles, bound by the single-port
 payload memory (one allocation write and one scheduler read per operation).
 The workload run of the testbench measures ``unicast_cycles_per_op`` and fails
 above 2.04. At commit 7a5192d (RTL at b9cb75e, 12 targets) it prints 2.09 and
-fails:
+failed:
 
 ::
 
@@ -53,13 +53,51 @@ allocation write always wins the payload port, and a scheduler that loses a
 cycle cannot read in the next one, so allocation, read and an idle cycle
 settle into about three cycles per operation while both are busy.
 
-Fix needed
-----------
+Fix
+---
 
-Both limits must go: a shorter FIFO room feedback that keeps the rule of two
-waiting entries (for example registered Gray copies of the write pointer and
-its two predecessors compared with the synchronized read pointer), and either
-a one-entry write buffer in front of the payload memory or scheduler reads in
-consecutive cycles. Each changes a crossing or the payload arbitration of the
-plan, so neither was made in this round. The miss stays listed in
-signoff/pending with its figure.
+Three changes at commit 094568d removed the miss:
+
+- The FIFO room test compares the synchronized read Gray pointer with
+  registered Gray copies of the write pointer and its two predecessors, so a
+  push is seen as waiting for 5 to 6 mesh cycles instead of 7 to 8. The rule of
+  two waiting entries is unchanged.
+- A scheduler read wins the payload port, and an allocation write that loses
+  waits in a one-entry buffer, issued at most two cycles after allocation. An
+  RTL assertion (``read_after_write``) checks that no read finds its own
+  entry's write still waiting.
+- The ack-mask clear at allocation waits for a cycle in which the collector
+  takes nothing in that bank, at most two cycles. With the clear always
+  winning, every allocation stalled the collector, the acknowledgment-to-pop
+  delay grew from 2 to about 40 cycles, and the queues stayed full.
+
+The first two alone gave 2.05. All three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (b9cb75e)
+     - After (094568d)
+   * - ``unicast_cycles_per_op``
+     - 2.09 (fail)
+     - 1.75 (pass)
+   * - ``ingress_cycles_per_op``
+     - 1.00
+     - 1.00
+   * - ``broadcast_link_cycles``, and at twice the bound
+     - 6.00, 11.53
+     - 6.00, 11.53
+   * - bench runs failing
+     - 1 of 12
+     - 0 of 12
+   * - synthesized cells, estimated slack at 909 ps
+     - 66,870, 1 ps
+     - 67,581, 1 ps
+
+Note that the figure is taken from acceptance times over a span that begins
+while free entries remain, so it can lie below the two cycles per operation
+that the single payload port allows in steady state. The bench does not
+measure the steady state alone, which is a weakness of the figure. Gate-level
+simulation, equivalence and layout timing of the changed paths were not run
+in this round.
