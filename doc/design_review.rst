@@ -7,7 +7,7 @@ of "DVM message proxy specification", and section names in the table refer
 to that document unless they name "DVM message proxy interface". The last
 column names the testbench run (by its ``test=`` setting), model or check that
 covers the case, and its result. Testbench results are those of commit
-7a5192d on the RTL of b9cb75e; the protocol models are those of 834cef8; the
+7a5192d on the RTL of b9cb75e, and of 094568d for the unicast rate; the protocol models are those of 834cef8; the
 floorplan check and the equivalence proof are from placement run D
 (runs/placement.rst). Sign-off timing has not run on a routed layout yet. The
 table is brought up to date as each run passes, and a later change of the
@@ -42,10 +42,10 @@ architecture adds its own rows.
      - serious
      - Requester IDs live in the sent-mask word, written at allocation and
        read for the completion (section Memories).
-     - ``test=workload``, sustained unicast rate: fails, 2.09 mesh cycles
-       per unicast against 2.04. The payload memory is no longer the bound:
-       the FIFO room feedback and the payload arbitration are
-       (runs/unicast.rst). Listed in signoff/pending.
+     - ``test=workload``, sustained unicast rate: pass at 1.75 mesh cycles
+       per unicast from commit 094568d (2.09 before; runs/unicast.rst). The
+       FIFO room feedback, the payload arbitration and the ack-mask clear,
+       not the payload memory, had limited it.
    * - A FIFO entry carrying the full flit, tag, mask and kind needed 146
        bits, 150 at 24 targets, against the 138 bits of three 32x46 macros.
      - serious
