@@ -550,20 +550,20 @@ computed with these bumps as its only sources.
 Figures to be measured
 ----------------------
 
-No flow run or testbench run has been made yet. Each figure below will name
-the run that measured it.
+Each figure names the run that measured it. The runs are recorded in runs/,
+and an estimate rests on the typical-only SRAM views or on assumed activity.
 
-==============================  =============  ======================  ==============
-Figure                          Limit          Planning figure         Measured
-==============================  =============  ======================  ==============
-instances                       about 50,000                           not yet run
-core outline                    1.4:1 at 54%   about 200 x 143 um      not yet run
-insertion delay, fast clocks    350 ps                                 not yet run
-skew within a domain            80 ps                                  not yet run
-port register offset            30 ps                                  not yet run
-``ingress_cycles_per_op``       1.0            1.0                     not yet run
-``broadcast_link_cycles``       NUM_TARGETS/2  6                       not yet run
-sustained unicast rate                         one per 2 mesh cycles   not yet run
-static IR drop                  3% per rail                            not yet run
-SLVT share                      32%                                    not yet run
-==============================  =============  ======================  ==============
+============================  =============  =====================  ================================================
+Figure                        Limit          Planning figure        Measured
+============================  =============  =====================  ================================================
+instances                     about 50,000                          66,870 synthesized, 79,450 routed (run F)
+core outline                  1.4:1 at 54%   about 200 x 143 um     204.50 x 146.07 um (run F)
+insertion delay, fast clocks  350 ps                                mesh 319.6 ps, link 233.8 ps (run F tree, SS)
+skew within a domain          80 ps                                 mesh 27.7, link 37.1, fabric 0.5 ps (run F tree)
+port register offset          30 ps                                 not yet judged
+``ingress_cycles_per_op``     1.0            1.0                    not yet run
+``broadcast_link_cycles``     NUM_TARGETS/2  6                      not yet run
+sustained unicast rate                       one per 2 mesh cycles  not yet run
+static IR drop                3% per rail                           3.9% VDD, 3.7% VSS, estimate (run F)
+SLVT share                    32%                                   4.9% of routed cells (run F)
+============================  =============  =====================  ================================================

@@ -1,0 +1,207 @@
+Clock trees, routing and the first sign-off
+===========================================
+
+The stages after placement were run on the full design at 12 targets: the
+clock trees (``flow/cts.tcl``), global and detailed routing
+(``flow/route.tcl``), the ECO stage on the routed design (``flow/eco.tcl``)
+and the GDS merge (``flow/gds.py``). Each run was built by ``make gds`` in a
+copy of the commit that it names, so that changes in the working tree did not
+reach it. Setup is at the slow corner and hold at the fast one, with the
+derates and uncertainties of the constraints. The figures of a run before
+sign-off come from the flow's own estimates at global routing.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - mesh_clk WNS (ps)
+     - link_clk WNS (ps)
+     - Hold WNS (ps)
+     - Overflow (tracks)
+     - Router markers
+   * - E
+     - da9de6c, with the first draft of the stages
+     - detailed route, stopped at fill
+     - +54.5
+     - +134.3
+     - +11.8
+     - 241
+     - 649
+   * - F
+     - 671c880
+     - GDS, whole sign-off
+     - +47.3
+     - +116.2
+     - +12.9
+     - 42
+     - 12
+
+Run G (6161978) was stopped in its tree stage once the sign-off run on F had
+shown the shift-mode hold misses and the missing port buffers, and run H
+took its changes together with those.
+
+Router markers at the mask SRAMs
+--------------------------------
+
+Run E ended detailed routing with 649 markers that no longer fell:
+
+::
+
+    [WARNING DRT-9910] 649 violations are left after 4 rounds; this layout does not close.
+
+Of these, 630 lay between x 120 and 130 um, at the pin column of the two sent
+mask macros on the east side of the collector, and the other 33 were M8 and
+M9 supply straps 0.8 um apart, where the kit asks 1.0 um for straps of that
+length. The west-facing (R0) macros stood on the 0.432 um placement grid, so
+their pin column at x = 124.848 um lay exactly on an M5 track, and the router
+dropped the vias of most pins into that one track (cut spacing and shorts on
+V5, M5 and M6). The mirrored macros on the west side, whose pins fall between
+two tracks, had none. Each R0 macro now stands 32 nm east of the grid, and
+the M8 and M9 straps are 1.0 um apart. Run F ended with 12 markers, all at
+the same pin column.
+
+Global routing overflow
+-----------------------
+
+Run E overflowed on 224 gcell edges by 241 tracks, all of them with free
+tracks left under the layer adjustments (0.5 on M2 and M3, 0.3 above), while
+usage over the die was 31%. The adjustments were lowered to 0.3 and 0.2 for
+run F, which still overflowed on 109 edges, 42 after repair:
+
+::
+
+    [INFO GRT-9011] Tightest area (124.3, 78.7) (126.5, 80.9) um: 110% of what detailed routing can fill; 1.1% of the die is above 100%.
+
+Every overflowing edge was horizontal and lay over or just east of the two
+sent masks. Stacked 2 um apart, the two masks of a side make a wall 68 um
+tall, and routes between the collector and the logic east of it could cross
+it only on M6. The masks of each side now stand 12 um apart (run G on), which
+leaves M2 and M4 a channel through the wall.
+
+Clock trees
+-----------
+
+The first tree (run E) hung each SRAM clock pin directly on the nearest leaf
+net of the register tree. The insertion report then failed:
+
+::
+
+    mode func corner SS layout build/pnr/E/build/flow/6_cts.def
+    mesh_clk   15187      0     273.0     352.4     79.4    288.0 fail insertion
+    link_clk    2401      0     184.0     265.3     81.3    186.7 fail skew
+
+The SRAM pins came 60 to 80 ps after the registers, from the leaf buffers'
+extra load and wire, up to 43 um for the replay buffers. From run F on, each
+SRAM clock pin has a buffer of its own beside it, driven from the net that
+feeds the nearest leaf buffer. Run F's tree, before routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - mesh_clk insertion (ps)
+     - mesh_clk skew (ps)
+     - link_clk insertion (ps)
+     - link_clk skew (ps)
+     - fab_clk skew (ps)
+   * - func, SS
+     - 319.6
+     - 27.7
+     - 233.8
+     - 37.1
+     - 0.5
+   * - capture, SS
+     - 319.6
+     - 27.7
+     - 233.8
+     - 37.1
+     - 0.5
+   * - func, FF
+     - 202.0
+     - 23.5
+     - 142.7
+     - 27.6
+     - 0.5
+
+The capture case at FF was not run on run F.
+
+On the routed and extracted design of run F the same report gave, with
+``make clock-report-final``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - mesh_clk insertion (ps)
+     - mesh_clk skew (ps)
+     - link_clk insertion (ps)
+     - link_clk skew (ps)
+     - fab_clk skew (ps)
+   * - func and capture, SS
+     - 221.0
+     - 35.3
+     - 156.2
+     - 32.9
+     - 0.8
+   * - func and capture, FF
+     - 130.3
+     - 17.2
+     - 89.8
+     - 16.4
+     - 0.4
+
+The extracted clock wires come out well below the estimate that the tree was
+planned with (M6 and M5 resistance), so the figures before routing are the
+more cautious ones.
+
+Sign-off of run F
+-----------------
+
+The whole sign-off ran once, on run F, with the layout folder given by
+``-D flow=build/pnr/F/build/flow``. Its report lines are kept in
+``signoff-excerpt.txt`` beside this record, and each miss stands in
+``signoff/pending``. The misses that belong to the layout were these:
+
+- Capture mode at SS missed setup by 58 ps on 37 endpoints. The scan-mode
+  reset path runs from mesh_rst_n through the reset logic to the target
+  queues, and func mode holds it off by case analysis. The flow had repaired
+  func mode only.
+- Shift mode missed hold by up to 132 ps on about 230 endpoints at every
+  corner. In shift every tree carries scan_clk, so the crossing flops between
+  the fabric and mesh trees (127 ps and 300 ps of insertion) hold against each
+  other. 34 to 41 scan outputs missed output hold by up to 40 ps.
+- 55 ports met logic with no buffer between.
+- The router's 12 markers at the east sent masks gave one short, which
+  routing and LVS both count, and DRC found one V0 marker.
+
+Setup in func mode held with 61.7 ps on mesh_clk and 121.7 ps on link_clk at
+SS, and hold in func and capture with 5.8 ps at FF. The clocks check passed
+all 27 items, port registers within 30 ps of their domain's mean among them,
+with 331.6 ps as its largest latency and 30.5 ps of clock slew. Utilization
+was 62.6%, with 12,623 um2 of cells in a core of 29,871 um2. The drop could not be
+computed, since the workload run that gives the power fails on the final
+netlist as on the RTL (2.09 mesh cycles per unicast). The other misses (the
+workload rate, random starts of the gate-level runs, unread AHB inputs, and
+crossings without a scheme) lie outside the layout and are listed in
+``signoff/pending``.
+
+From run H on, the tree stage and every later stage time and repair func,
+capture and shift together, each at the slow and fast corner, and every port
+gets a buffer.
+
+Supply drop
+-----------
+
+With the bumps of the plan as the only sources and 3 mW in each SRAM, the
+flow's own analysis of run F (slow corner, 85 mW, default activity) gave a
+worst drop of 3.9% on VDD and 3.7% on VSS, at the transmit FIFO macros. These
+macros are 6 um wide, so the core's M5 straps at 5.4 um gave each of them one
+or two feeds, and the nearest M7 strap could lie 10 um away. The SRAM grid
+got its own M5 straps at 1.08 um, and the M7 straps went from 21.6 to 10.8 um.
+With the SRAM currents alone the drop fell from 3.7% to 1.5%. These figures
+are estimates; sign-off's own drop check has not run.

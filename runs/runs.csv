@@ -1,0 +1,7 @@
+run,commit,stage,wns_mesh_ps,wns_link_ps,tns_ps,hold_ps,overflow,drc,area_um2
+A,aea8296,placed,-6.2,82.6,-6.2,,,,21293
+B,27d44ac,placed,-23.1,43.3,-63.4,,,,20145
+C,27d44ac,placed,-22.8,75.9,-22.8,,,,20166
+D,35ffeda,placed,17.2,157.6,0,,,,18134
+E,da9de6c,detailed route,54.5,134.3,0,11.8,241,649,19366
+F,671c880,GDS and sign-off,61.7,121.7,-1438,-132.3,42,12,18758
