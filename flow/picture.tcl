@@ -15,7 +15,9 @@ read_def $def
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
+set resolution 0.3
 if {[info exists ::env(PICTURE_DEF)]} {
+  set resolution 0.5
   foreach layer {M2 M3 M4 M5 M6 M7} {
     gui::set_display_controls "Layers/$layer" visible true
   }
@@ -29,4 +31,4 @@ if {[info exists ::env(PICTURE_DEF)]} {
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-save_image -resolution 0.3 -area $area [file normalize $picture]
+save_image -resolution $resolution -area $area [file normalize $picture]

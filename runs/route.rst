@@ -159,6 +159,9 @@ The extracted clock wires come out well below the estimate that the tree was
 planned with (M6 and M5 resistance), so the figures before routing are the
 more cautious ones.
 
+The picture ``routed.png`` shows the signal wiring of run F on M2 to M7, with
+the SRAMs and without the supply grid.
+
 Sign-off of run F
 -----------------
 
