@@ -40,10 +40,19 @@ Runs
      - +12.9
      - 42
      - 12
+   * - H
+     - 77b96ec
+     - global route, stopped
+     - -248.3 (worst of all clocks)
+     -
+     - -347.1
+     - 1
+     -
 
 Run G (6161978) was stopped in its tree stage once the sign-off run on F had
 shown the shift-mode hold misses and the missing port buffers, and run H
-took its changes together with those.
+(77b96ec) took its changes together with those. Run H was stopped at global
+routing, as told under Run H below.
 
 Router markers at the mask SRAMs
 --------------------------------
@@ -208,3 +217,41 @@ or two feeds, and the nearest M7 strap could lie 10 um away. The SRAM grid
 got its own M5 straps at 1.08 um, and the M7 straps went from 21.6 to 10.8 um.
 With the SRAM currents alone the drop fell from 3.7% to 1.5%. These figures
 are estimates; sign-off's own drop check has not run.
+
+Run H
+-----
+
+Run H added the 12 um channel between the mask SRAMs, the denser grid, port
+buffers (282 on inputs and 375 on outputs) and the repair of func, capture
+and shift together. Global routing overflowed on one edge by one track, at
+(172.1, 37.6) um in the link band, against 109 edges over the masks in run F.
+Timing did not converge. The tree stage added 11,525 hold buffers (5.3% of
+the area) and still reported 325 ps of hold missed at the mesh reset
+synchronizer, and at global routing the setup repair was taken back:
+
+::
+
+    [INFO RSZ-9930] The repair is taken back (WNS -248.334, TNS -381612.4, area -0.4%): timed in full, it ended worse than it began.
+    [INFO RSZ-0046] Found 4655 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -347.148 | -120361.211 | u_reset_sync_mesh.u_sync.sync_stage0$_DFF_P_/D
+
+Sign-off, which times one mode and corner at a time, saw at most 132 ps of
+hold missed in shift mode on run F and none at the reset synchronizer. The
+hold that the three modes ask for together in one session is far larger, and
+its buffers cost the setup of func mode. The run was stopped there and was
+not signed off.
+
+Open
+----
+
+- Shift-mode hold and capture-mode setup are repaired in one session with all
+  three modes, which does not match sign-off's figures. The next run repairs
+  each of capture and shift in a session of its own, as sign-off times them,
+  after the func repair.
+- The router's markers at the east sent masks were not seen again past run F,
+  since run H stopped before detailed routing, so the 12 um channel is judged
+  at global routing only. The ECO stage, which routes again from the
+  router's last wires, has not yet run.
+- The supply drop has no sign-off figure while the workload run fails, and
+  the estimates above rest on default activity.
+- The capture case at FF of the tree report ran on the routed design only.

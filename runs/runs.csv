@@ -5,3 +5,4 @@ C,27d44ac,placed,-22.8,75.9,-22.8,,,,20166
 D,35ffeda,placed,17.2,157.6,0,,,,18134
 E,da9de6c,detailed route,54.5,134.3,0,11.8,241,649,19366
 F,671c880,GDS and sign-off,61.7,121.7,-1438,-132.3,42,12,18758
+H,77b96ec,global route (stopped),,,-381612,-347.1,1,,19487
