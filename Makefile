@@ -91,9 +91,9 @@ picture-routed: $(FLOW)/final/dvmp.odb
 ci-flow:
 	sh .ci/flow.sh
 
-# lock, design and the twelve testbench runs
+# lock, design, the twelve testbench runs and their mutants
 bench:
-	signoff run signoff/dvmp.toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/dvmp.toml --only lock,design,bench,mutants --out build/signoff/bench
 
 # clock controller pulses, and control outputs after reset in four states
 occ:
