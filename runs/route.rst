@@ -236,10 +236,20 @@ synchronizer, and at global routing the setup repair was taken back:
             0 |       0 |       0 |            0 |    +0.0% | -347.148 | -120361.211 | u_reset_sync_mesh.u_sync.sync_stage0$_DFF_P_/D
 
 Sign-off, which times one mode and corner at a time, saw at most 132 ps of
-hold missed in shift mode on run F and none at the reset synchronizer. The
-hold that the three modes ask for together in one session is far larger, and
-its buffers cost the setup of func mode. The run was stopped there and was
-not signed off.
+hold missed in shift mode on run F and none at the reset synchronizer. A
+session with shift mode alone, on run H's tree after its hold repair, gave
+55 ps as the worst hold miss and 10 ps at the mesh reset synchronizer, where
+the session with all three modes had reported 325 ps:
+
+::
+
+    Startpoint: mesh_rst_n (input port clocked by scan_clk)
+    Endpoint: u_reset_sync_mesh.u_sync.sync_stage0$_DFF_P_
+             -10.21   slack (VIOLATED)
+
+The three modes timed together in one session therefore ask for far more hold
+than sign-off, and the buffers that they bring cost the setup of func mode.
+The run was stopped there and was not signed off.
 
 Open
 ----
