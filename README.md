@@ -11,29 +11,37 @@ throttle. The block is one flat ASAP7 design with 14 SRAM macros, clocked at
 1.0 GHz (mesh), 1.1 GHz (link) and 250 MHz (AHB-Lite configuration), and
 closed in functional, scan shift and capture modes.
 
-![Placed layout, run D](runs/placed.png)
+![Routed layout of run F: signal wiring on M2 to M7 and the 14 SRAMs](runs/routed.png)
 
-The design is **not signed off**. The state of each target is below.
+The design is **not signed off**: the one whole sign-off run (run F) ended in
+SIGNOFF FAIL, and every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Bench figures come from the sign-off command's bench check at commit 793fdf2;
-layout figures from the placement flow at commit 68ba443 (the CI flow step on
-a clean checkout). Runs are recorded in `runs/`.
+Bench figures come from the sign-off command's bench check at commit 094568d.
+Layout figures come from run F (commit 671c880, routed to GDS, whole sign-off
+run, `runs/route.rst` and `runs/signoff-excerpt.txt`) unless a row names
+another run. Every run is in `runs/runs.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | `ingress_cycles_per_op` | at most 1.0 | 1.00 | bench `test=workload` |
 | broadcast time ratio | at most 1.0 | 6.00 / (12/2) = 1.00 | bench `test=workload` |
-| sustained unicast rate (plan figure) | 2 mesh cycles per operation | 2.09, **missed** | bench `test=workload`, `runs/unicast.rst` |
-| instances (plan) | about 50,000 | 66,870 synthesized at NUM_TARGETS 12 | `runs/sizing.rst` |
-| mesh_clk setup at placement | WNS no worse than -50 ps | -36.5 ps | placement, CI flow |
-| link_clk setup at placement | WNS no worse than -45 ps | +135.0 ps | placement, CI flow |
-| outline | 1.4:1 at 54% | 206.01 x 147.15 um core, 54.0% | placement run D |
-| SLVT share | at most 32% | 2.3% (synthesis), 2.7% (placed, run D) | `runs/placement.rst` |
-| scan | 16 chains, domains apart | 16 chains, every flop shifted through | `tests/scan` |
+| sustained unicast rate (plan figure) | 2 mesh cycles per operation | 1.75 | bench `test=workload`, `runs/unicast.rst` |
+| instances (plan) | about 50,000 | 67,581 synthesized at NUM_TARGETS 12, **over** | `runs/sizing.rst` |
+| setup, func, SS | 0 | +61.7 ps | F, sign-off |
+| setup, capture, SS | 0 | **-58.3 ps** (scan-mode reset path) | F, sign-off |
+| hold, func and capture, FF | 0 | +5.8 ps | F, sign-off |
+| hold, shift | 0 | **-132.3 ps** (crossing flops on scan_clk) | F, sign-off |
+| insertion delay, mesh / link | at most 350 ps | 221.0 / 156.2 ps at SS (routed); 319.6 / 233.8 ps before routing | F, `tests/clock` |
+| skew, mesh / link | at most 80 ps | 35.3 / 32.9 ps at SS (routed) | F, `tests/clock` |
+| port registers against the domain mean | within 30 ps | pass, 27 of 27 clock items | F, sign-off |
+| outline | 1.4:1 at 54% | 204.5 x 146.1 um core (1.40); 54.0% at the floorplan, 62.6% routed | F |
+| SLVT share | at most 32% | 4.9% of routed cells | F |
+| static IR drop | at most 3% per rail | **not computed** by sign-off; the flow's own estimate 3.9% (VDD), since strengthened | F |
+| routing, DRC, LVS | clean | **16 router markers, 1 short, 1 DRC marker** at the east sent-mask SRAMs | F, sign-off |
+| scan | 16 chains, domains apart | 16 chains, every flop shifted through | `tests/scan`, placement in CI |
 | clock controller pulses | two full pulses per pattern, none shorter than half a period | pass, all three controllers | `tests/occ` |
-| insertion delay, skew, hold, IR drop, DRC, LVS, sign-off timing | 350 ps, 80 ps, 3% | not yet measured on a routed layout | |
 
 ## What is closed and what is open
 
@@ -43,20 +51,24 @@ Closed:
   settled and its covering run named.
 - Protocol models of the messages and of the mesh pipeline (`make model`,
   `doc/protocol_models.rst`).
-- Full RTL at NUM_TARGETS 12 and a self-checking testbench of twelve runs, of
-  which eleven pass.
+- Full RTL at NUM_TARGETS 12 and a self-checking testbench of twelve runs, all
+  passing, with mutants in CI.
 - Synthesis, constraints for func, shift and capture, and the flow through
-  placement with scan stitching; equivalence of the placed netlist with the
-  RTL; the early sign-off run in every mode; the floorplan and scan checks.
+  placement with scan stitching, equivalence of the placed netlist with the
+  RTL, the early sign-off run in every mode, and the floorplan and scan
+  checks, all in CI.
+- Clock trees, routing and GDS stages, and one whole sign-off run (run F).
 
-Open (each miss is in `signoff/pending`):
-- The sustained unicast rate is 2.09 mesh cycles per operation (about 2.7 in
-  steady state) against the plan's 2; the transmit FIFO's room feedback and
-  the payload arbitration both limit it (`runs/unicast.rst`). The workload
-  run fails on it, so mutants cannot be judged yet.
-- The instance count is 66,870 at the smallest allowed NUM_TARGETS, against
+Open (each sign-off miss is in `signoff/pending`):
+- Run F's misses: capture setup and shift hold, 55 ports without a buffer,
+  one short and the router markers at the east sent masks, one DRC marker,
+  289 crossings with no `[[crossing]]` entry, 54 unread AHB inputs with no
+  `[[allow]]` reason, and gate-level simulation, power and the IR drop, which
+  ran on the RTL before the unicast fix.
+- The committed post-tree repair (run H) does not converge yet; run F's is
+  the best routed layout.
+- The instance count is 67,581 at the smallest allowed NUM_TARGETS, against
   about 50,000. Storage held in flops by the plan dominates.
-- Clock trees, routing, GDS and the full sign-off run.
 - Coverage, from RTL freeze on, which has not been declared.
 
 ## Building and testing
@@ -65,16 +77,17 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, the clock
-controller simulation, the four-state reset check, and the flow through
+It runs the sign-off command's lock, design, bench and mutants checks, the
+clock controller simulation, the four-state reset check, and the flow through
 placement with its checks: synthesis, layout with scan, equivalence, the early
-sign-off run, the floorplan check and the scan shift test. It takes about 14
+sign-off run, the floorplan check and the scan shift test. It takes about 22
 minutes on 15 cores.
 
 Other targets: `make synth`, `make place`, `make equivalence`, `make early`,
 `make check-floorplan`, `make check-scan`, `make views` (scan chain
-description), `make picture`, and `make model` (protocol models, needs the
-`rumur` package, outside CI).
+description), `make cts`, `make route`, `make eco`, `make gds`, `make
+clock-report`, `make signoff` (the whole sign-off run), `make picture`, and
+`make model` (protocol models, needs the `rumur` package, outside CI).
 
 The project needs the installed `signoff` command (sign-off), OpenROAD,
 Verilator, Yosys, KLayout and the ASAP7 platform of OpenROAD-flow-scripts
