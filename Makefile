@@ -68,8 +68,10 @@ clock-report: $(FLOW)/6_cts.odb
 clock-report-final: $(FLOW)/final/dvmp.odb
 	$(call clock_report,$(FLOW)/final/dvmp.def,final)
 
-# the whole sign-off on the routed design
+# the whole sign-off on the routed design, after the checks of our own
 signoff: $(FLOW)/final/dvmp.gds
+	sh tests/scan/run.sh $(FLOW)/final/dvmp.v
+	$(MAKE) clock-report-final occ xcheck
 	signoff run signoff/dvmp.toml --out build/signoff/full
 
 equivalence: $(FLOW)/equivalence/pass
