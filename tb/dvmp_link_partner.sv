@@ -163,6 +163,19 @@ package dvmp_bench_pkg;
       void'(ack_taken[t].pop_front());
     endfunction
 
+    // the oldest held acknowledgment of a target, alone in one receive flit
+    function void release_oldest(int t);
+      if (ack_seq[t].size() == 0) begin
+        fail($sformatf("no acknowledgment of target %0d to release", t));
+        return;
+      end
+      injections.push_back({51'd0, ack_epoch[t][0], 6'(ack_seq[t][0]), 5'(t), 1'b1});
+      last_acked_seq[t] = ack_seq[t][0];
+      last_acked_epoch[t] = ack_epoch[t][0];
+      acked_once[t] = 1;
+      pop_ack(t);
+    endfunction
+
     // an acknowledgment still to be sent for a flit taken up to the given cycle
     function bit holds_ack_from(int t, int unsigned until_cycle);
       foreach (ack_taken[t][k])

@@ -239,6 +239,18 @@
              partner[1].retries_sent, partner[0].retry_latency_max, partner[1].retry_latency_max);
   endtask
 
+  // transmit credits withheld on both ports until the proxy has spent the
+  // ones it holds, then further broadcasts that wait in the FIFOs
+  task automatic stall_transmit(int waiting);
+    partner[0].credit_limit = 0;
+    partner[1].credit_limit = 0;
+    send(OP_TLBI, 15 / half + 1);
+    while (partner[0].credits_held > 0 || partner[1].credits_held > 0)
+      @(negedge link_clk);
+    send(OP_TLBI, waiting);
+    mesh_wait(100);
+  endtask
+
   // mesh reset alone in mid-traffic
   task automatic test_reset_mesh();
     bit [31:0] rdata;
@@ -303,6 +315,21 @@
     tag = request(OP_TLBI);
     wait_completed(tag);
     drain();
+
+    // a reset with flits waiting in both transmit FIFOs, and traffic at once
+    // after it
+    set_enable(all_targets());
+    stall_transmit(8);
+    mesh_reset_pulse(8);
+    partner[0].credit_limit = 15;
+    partner[1].credit_limit = 15;
+    do
+      ahb_access(0, REG_ID, '0, 3'd2, rdata, error);
+    while (error);
+    set_enable(all_targets());
+    send(OP_TLBI, 10);
+    send(OP_SYNC, 1);
+    drain();
     check_irq();
   endtask
 
@@ -353,6 +380,19 @@
     link_wait(30);
     partner[0].paused = 0;
     partner[1].paused = 0;
+    send(OP_SYNC, 1);
+    drain();
+
+    // a reset with flits waiting in both transmit FIFOs: nothing but the
+    // resend of unacknowledged operations may leave after it
+    stall_transmit(8);
+    link_reset_pulse(4);
+    partner[0].credit_limit = 15;
+    partner[1].credit_limit = 15;
+    link_wait(30);
+    partner[0].paused = 0;
+    partner[1].paused = 0;
+    send(OP_TLBI, 6);
     send(OP_SYNC, 1);
     drain();
   endtask
@@ -732,9 +772,36 @@
     drain();
   endtask
 
+  // The window counts a flit from the time the mesh domain sees it sent, so a
+  // waiting flit reaches the port up to one crossing round trip after the
+  // oldest flit of the full window has aged out at the pins.
+  int window_slack = 24;
+
+  task automatic check_window_pacing(int t, int n, int w, int count);
+    int last = flit_times[t].size() - 1;
+    real spread;
+    real longest = 0.0;
+    if (flit_times[t].size() < count) begin
+      bench_fail($sformatf("target %0d got %0d flits, %0d expected", t, flit_times[t].size(), count));
+      return;
+    end
+    for (int k = last - count + 1 + n; k <= last; k++) begin
+      spread = flit_times[t][k] - flit_times[t][k - n];
+      if (spread > longest)
+        longest = spread;
+      if (spread > (w + window_slack) * mesh_period)
+        bench_fail($sformatf("target %0d: flit waited %0.3f ns behind the flit %0d before it, rule %0d in %0d", t,
+                             spread, n, n, w));
+    end
+    $display("throttle: target %0d, %0d flits in %0.3f ns under %0d in %0d, longest wait %0.3f ns", t, count,
+             flit_times[t][last] - flit_times[t][last - count + 1], n, w, longest);
+  endtask
+
   // limiters, credit stall and busy
   task automatic test_throttle();
     real start;
+    int low;
+    int high;
     reset_all();
     all_round_trips(20);
 
@@ -776,6 +843,24 @@
     set_rule(5, 1, 0, 0, 0);
     set_rule(1, 0, 1, 0, 0);
 
+    // a full window on one target of each port, normal rule on port 0 and
+    // reduced rule on port 1: no window of 40 holds a third flit, and each
+    // waiting flit leaves once the oldest one in its window has aged out
+    low = 2;
+    high = half + 1;
+    set_enable(target_mask_t'(1) << low | target_mask_t'(1) << high);
+    set_rule(low, 0, 0, 2, 40);
+    set_rule(high, 0, 1, 2, 40);
+    partner[1].report_status(high, STATUS_WARNING);
+    link_wait(60);
+    send(OP_TLBI, 12);
+    drain();
+    check_window_pacing(low, 2, 40, 12);
+    check_window_pacing(high, 2, 40, 12);
+    partner[1].report_status(high, STATUS_READY);
+    set_rule(low, 0, 0, 0, 0);
+    set_rule(high, 0, 1, 0, 0);
+
     // busy stops new flits
     set_enable(all_targets());
     send(OP_TLBI, 60);
@@ -811,6 +896,9 @@
 
   task automatic test_sync();
     int unicast[MAX_TARGETS];
+    int syncs[SYNC_SLOTS];
+    int offsets[4] = '{0, 1, -1, 3};
+    int pair;
     int sync_tag;
     int tag;
     int odd;
@@ -932,6 +1020,53 @@
       void'(request(i % 3 == 2 ? OP_SYNC : OP_TLBI));
     drain();
     reg_expect(REG_TRACKER_STATUS, 32'h0001_0100, 32'h0001_01FF);
+
+    // the same on port 1, with the second acknowledgment of each operation in
+    // the same link cycle or one to three link cycles after the first
+    pair = half + 2;
+    set_enable(target_mask_t'(3) << pair);
+    foreach (offsets[k]) begin
+      set_round_trip(pair, 30 + (offsets[k] < 0 ? -offsets[k] : 0));
+      set_round_trip(pair + 1, 30 + (offsets[k] > 0 ? offsets[k] : 0));
+      for (int i = 0; i < 60; i++)
+        void'(request(i % 3 == 2 ? OP_SYNC : OP_TLBI));
+      drain();
+    end
+    reg_expect(REG_TRACKER_STATUS, 32'h0001_0100, 32'h0001_01FF);
+    reg_expect(REG_OPS_COMPLETED, 32'(model.completed));
+
+    // Four SYNCs fill the four slots. Every target acknowledges a SYNC's older
+    // operation and the SYNC, except one target that stops after the older
+    // operation: the SYNC must wait for it. Each target takes that place once.
+    set_enable(all_targets());
+    all_round_trips(20);
+    for (int last = 0; last < targets; last++) begin
+      for (int t = 0; t < targets; t++)
+        hold_acks(t, 1);
+      for (int k = 0; k < SYNC_SLOTS; k++) begin
+        void'(request(OP_TLBI));
+        syncs[k] = request(OP_SYNC);
+      end
+      while (op_of(syncs[SYNC_SLOTS - 1]) == null || op_of(syncs[SYNC_SLOTS - 1]).sent != all_targets())
+        @(negedge mesh_clk);
+      link_wait(40);
+      for (int k = 0; k < SYNC_SLOTS; k++) begin
+        for (int t = 0; t < targets; t++) begin
+          partner[t / half].release_oldest(t);
+          if (t != last)
+            partner[t / half].release_oldest(t);
+        end
+        mesh_wait(40);
+        if (op_of(syncs[k]).completed)
+          bench_fail($sformatf("SYNC %s completed before target %0d acknowledged it", op_of(syncs[k]).name(), last));
+        partner[last / half].release_oldest(last);
+        wait_completed(syncs[k]);
+      end
+      for (int t = 0; t < targets; t++)
+        hold_acks(t, 0);
+    end
+    drain();
+    reg_expect(REG_TRACKER_STATUS, 32'h0001_0100, 32'h0001_01FF);
   endtask
 
   // diagnosis reads of one entry: one capture serves the four ENTRY registers
@@ -1022,6 +1157,13 @@
     if (t < first || t >= first + 16)
       return 0;
     return 32'(value) << (2 * (t - first));
+  endfunction
+
+  // distinct field values for each limiter register, N from 1 to 8
+  function automatic bit [31:0] limit_word(int t, int word, bit gap);
+    bit [9:0] high = 10'(t * 37 + word * 101 + 5);
+    bit [9:0] low = gap ? 10'(t * 11 + 3) : 10'(1 + (t + word) % 8);
+    return {6'd0, high, 6'd0, low};
   endfunction
 
   // registers, interrupt and a test-mode excursion
@@ -1199,6 +1341,23 @@
     drain();
     clear_irq(7'h30);
     check_irq();
+
+    // every limiter register of every target holds its own value; the run
+    // resets before more traffic, so the values are left in place
+    for (int t = 0; t < targets; t++) begin
+      reg_write(reg_limit_gap(t), limit_word(t, 7, 1));
+      for (int i = 0; i < 3; i++) begin
+        reg_write(reg_limit_normal(t, i), limit_word(t, i, 0));
+        reg_write(reg_limit_reduced(t, i), limit_word(t, 3 + i, 0));
+      end
+    end
+    for (int t = 0; t < targets; t++) begin
+      reg_expect(reg_limit_gap(t), limit_word(t, 7, 1));
+      for (int i = 0; i < 3; i++) begin
+        reg_expect(reg_limit_normal(t, i), limit_word(t, i, 0));
+        reg_expect(reg_limit_reduced(t, i), limit_word(t, 3 + i, 0));
+      end
+    end
 
     // scan shift excursion, then every reset and traffic again
     scan_running = 1;
