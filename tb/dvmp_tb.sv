@@ -619,12 +619,15 @@ module dvmp_tb;
   endfunction
 
   // build size from CONFIG, read once before the run's own reset
+  // From a random start the resets must act before any output is judged: hold
+  // them through the synchronizers and the reset handshake of every domain.
   task automatic read_size();
     bit [31:0] data;
     bit error;
     int count;
     int tries = 0;
-    @(negedge fab_clk);
+    repeat (10)
+      @(negedge fab_clk);
     fab_rst_n = 1;
     link_rst_n = 1;
     mesh_rst_n = 1;
