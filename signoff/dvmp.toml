@@ -74,6 +74,71 @@ modes = ["func", "capture"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link*.u_link_tx.sent_gray", "u_link*.u_link_rx.count_gray", "u_link*.u_tx_fifo.write_gray", "u_link*.u_tx_fifo.read_gray"]
+reason = "Gray-coded counts and FIFO pointers, each moving one step a source cycle, into two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link*.u_link_rx.status_crossing"]
+reason = "target status stepped one state a link cycle along ready, warning, busy, so one bit changes at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link*.u_ack_ahead_cross.toggle", "u_link*.u_link_error_cross.toggle", "u_link*.u_credit_overrun_cross.toggle"]
+reason = "error events cross as toggles held for two link cycles, turned into pulses in the mesh domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl_*.flag_raised", "u_*_partner_*.ack"]
+reason = "reset handshake: level flags and acknowledgments, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request", "u_mesh.u_regs.reg_ack", "u_mesh.u_regs.irq"]
+reason = "register access handshake, four-phase request and acknowledgment, and the interrupt level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.reg_addr", "u_ahb.reg_wdata", "u_ahb.reg_write"]
+reason = "held stable while the request is up; the mesh side captures them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mesh.u_regs.reg_rdata"]
+reason = "held stable while the acknowledgment is up; the bridge captures it on the synchronized acknowledgment"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_occ_*.occ_func_enable"]
+gated_by = ["test_mode"]
+reason = "clock controller: the functional gate's state crosses into the scan_clk side of the glitch-free switch; test_mode is static and clears it in func"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["test_occ_en"]
+reason = "static test control, synchronized into each clock controller"
+
+[[crossing]]
+scheme = "other"
+from = ["fab_rst_n"]
+to = ["u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.data_phase"]
+reason = "the AHB-Lite pin registers take the reset pin itself, so that hreadyout is high while fab_rst_n is low and an access in the first cycles after it rises is held with wait states; a release close to a clock edge leaves either the reset value or the idle next value, both of which keep hreadyout high with no transfer pending"
+
+[[crossing]]
+scheme = "reset"
+from = ["mesh_rst_n", "link_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "each reset port into its own domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["mesh_rst_n", "link_rst_n", "fab_rst_n"]
+modes = ["capture", "shift"]
+reason = "in test mode the tester drives each domain's reset straight from its pin and holds it through each pattern"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["model/macros/fakeram_256x64.sv"]
