@@ -63,9 +63,11 @@ Closed:
 Open (each sign-off miss is in `signoff/pending`):
 - Run F's misses: capture setup and shift hold, 55 ports without a buffer,
   one short and the router markers at the east sent masks, one DRC marker,
-  289 crossings with no `[[crossing]]` entry, 54 unread AHB inputs with no
-  `[[allow]]` reason, and gate-level simulation, power and the IR drop, which
-  ran on the RTL before the unicast fix.
+  54 unread AHB inputs with no `[[allow]]` reason, and power and the IR drop,
+  which could not run before the unicast fix. The crossings (now listed by
+  scheme) and gate-level simulation (after a testbench reset fix) pass on the
+  placed design of commit 4a858c5 (`runs/crossings-gatesim.rst`), not yet on
+  a routed one.
 - The committed post-tree repair (run H) does not converge yet; run F's is
   the best routed layout.
 - The instance count is 67,581 at the smallest allowed NUM_TARGETS, against
