@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
-.PHONY: check-scan views synth floorplan place cts route eco gds clock-report clock-report-final signoff equivalence early check-floorplan picture picture-routed ci ci-flow clean-flow bench occ xcheck model
+.PHONY: check-scan views synth floorplan place cts global-route route eco gds clock-report clock-report-final signoff equivalence early check-floorplan picture picture-routed ci ci-flow clean-flow bench occ xcheck model
 
 synth: $(FLOW)/synth/dvmp.v
 
@@ -34,8 +34,29 @@ $(FLOW)/placed.odb: $(FLOW)/5_stitch.odb flow/repair.tcl $(CONSTRAINTS)
 $(FLOW)/6_cts.odb: $(FLOW)/placed.odb flow/cts.tcl $(CONSTRAINTS)
 	$(call layout,flow/cts.tcl,6_cts)
 
-$(FLOW)/7_route.odb: $(FLOW)/6_cts.odb flow/route.tcl $(CONSTRAINTS)
-	$(call layout,flow/route.tcl,7_route)
+# Capture and shift are repaired after func, each in a session of its own
+# that reads only its constraints, and func is timed again after each.
+POST_TREE := flow/modes.tcl flow/repair_mode.tcl flow/check_mode.tcl $(CONSTRAINTS)
+repair_mode = REPAIR_MODE=$(1) REPAIR_FROM=$(2) REPAIR_STAGE=$(3) $(4) $(call layout,flow/repair_mode.tcl,$(3)) \
+  && CHECK_MODE=func CHECK_STAGE=$(3) $(4) $(call layout,flow/check_mode.tcl,$(3)_func)
+
+$(FLOW)/6_capture.odb: $(FLOW)/6_cts.odb $(POST_TREE)
+	$(call repair_mode,capture,6_cts,6_capture)
+
+$(FLOW)/6_shift.odb: $(FLOW)/6_capture.odb $(POST_TREE)
+	$(call repair_mode,shift,6_capture,6_shift)
+
+$(FLOW)/7_global.odb: $(FLOW)/6_shift.odb flow/route.tcl $(POST_TREE)
+	$(call layout,flow/route.tcl,7_global)
+
+$(FLOW)/7_capture_global.odb: $(FLOW)/7_global.odb $(POST_TREE)
+	$(call repair_mode,capture,7_global,7_capture_global,ON_GLOBAL_ROUTES=1)
+
+$(FLOW)/7_shift_global.odb: $(FLOW)/7_capture_global.odb $(POST_TREE)
+	$(call repair_mode,shift,7_capture_global,7_shift_global,ON_GLOBAL_ROUTES=1)
+
+$(FLOW)/7_route.odb: $(FLOW)/7_shift_global.odb flow/detail.tcl flow/modes.tcl
+	$(call layout,flow/detail.tcl,7_route)
 
 $(FLOW)/final/dvmp.odb: $(FLOW)/7_route.odb flow/eco.tcl $(CONSTRAINTS)
 	$(call layout,flow/eco.tcl,8_eco)
@@ -47,7 +68,9 @@ floorplan: $(FLOW)/2_power.odb
 
 place: $(FLOW)/placed.odb
 
-cts: $(FLOW)/6_cts.odb
+cts: $(FLOW)/6_shift.odb
+
+global-route: $(FLOW)/7_shift_global.odb
 
 route: $(FLOW)/7_route.odb
 

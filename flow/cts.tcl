@@ -1,5 +1,6 @@
 set fast_corner 1
 source flow/platform.tcl
+source flow/modes.tcl
 read_stage placed
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
@@ -129,9 +130,11 @@ foreach port {scan_clk} {
 
 # port budgets on the built tree
 # Setting the func mode anew drops the constraints read before the tree.
-read_modes
+estimate_parasitics -placement
+read_mode func
 
-# repair in both modes at both corners
+# func repair at both corners
+# Capture and shift are repaired in stages of their own after this one.
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin 10
@@ -141,10 +144,10 @@ global_connect
 check_placement
 
 # reports
+estimate_parasitics -placement
 report_clock_latency -digits 1 > $out/reports/cts_latency.txt
 report_clock_skew -digits 1 > $out/reports/cts_skew.txt
-report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $out/reports/cts_setup.txt
-report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} > $out/reports/cts_hold.txt
 report_design_area > $out/reports/cts_area.txt
+report_mode cts_func
 
 save_stage 6_cts

@@ -1,8 +1,9 @@
 set fast_corner 1
 source flow/platform.tcl
+source flow/modes.tcl
 read_stage 7_route
-read_modes
 source $platform/setRC.tcl
+read_mode func
 set block [ord::get_db_block]
 
 set_routing_layers -signal M2-M7 -clock M5-M7
@@ -14,18 +15,13 @@ proc extract {name} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out/$name.spef
   read_spef $out/$name.spef
-  foreach mode {func capture shift} {
-    set_mode $mode
-    report_worst_slack -max > $out/reports/${name}_slack_$mode.txt
-    report_worst_slack -min >> $out/reports/${name}_slack_$mode.txt
-    report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $out/reports/${name}_setup_$mode.txt
-    report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} > $out/reports/${name}_hold_$mode.txt
-  }
-  set_mode func
+  report_mode ${name}_func
 }
 extract eco_before
 
-# repair
+# func repair
+# Capture and shift are left to sign-off here, because the combined session
+# of all three modes padded hold far beyond what each mode alone misses.
 # Cells that repair adds or resizes are routed again, with the markers that
 # detailed routing left, and the other wires stay.
 remove_fillers

@@ -8,7 +8,7 @@ set_thread_count 8
 # time hold at the fast corner too. The SRAMs have one typical view for both.
 set sram_masters {fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46 fakeram_256x128}
 proc read_corner {corner letters args} {
-  global platform sram_masters corner_files
+  global platform sram_masters
   set files {}
   foreach vt {RVT LVT SLVT} {
     lappend files $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${letters}_nldm_211120.lib.gz
@@ -23,7 +23,6 @@ proc read_corner {corner letters args} {
   foreach file $files {
     read_liberty {*}$args $file
   }
-  dict set corner_files $corner $files
 }
 if {[info exists fast_corner]} {
   define_corners slow fast
@@ -42,26 +41,4 @@ proc save_stage {name} {
   global out
   write_db $out/$name.odb
   write_def $out/$name.def
-}
-
-# every mode after the tree
-# Capture mode times paths that func mode holds off by case analysis (the
-# scan-mode reset path among them), and shift mode clocks every tree with
-# scan_clk, so that the crossings get hold checks. All three are repaired
-# together, each at both corners.
-proc read_modes {} {
-  global corner_files
-  set ::clock_tree_built 1
-  set_mode func
-  read_sdc constraints/func.sdc
-  set_propagated_clock [all_clocks]
-  foreach mode {capture shift} {
-    read_sdc -mode $mode constraints/$mode.sdc
-    foreach corner {slow fast} {
-      define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_files $corner]
-    }
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-  }
-  set_mode func
 }
