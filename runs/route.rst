@@ -48,6 +48,14 @@ Runs
      - -347.1
      - 1
      -
+   * - J
+     - H's placement, with the post-tree stages of d85f152
+     - global route
+     - +49.3
+     - +114.0
+     - +5.3
+     - 2
+     -
 
 Run G (6161978) was stopped in its tree stage once the sign-off run on F had
 shown the shift-mode hold misses and the missing port buffers, and run H
@@ -202,9 +210,9 @@ workload rate, random starts of the gate-level runs, unread AHB inputs, and
 crossings without a scheme) lie outside the layout and are listed in
 ``signoff/pending``.
 
-From run H on, the tree stage and every later stage time and repair func,
-capture and shift together, each at the slow and fast corner, and every port
-gets a buffer.
+From run H on, every port gets a buffer. Run H timed and repaired func,
+capture and shift together after the tree, each at the slow and fast corner,
+and run J repairs them one mode at a time.
 
 Supply drop
 -----------
@@ -251,13 +259,169 @@ The three modes timed together in one session therefore ask for far more hold
 than sign-off, and the buffers that they bring cost the setup of func mode.
 The run was stopped there and was not signed off.
 
+Run J
+-----
+
+Run J repairs one mode at a time. The tree stage (``6_cts``) repairs func
+mode alone, setup at SS and hold at FF. Capture (``6_capture``) and shift
+(``6_shift``) then follow, each in a session that reads only its own
+constraints at both corners and repairs only what that mode misses, and a
+further session times func mode on each saved database. Global routing
+(``7_global``) repairs func mode on the global routes, and capture and shift
+are checked and repaired on those routes in the same way (``7_capture_global``
+and ``7_shift_global``). Detailed routing starts from the last of these.
+
+Run H's hold figures most likely came from the port budgets. The helper
+that places them at the mean clock arrival finds the sinks of a clock under
+the case analysis of the mode in force, and in a session that holds all three
+modes the budgets of shift mode may have been taken at the scan_clk sinks of
+func mode, which are the clock controllers alone. This was not confirmed in
+the combined session. Timed alone, shift mode misses close to what sign-off
+saw on run F (132 ps at SS and 111 ps at FF), at the same crossing flops:
+
+::
+
+    slow  hold  wns   -109.0  failing 248
+    fast  hold  wns    -89.1  failing 487
+    Endpoint u_ahb.u_req_sync.sync_stage0$_DFF_P_/D
+
+Capture mode, timed alone after the func repair, missed setup by 86 ps on 239
+endpoints, all on the scan-mode reset path from mesh_rst_n to the tracker and
+the target queues. Func repair had built that net's fanout as a chain of three
+buffers of about 20 loads each while case analysis held the path off. The
+few-cell repair could not mend a chain, so capture setup repair may rebuffer,
+but never sizes a cell down.
+
+The database was run H's placement (77b96ec), since the stages up to
+placement are unchanged, so that only the stages after the tree differ. Each
+figure below comes from a fresh session on the saved database, with global
+routes where named. Setup is at SS and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Mode
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Hold buffers added
+   * - 6_cts
+     - func
+     - +27.8
+     - +15.0
+     - 5,003
+   * - 6_capture, before
+     - capture
+     - -86.4 (239 ends)
+     - +15.0
+     -
+   * - 6_capture, after
+     - capture
+     - +17.7
+     - +15.0
+     - 2
+   * - 6_capture, after
+     - func
+     - +17.7
+     - +15.0
+     -
+   * - 6_shift, before
+     - shift
+     - +85.8
+     - -89.1 (487 ends)
+     -
+   * - 6_shift, after
+     - shift
+     - +85.8
+     - +6.6
+     - 1,708
+   * - 6_shift, after
+     - func
+     - +17.7
+     - +15.0
+     -
+   * - 7_global
+     - func
+     - +47.9
+     - +0.8
+     - 647
+   * - 7_global
+     - capture
+     - +47.9
+     - +0.8
+     - 0
+   * - 7_shift_global, before
+     - shift
+     - +86.1
+     - -6.3 (3 ends)
+     -
+   * - 7_shift_global, after
+     - shift
+     - +86.0
+     - +10.0
+     - 24
+   * - 7_shift_global, after
+     - func
+     - +49.3 (mesh_clk), +114.0 (link_clk)
+     - +5.3
+     -
+
+Against the runs before, at global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run F
+     - Run H
+     - Run J
+   * - func setup WNS, mesh_clk (ps)
+     - +47.3
+     - -248.3 (all modes together)
+     - +49.3
+   * - func hold WNS (ps)
+     - +12.9
+     - -347.1 (all modes together)
+     - +5.3
+   * - capture setup WNS (ps)
+     - not timed (-58.3 at sign-off)
+     - in the figures above
+     - +47.9
+   * - shift hold WNS (ps)
+     - not timed (-132.3 at sign-off)
+     - in the figures above
+     - +10.0
+   * - hold buffers added after the tree
+     - 5,770
+     - 14,803
+     - 7,384
+   * - overflow (tracks on gcell edges)
+     - 109 before repair, 42 after
+     - 1
+     - 2
+   * - cell area (um2)
+     - 18,758 (routed)
+     - 19,487 (after the tree)
+     - 18,911
+
+The figures on global routes move by up to 14 ps of setup and 12 ps of hold
+between the routes that a repair leaves and a fresh global route of the same
+database. The fresh figures are the ones given. The SLVT share stayed at 3.4%
+of instances after the tree. Run J was not taken to detailed routing, so
+router markers, extracted timing and sign-off are not known for it. The ECO
+stage now repairs func mode alone on the extracted design and leaves capture
+and shift to sign-off; it has not run.
+
 Open
 ----
 
-- Shift-mode hold and capture-mode setup are repaired in one session with all
-  three modes, which does not match sign-off's figures. The next run repairs
-  each of capture and shift in a session of its own, as sign-off times them,
-  after the func repair.
+- Capture and shift are not checked on extracted wires in the flow. The ECO
+  stage repairs func mode alone, and a later miss in the other two shows only
+  at sign-off.
+- Func hold at FF stands at 5.3 ps on a fresh global route of the last
+  database. Detailed routing and the ECO have to keep it.
+- Capture mode was not timed again after the shift repair on global routes,
+  which added 24 hold buffers.
 - The router's markers at the east sent masks were not seen again past run F,
   since run H stopped before detailed routing, so the 12 um channel is judged
   at global routing only. The ECO stage, which routes again from the
