@@ -68,8 +68,10 @@ Open (each sign-off miss is in `signoff/pending`):
   scheme) and gate-level simulation (after a testbench reset fix) pass on the
   placed design of commit 4a858c5 (`runs/crossings-gatesim.rst`), not yet on
   a routed one.
-- The committed post-tree repair (run H) does not converge yet; run F's is
-  the best routed layout.
+- The committed post-tree repair now takes func, capture and shift one at a
+  time. Run J meets setup and hold in all three modes at global routing
+  (func +49.3 ps setup, +5.3 ps hold), but has not been routed in detail or
+  signed off; run F's is the best routed layout.
 - The instance count is 67,581 at the smallest allowed NUM_TARGETS, against
   about 50,000. Storage held in flops by the plan dominates.
 - Coverage, from RTL freeze on, which has not been declared.
