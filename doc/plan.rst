@@ -560,10 +560,10 @@ instances                     about 50,000                          66,870 synth
 core outline                  1.4:1 at 54%   about 200 x 143 um     204.50 x 146.07 um (run F)
 insertion delay, fast clocks  350 ps                                mesh 319.6 ps, link 233.8 ps (run F tree, SS)
 skew within a domain          80 ps                                 mesh 27.7, link 37.1, fabric 0.5 ps (run F tree)
-port register offset          30 ps                                 not yet judged
-``ingress_cycles_per_op``     1.0            1.0                    not yet run
-``broadcast_link_cycles``     NUM_TARGETS/2  6                      not yet run
-sustained unicast rate                       one per 2 mesh cycles  not yet run
+port register offset          30 ps                                 within 30 ps, sign-off clocks check (run F)
+``ingress_cycles_per_op``     1.0            1.0                    1.00 (bench, commit 094568d)
+``broadcast_link_cycles``     NUM_TARGETS/2  6                      6.00 (bench, commit 094568d)
+sustained unicast rate                       one per 2 mesh cycles  1.75 mesh cycles (bench, commit 094568d)
 static IR drop                3% per rail                           3.9% VDD, 3.7% VSS, estimate (run F)
 SLVT share                    32%                                   4.9% of routed cells (run F)
 ============================  =============  =====================  ================================================
