@@ -271,7 +271,7 @@ further session times func mode on each saved database. Global routing
 are checked and repaired on those routes in the same way (``7_capture_global``
 and ``7_shift_global``). Detailed routing starts from the last of these.
 
-Run H's hold figures most likely came from the port budgets. The helper
+Run H's hold figures most likely came from the port budgets. The port-budget procedure
 that places them at the mean clock arrival finds the sinks of a clock under
 the case analysis of the mode in force, and in a session that holds all three
 modes the budgets of shift mode may have been taken at the scan_clk sinks of

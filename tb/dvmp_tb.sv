@@ -775,7 +775,7 @@ module dvmp_tb;
     link_rst_n = 1;
   endtask
 
-  // traffic helpers
+  // traffic tasks
   function automatic target_mask_t first_of_each_port(int count);
     target_mask_t low = target_mask_t'((1 << count) - 1);
     return low | low << half;

@@ -237,7 +237,7 @@ module dvmp_limiter_tb;
     end
   endtask
 
-  // stimulus helpers
+  // stimulus tasks
   task automatic clear_rules();
     for (int s = 0; s < 2; s++) begin
       for (int t = 0; t < LOCAL; t++) begin
