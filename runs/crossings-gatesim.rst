@@ -18,6 +18,10 @@ final one), since no routed layout of the current RTL exists:
             note: listed with a reason, and not verified: other/fab_rst_n, other/mesh_rst_n
     PASS  gatesim      24 of 24 items passed, 555 s
 
+The structure check, run the same way after the 54 reserved or unused input
+bits were listed under ``[[allow]]`` with their reason, passed with 8 of 8
+items once its pending row was removed.
+
 Two entries are taken on their reason alone, as the command prints: the
 AHB-Lite pin registers that take fab_rst_n itself, so that hreadyout is high
 while the pin is low, and the reset pins that the tester drives straight into

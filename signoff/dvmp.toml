@@ -74,6 +74,11 @@ modes = ["func", "capture"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
+[[allow]]
+what = "unread_input"
+names = ["mesh_req_flit[4]", "mesh_req_flit[5]", "mesh_req_flit[6]", "link0_rx_flit[44]", "link0_rx_flit[45]", "link0_rx_flit[46]", "link0_rx_flit[47]", "link0_rx_flit[48]", "link0_rx_flit[49]", "link0_rx_flit[50]", "link0_rx_flit[51]", "link0_rx_flit[52]", "link0_rx_flit[53]", "link0_rx_flit[54]", "link0_rx_flit[55]", "link0_rx_flit[56]", "link0_rx_flit[57]", "link0_rx_flit[58]", "link0_rx_flit[59]", "link0_rx_flit[60]", "link0_rx_flit[61]", "link0_rx_flit[62]", "link0_rx_flit[63]", "link1_rx_flit[44]", "link1_rx_flit[45]", "link1_rx_flit[46]", "link1_rx_flit[47]", "link1_rx_flit[48]", "link1_rx_flit[49]", "link1_rx_flit[50]", "link1_rx_flit[51]", "link1_rx_flit[52]", "link1_rx_flit[53]", "link1_rx_flit[54]", "link1_rx_flit[55]", "link1_rx_flit[56]", "link1_rx_flit[57]", "link1_rx_flit[58]", "link1_rx_flit[59]", "link1_rx_flit[60]", "link1_rx_flit[61]", "link1_rx_flit[62]", "link1_rx_flit[63]", "ahb_htrans[0]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "reserved request bits 6:4 and receive flit bits 63:44 are ignored, as the interface specification gives them; htrans[0] (NONSEQ against SEQ) changes nothing for single register accesses; hwdata bits 15:12 and 31:26 lie outside every writable register field"
+
 # crossings
 [[crossing]]
 scheme = "synchroniser"

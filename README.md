@@ -63,11 +63,11 @@ Closed:
 Open (each sign-off miss is in `signoff/pending`):
 - Run F's misses: capture setup and shift hold, 55 ports without a buffer,
   one short and the router markers at the east sent masks, one DRC marker,
-  54 unread AHB inputs with no `[[allow]]` reason, and power and the IR drop,
-  which could not run before the unicast fix. The crossings (now listed by
-  scheme) and gate-level simulation (after a testbench reset fix) pass on the
-  placed design of commit 4a858c5 (`runs/crossings-gatesim.rst`), not yet on
-  a routed one.
+  and power and the IR drop, which could not run before the unicast fix. The
+  crossings (now listed by scheme), the structure check (unread reserved
+  inputs now listed with their reason) and gate-level simulation (after a
+  testbench reset fix) pass on the placed design of commit 4a858c5
+  (`runs/crossings-gatesim.rst`), not yet on a routed one.
 - The committed post-tree repair now takes func, capture and shift one at a
   time. Run J meets setup and hold in all three modes at global routing
   (func +49.3 ps setup, +5.3 ps hold), but has not been routed in detail or
