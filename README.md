@@ -6,10 +6,13 @@ mesh as CHI DVM flits, holds each in one of 256 tracker entries, copies it to
 every remote target of its class over two die-to-die link ports, collects one
 acknowledgment per target, and returns a completion. A SYNC completes only
 once every target has acknowledged every older operation. Each target has a
-rate limiter with the minimum-gap and window rules of the CMS trigger
-throttle. The block is one flat ASAP7 design with 14 SRAM macros, clocked at
-1.0 GHz (mesh), 1.1 GHz (link) and 250 MHz (AHB-Lite configuration), and
-closed in functional, scan shift and capture modes.
+rate limiter with the minimum-gap and window rules of the trigger throttle in
+"The Central Trigger Control System of the CMS Experiment at CERN", section
+3.3. The block is one flat ASAP7 design with 14 SRAM macros, clocked at 1.0
+GHz (mesh), 1.1 GHz (link) and 250 MHz (AHB-Lite configuration), and is timed
+in functional, scan shift and capture modes. Its plan, interface and review
+are in `doc/`, its runs in `runs/`, and the tools behind each step in
+`tools/README.rst`.
 
 ![Routed layout of run F: signal wiring on M2 to M7 and the 14 SRAMs](runs/routed.png)
 
