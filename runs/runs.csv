@@ -7,3 +7,4 @@ E,da9de6c,detailed route,54.5,134.3,0,11.8,241,649,19366
 F,671c880,GDS and sign-off,61.7,121.7,-1438,-132.3,42,12,18758
 H,77b96ec,global route (stopped),,,-381612,-347.1,1,,19487
 J,d85f152,global route,49.3,114.0,0,5.3,2,,18911
+K,2a220cf,placed (CI flow),-9.6,161.7,-9.6,,,,17956

@@ -24,7 +24,8 @@ SIGNOFF FAIL, and every miss stands in `signoff/pending` with its figure.
 Bench figures come from the sign-off command's bench check at commit 094568d.
 Layout figures come from run F (commit 671c880, routed to GDS, whole sign-off
 run, `runs/route.rst` and `runs/signoff-excerpt.txt`) unless a row names
-another run. Every run is in `runs/runs.csv`.
+another run. Every run is in `runs/runs.csv`. CI (`.ci/run`) passed on a
+clean checkout of commit 2a220cf.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,6 +40,7 @@ another run. Every run is in `runs/runs.csv`.
 | insertion delay, mesh / link | at most 350 ps | 221.0 / 156.2 ps at SS (routed); 319.6 / 233.8 ps before routing | F, `tests/clock` |
 | skew, mesh / link | at most 80 ps | 35.3 / 32.9 ps at SS (routed) | F, `tests/clock` |
 | port registers against the domain mean | within 30 ps | pass, 27 of 27 clock items | F, sign-off |
+| setup at placement, mesh / link | WNS no worse than -50 / -45 ps | -9.6 / +161.7 ps | K (CI flow at 2a220cf) |
 | outline | 1.4:1 at 54% | 204.5 x 146.1 um core (1.40); 54.0% at the floorplan, 62.6% routed | F |
 | SLVT share | at most 32% | 4.9% of routed cells | F |
 | static IR drop | at most 3% per rail | **not computed** by sign-off; the flow's own estimate 3.9% (VDD), since strengthened | F |
