@@ -108,8 +108,11 @@ architecture adds its own rows.
      - The fabric domain has its own controller, enabled by test_occ_en[2],
        and each pattern pulses one controller (section Clocks and modes).
      - Simulation of each clock controller (``tests/occ``): passes for all
-       three, on the controller alone. Sign-off timing in capture: not yet
-       run.
+       three, alone and inside the top. In the top, 36 capture patterns with
+       one controller enabled (12 mesh, 8 link, 16 fabric) give two
+       full-period pulses at that controller's output and at a flop of its
+       domain and none in the other domains, and the shortest phases are
+       0.500, 0.454 and 2.000 ns. Sign-off timing in capture: not yet run.
    * - Target 3 in warning with a 40-cycle gap, behind 300 link cycles
        without transmit credit. Six single-target entries queued in the FIFO
        leave the pin 0.9 ns apart.
