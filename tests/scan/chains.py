@@ -156,7 +156,7 @@ def trace(netlist, model_files):
     for name, (master, pins) in instances.items():
         model = base_master(master)
         if model not in outputs:
-            if model.startswith("TAPCELL"):
+            if not pins and model.startswith(("TAPCELL", "FILLER", "DECAP")):
                 continue
             raise NetlistError(f"no model for {master} ({name})")
         for pin, net in pins.items():
