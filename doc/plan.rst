@@ -547,6 +547,77 @@ grid, with the VDD and VSS columns 25 um apart and bump rows at 25, 75 and
 requirements give no bump map, so this is an assumption, and the drop is
 computed with these bumps as its only sources.
 
+Hand-off views
+--------------
+
+The block is handed to chip integration as the files below. ``make views``
+writes them into ``build/flow/views`` from the routed database of the ECO
+stage (``final/dvmp.odb``, with its DEF and netlist) and from the merged GDS.
+Every file written by the layout tool has a session of its own, and a session
+that fails or leaves an empty file leaves no view behind.
+
+==========================  ===================================  ==============================================
+File                        Content                              Made by
+==========================  ===================================  ==============================================
+``dvmp.gds``                layout with cells and SRAMs merged   copy of the GDS of ``make gds``
+``dvmp.lef``                outline, pins and blockages          ``write_abstract_lef -bloat_occupied_layers``
+``dvmp.v``                  flat routed netlist                  copy of the netlist of the ECO stage
+``dvmp.spef``               parasitics of every net              ``extract_parasitics`` with the kit's RC rules
+``dvmp_MODE.sdc``           constraints of func, shift, capture  ``write_sdc`` after the mode's SDC is read
+``dvmp_MODE_CORNER.lib``    timing model at SS, FF or TT         ``write_timing_model``, one corner loaded
+``dvmp.scan``               scan chains                          ``views/scan_chains.tcl`` on the routed DEF
+==========================  ===================================  ==============================================
+
+The abstract blocks every layer from M1 to M9 over the whole outline. The
+signal wiring fills M1 to M7 and the supply grid fills M8 and M9, so a top has
+no room to route over the block. The signal pins lie on M4 and M5 at the
+edges, and VDD and VSS are the M9 straps, where the package feeds the block.
+
+The kit has one set of extraction rules and no variant for a corner, so one
+SPEF serves every corner. Extraction stops on a database with open nets, so
+the SPEF, and every view read against it, needs the routed database.
+
+Each constraint file is written from the mode's own SDC after the SPEF has
+been read, with the slow and fast corners loaded, and every sourced file is
+resolved in it. A port budget counts from a register clock pin that the file
+names, the one nearest the clock's mean arrival, so the file is meant for flat
+timing of the block. The library name is taken off the driving cells, so that
+each corner finds its own BUFx4. Times are in ps and capacitance in fF.
+
+A timing model holds one cell, ``dvmp``, in a library named after its mode and
+corner (``dvmp_func_SS``). It gives the setup and hold checks of each input,
+the clock-to-output delay of each output, and the insertion delay, minimum
+period and pulse width of each clock port. Each model is written in a session
+that reads only the libraries of its corner, because with a second corner
+loaded a fast model took the slow corner's delays. The session reads the
+hand-off SDC of its mode, so a model agrees with the constraints that go with
+it, and an SDC that cannot be read stops the views. The clock ports' driving
+cell is left off while the SDC is read, because a model writer can count it
+into every arc.
+
+The models leave out the following:
+
+- Paths between registers inside the block, SRAM paths and crossings
+  included. Sign-off closes them in the block itself.
+- Other modes. Each model holds test_mode and scan_en at the values of its
+  mode, so these ports have no arcs, nor have the inputs that no register
+  reads (the reserved bits) and test_occ_en outside capture. The
+  controllers' mode changes and their two capture pulses are behaviour, not
+  timing, and no model describes them.
+- Path exceptions that name ``-to`` or ``-through``. These are the bounds
+  between clock domains. Every port relates to exactly one clock in each
+  model, so no port arc crosses a domain and none of these exceptions would
+  apply to it.
+
+The SRAMs have one typical view for every corner, derated by 10%, so the
+figures of a model that rest on an SRAM are estimates. The TT corner is not
+signed off, and its models are estimates too.
+
+Until the first routed database of the current flow exists, ``make views``
+has run only on a copy of the placed database, with a stand-in GDS and a SPEF
+extracted with its open nets allowed. Those files tested the rules and are
+not for hand-off.
+
 Figures to be measured
 ----------------------
 

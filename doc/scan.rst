@@ -89,11 +89,11 @@ the escape character of a Verilog escaped identifier.
 The SRAM macros are not tested by scan and are not listed.
 
 The description is written by ``views/scan_chains.tcl``, an OpenROAD script
-that reads the placed DEF. It walks each chain back from its scan output
-through buffers and inverters to its scan input, and finds each chain's domain
-by walking the clock of its flops back to a controller. It stops with an error
-when a chain meets any other cell, does not reach its own scan input, or mixes
-domains.
+that reads the routed DEF (``make views``). It walks each chain back from its
+scan output through buffers and inverters to its scan input, and finds each
+chain's domain by walking the clock of its flops back to a controller. It
+stops with an error when a chain meets any other cell, does not reach its own
+scan input, or mixes domains.
 
 Shift test
 ----------

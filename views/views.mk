@@ -1,0 +1,50 @@
+VIEWS := $(FLOW)/views
+VIEW_MODES := func shift capture
+VIEW_CORNERS := SS FF TT
+VIEW_FILES := $(addprefix $(VIEWS)/dvmp,.gds .lef .v .spef .scan) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/dvmp_$(mode).sdc \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dvmp_$(mode)_$(corner).lib))
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+# one layout session that writes $@: $(call view,SCRIPT,LOG,SETTINGS)
+# A view whose session fails or leaves an empty file is removed, so that the
+# next make builds it again.
+view = mkdir -p $(VIEWS); rm -f $@; ( $(3) $(call layout,$(1),views/$(2)) ) && test -s $@ \
+  || { echo "view $@ not made"; rm -f $@; exit 1; }
+copy_view = mkdir -p $(VIEWS); rm -f $@; cp $(1) $@ && test -s $@ \
+  || { echo "view $@ not made"; rm -f $@; exit 1; }
+
+$(VIEWS)/dvmp.gds: $(FLOW)/final/dvmp.gds
+	$(call copy_view,$<)
+
+$(VIEWS)/dvmp.v: $(FLOW)/final/dvmp.odb
+	$(call copy_view,$(FLOW)/final/dvmp.v)
+
+$(VIEWS)/dvmp.lef: $(FLOW)/final/dvmp.odb views/abstract.tcl
+	$(call view,views/abstract.tcl,abstract)
+
+$(VIEWS)/dvmp.spef: $(FLOW)/final/dvmp.odb views/parasitics.tcl
+	$(call view,views/parasitics.tcl,parasitics)
+
+$(VIEWS)/dvmp.scan: $(FLOW)/final/dvmp.odb views/scan_chains.tcl
+	mkdir -p $(VIEWS); rm -f $@; SCAN_DEF=$(FLOW)/final/dvmp.def FLOW_DIR=$(FLOW) \
+	  openroad -no_init -exit views/scan_chains.tcl > $(VIEWS)/scan_chains.log 2>&1 && test -s $@ \
+	  || { tail -20 $(VIEWS)/scan_chains.log; echo "view $@ not made"; rm -f $@; exit 1; }
+
+# constraints of each mode, with every sourced file and port budget resolved
+$(VIEWS)/dvmp_%.sdc: $(FLOW)/final/dvmp.odb $(VIEWS)/dvmp.spef views/constraints.tcl flow/platform.tcl flow/modes.tcl $(CONSTRAINTS)
+	$(call view,views/constraints.tcl,constraints_$*,VIEW_MODE=$*)
+
+# timing models, one a mode and corner
+TIMING_INPUTS := $(FLOW)/final/dvmp.odb $(VIEWS)/dvmp.spef views/handoff.tcl
+
+$(VIEWS)/dvmp_func_%.lib: $(VIEWS)/dvmp_func.sdc $(TIMING_INPUTS)
+	$(call view,views/handoff.tcl,timing_func_$*,VIEW_MODE=func VIEW_CORNER=$*)
+
+$(VIEWS)/dvmp_shift_%.lib: $(VIEWS)/dvmp_shift.sdc $(TIMING_INPUTS)
+	$(call view,views/handoff.tcl,timing_shift_$*,VIEW_MODE=shift VIEW_CORNER=$*)
+
+$(VIEWS)/dvmp_capture_%.lib: $(VIEWS)/dvmp_capture.sdc $(TIMING_INPUTS)
+	$(call view,views/handoff.tcl,timing_capture_$*,VIEW_MODE=capture VIEW_CORNER=$*)
