@@ -58,8 +58,23 @@ $(FLOW)/7_shift_global.odb: $(FLOW)/7_capture_global.odb $(POST_TREE)
 $(FLOW)/7_route.odb: $(FLOW)/7_shift_global.odb flow/detail.tcl flow/modes.tcl
 	$(call layout,flow/detail.tcl,7_route)
 
-$(FLOW)/final/dvmp.odb: $(FLOW)/7_route.odb flow/eco.tcl $(CONSTRAINTS)
-	$(call layout,flow/eco.tcl,8_eco)
+# ECO on the routed database, one mode a session, on wires extracted afresh
+# before each
+ECO := flow/extract.tcl flow/eco.tcl flow/modes.tcl $(CONSTRAINTS)
+eco_mode = EXTRACT_STAGE=$(2) $(call layout,flow/extract.tcl,$(2)_extract) \
+  && ECO_MODE=$(1) ECO_FROM=$(2) ECO_STAGE=$(3) $(call layout,flow/eco.tcl,$(3))
+
+$(FLOW)/8_func.odb: $(FLOW)/7_route.odb $(ECO)
+	$(call eco_mode,func,7_route,8_func)
+
+$(FLOW)/8_capture.odb: $(FLOW)/8_func.odb $(ECO)
+	$(call eco_mode,capture,8_func,8_capture)
+
+$(FLOW)/8_shift.odb: $(FLOW)/8_capture.odb $(ECO)
+	$(call eco_mode,shift,8_capture,8_shift)
+
+$(FLOW)/final/dvmp.odb: $(FLOW)/8_shift.odb flow/final.tcl
+	FINAL_FROM=8_shift $(call layout,flow/final.tcl,8_final)
 
 $(FLOW)/final/dvmp.gds: $(FLOW)/final/dvmp.odb flow/gds.py
 	FLOW_DIR=$(FLOW) klayout -zz -r flow/gds.py > $(FLOW)/gds.log 2>&1 || { tail -20 $(FLOW)/gds.log; exit 1; }
@@ -93,7 +108,7 @@ clock-report-final: $(FLOW)/final/dvmp.odb
 
 # the whole sign-off on the routed design, after the checks of our own
 signoff: $(FLOW)/final/dvmp.gds
-	sh tests/scan/run.sh $(FLOW)/final/dvmp.v
+	sh tests/scan/run.sh $(FLOW)/final/dvmp.v $(FLOW)/reports/scan_chains.txt
 	$(MAKE) clock-report-final occ xcheck
 	signoff run signoff/dvmp.toml --out build/signoff/full
 

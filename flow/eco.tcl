@@ -1,46 +1,73 @@
 set fast_corner 1
 source flow/platform.tcl
 source flow/modes.tcl
-read_stage 7_route
+set mode $::env(ECO_MODE)
+set from $::env(ECO_FROM)
+set stage $::env(ECO_STAGE)
+read_stage $from
 source $platform/setRC.tcl
-read_mode func
-set block [ord::get_db_block]
-
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHL* DLL* ICG* SDF* DFF*}
+set block [ord::get_db_block]
 
-# timing on the routed wires
-proc extract {name} {
-  global platform out
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/$name.spef
-  read_spef $out/$name.spef
-  report_mode ${name}_func
+# timing on the extracted wires
+read_mode $mode
+read_spef $out/$from.spef
+report_mode ${stage}_before
+set setup_slack [worst_slack max]
+set hold_slack [worst_slack min]
+
+# nothing missed
+# The routed database goes on unchanged, since writing it again after this
+# session's edits would be the only reason to route.
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  foreach extension {odb def} {
+    file copy -force $out/$from.$extension $out/$stage.$extension
+  }
+  exit
 }
-extract eco_before
 
-# func repair
-# Capture and shift are left to sign-off here, because the combined session
-# of all three modes padded hold far beyond what each mode alone misses.
-# Cells that repair adds or resizes are routed again, with the markers that
-# detailed routing left, and the other wires stay.
+# cells as routed
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair of the misses alone
+# Cells are sized and buffers added, but no cell is moved for timing and the
+# clock tree stays as it was routed.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+if {$setup_slack < 0} {
+  repair_timing -setup -setup_margin 0 -skip_size_down -skip_cell_moves -skip_last_gasp
+}
+if {$hold_slack < 0} {
+  repair_timing -hold -hold_margin 2 -hold_missed_only
+}
+
+# legalize new and resized cells only
+# Every other cell is locked, so that no routed pin moves under the wires of
+# its neighbours.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed $name]} continue
+  if {[dict get $routed $name] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_route -end_incremental
+
+# wires of the changed nets
 detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
-  -output_drc $out/reports/eco_drc.rpt
+  -output_drc $out/reports/${stage}_drc.rpt
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
 
-# final views
-# They are written ahead of the extraction, which drops the router's patches.
-file mkdir $out/final
-write_db $out/final/dvmp.odb
-write_def $out/final/dvmp.def
-write_verilog $out/final/dvmp.v
-
-extract eco_after
+save_stage $stage
