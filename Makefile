@@ -131,9 +131,9 @@ picture-routed: $(FLOW)/final/dvmp.odb
 ci-flow:
 	sh .ci/flow.sh
 
-# lock, design, the twelve testbench runs and their mutants
+# lock, design, the twelve testbench runs, their mutants and coverage
 bench:
-	signoff run signoff/dvmp.toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/dvmp.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # clock controller pulses, and control outputs after reset in four states
 occ:
@@ -146,16 +146,16 @@ xcheck:
 model:
 	$(MAKE) -C model/murphi BUILD=$(CURDIR)/build/model
 
-ci: bench occ xcheck ci-flow
+# The bench checks and the flow run side by side, each on its own cores.
+ci:
+	$(MAKE) -j 2 --output-sync=target bench ci-flow
+	$(MAKE) occ xcheck
 
 clean-flow:
 	rm -rf $(FLOW)
 
-# scan shift through every chain, and the chain description
+# scan shift through every chain
 check-scan: $(FLOW)/placed.odb
 	sh tests/scan/run.sh $(FLOW)/placed.v
 
-$(FLOW)/views/dvmp.scan: $(FLOW)/placed.odb views/scan_chains.tcl
-	FLOW_DIR=$(FLOW) openroad -no_init -exit views/scan_chains.tcl
-
-views: $(FLOW)/views/dvmp.scan
+include views/views.mk

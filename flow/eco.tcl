@@ -23,6 +23,7 @@ set hold_slack [worst_slack min]
 if {$setup_slack >= 0 && $hold_slack >= 0} {
   foreach extension {odb def} {
     file copy -force $out/$from.$extension $out/$stage.$extension
+    file mtime $out/$stage.$extension [clock seconds]
   }
   exit
 }
