@@ -609,14 +609,17 @@ The models leave out the following:
   model, so no port arc crosses a domain and none of these exceptions would
   apply to it.
 
-The SRAMs have one typical view for every corner, derated by 10%, so the
-figures of a model that rest on an SRAM are estimates. The TT corner is not
-signed off, and its models are estimates too.
+The setup and hold checks of a model carry the block's on-chip variation
+(5%, and 10% on the SRAMs), because the mode's derates are set when it is
+written. Its clock-to-output and insertion delays carry none, so the top's
+own derate covers them. The SRAMs have one typical view for every corner, so
+the figures of a model that rest on an SRAM are estimates. The TT corner is
+not signed off, and its models are estimates too.
 
-Until the first routed database of the current flow exists, ``make views``
-has run only on a copy of the placed database, with a stand-in GDS and a SPEF
-extracted with its open nets allowed. Those files tested the rules and are
-not for hand-off.
+``make views`` has run on a copy of the placed database, with a stand-in GDS
+and a SPEF extracted with its open nets allowed, and on a copy of a routed
+database and its GDS. Only views made from the routed database of the run
+that is handed off are for hand-off.
 
 Figures to be measured
 ----------------------
