@@ -6,7 +6,10 @@
     real ingress;
     real broadcast;
     real broadcast_slow;
+    real broadcast_moved;
     real unicast;
+    int slowest;
+    int rank;
     bit [31:0] data;
     bit polling;
 
@@ -58,6 +61,24 @@
     broadcast = real'(port_first_cycle[0][tags[200]] - port_first_cycle[0][tags[60]]) / 140.0;
     $display("FIGURE broadcast_link_cycles %0.2f", broadcast);
 
+    // The same stream with the slowest target in the middle of port 1. Its
+    // acknowledgment is then the last of each operation, so the collector must
+    // take that target alone while the bank serves newer entries.
+    slowest = half + half / 2;
+    set_round_trip(slowest, bound - 64);
+    rank = 1;
+    for (int t = targets - 1; t >= 0; t--)
+      if (t != slowest) begin
+        set_round_trip(t, bound - 64 - 4 * rank);
+        rank++;
+      end
+    tags.delete();
+    for (int i = 0; i < 220; i++)
+      tags.push_back(request(OP_TLBI));
+    drain();
+    broadcast_moved = real'(port_first_cycle[1][tags[200]] - port_first_cycle[1][tags[60]]) / 140.0;
+    $display("FIGURE broadcast_link_cycles_middle_slowest %0.2f", broadcast_moved);
+
     // twice the bound: the rate falls in proportion
     all_round_trips(2 * bound);
     tags.delete();
@@ -83,6 +104,9 @@
       bench_fail($sformatf("ingress takes %0.2f mesh cycles per operation", ingress));
     if (broadcast > half * 1.02)
       bench_fail($sformatf("broadcast takes %0.2f link cycles at full rate", broadcast));
+    if (broadcast_moved > half * 1.02)
+      bench_fail($sformatf("broadcast takes %0.2f link cycles at full rate with target %0d slowest", broadcast_moved,
+                           slowest));
     if (broadcast_slow > 1.25 * 2.0 * bound / QUEUE_DEPTH)
       bench_fail($sformatf("broadcast rate collapsed to %0.2f link cycles at twice the bound", broadcast_slow));
     if (unicast > 2.0 * 1.02)
@@ -338,6 +362,7 @@
     bit [31:0] rdata;
     int t;
     int base;
+    real nominal;
     reset_all();
     set_enable(all_targets());
     all_round_trips(40);
@@ -395,6 +420,27 @@
     send(OP_TLBI, 6);
     send(OP_SYNC, 1);
     drain();
+
+    // The same twice with the mesh clock at a third of its rate. The mesh side
+    // empties its FIFO side by moving its write pointer back, and that pointer
+    // then reaches link tx several link cycles after the handshake
+    // acknowledgment, as a synchronizer that resolves late can make it do at
+    // full rate. Link tx must not read the discarded entries in between.
+    nominal = mesh_period;
+    mesh_period = 3.0 * nominal;
+    for (int k = 0; k < 2; k++) begin
+      stall_transmit(8);
+      link_reset_pulse(4);
+      partner[0].credit_limit = 15;
+      partner[1].credit_limit = 15;
+      link_wait(30);
+      partner[0].paused = 0;
+      partner[1].paused = 0;
+      send(OP_TLBI, 6);
+      send(OP_SYNC, 1);
+      drain();
+    end
+    mesh_period = nominal;
   endtask
 
   // fabric reset alone in mid-traffic
@@ -797,6 +843,26 @@
              flit_times[t][last] - flit_times[t][last - count + 1], n, w, longest);
   endtask
 
+  // unicasts to one target, timed at its port from the 20th flit to the 80th
+  task automatic check_unicast_rate(int t);
+    dvmp_link_partner far = partner[t / half];
+    int base = far.flits_to[t];
+    real first;
+    real rate;
+    set_compute(target_mask_t'(1) << t);
+    send(OP_BPI, 90);
+    while (far.flits_to[t] < base + 20)
+      @(negedge link_clk);
+    first = $realtime;
+    while (far.flits_to[t] < base + 80)
+      @(negedge link_clk);
+    rate = ($realtime - first) / 60.0 / mesh_period;
+    drain();
+    $display("throttle: unicasts to target %0d at %0.3f mesh cycles each under the loose rules", t, rate);
+    if (rate > 2.0 * 1.02)
+      bench_fail($sformatf("unicasts to target %0d take %0.3f mesh cycles each under rules they cannot fill", t, rate));
+  endtask
+
   // limiters, credit stall and busy
   task automatic test_throttle();
     real start;
@@ -871,6 +937,15 @@
     partner[0].report_status(2, STATUS_READY);
     partner[1].report_status(targets - 2, STATUS_READY);
     drain();
+
+    // Every rule of every target allows eight flits in flight within a window
+    // of one cycle. A unicast stream at one per two mesh cycles keeps fewer in
+    // flight, so each target must still take its unicasts at that rate.
+    for (int t = 0; t < targets; t++)
+      for (int i = 0; i < 3; i++)
+        set_rule(t, i, 0, 8, 1);
+    for (int t = 0; t < targets; t++)
+      check_unicast_rate(t);
   endtask
 
   // The completion of a SYNC leaves at most 16 mesh cycles after the receive
@@ -973,18 +1048,26 @@
       bench_fail($sformatf("SYNC completion %0.3f ns after completion credits returned", op.completed_at - release_time));
     drain();
 
-    // entries stay allocated until their completions leave
+    // Entries stay allocated until their completions leave. The operations
+    // go to every target, to half of them or to none, in random order, so
+    // each entry's pending count must come from its own target set.
+    set_compute(first_of_each_port(half / 2));
     response_hold = 1;
     while (response_credits > 0) begin
       void'(request(4'hE));
       mesh_wait(2);
     end
-    send(OP_TLBI, 300);
+    for (int i = 0; i < 300; i++) begin
+      int pick = rng.below(3);
+      void'(request(pick == 0 ? OP_TLBI : (pick == 1 ? OP_PICI : 4'hE)));
+    end
     mesh_wait(1000);
     if (model.pending_count() != ENTRIES)
       bench_fail($sformatf("%0d requests held with completions withheld, %0d entries", model.pending_count(), ENTRIES));
     response_hold = 0;
     drain();
+    reg_expect(REG_TRACKER_STATUS, 32'h0001_0100, 32'h0001_01FF);
+    set_compute('0);
 
     // sync behind a full target queue and a waiting fanout list
     hold_acks(3, 1);
