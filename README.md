@@ -57,8 +57,8 @@ Closed:
 - Protocol models of the messages and of the mesh pipeline (`make model`,
   `doc/protocol_models.rst`).
 - Full RTL at NUM_TARGETS 12 and a self-checking testbench of twelve runs, all
-  passing, with mutants in CI (28 of 30 and 18 of 20 caught at commit
-  2f0b8f6; the four survivors are listed in `runs/mutants.rst`).
+  passing, with mutants in CI (30 of 30 and 20 of 20 caught at commit
+  9a061e1; see `runs/mutants.rst`).
 - Synthesis, constraints for func, shift and capture, and the flow through
   placement with scan stitching, equivalence of the placed netlist with the
   RTL, the early sign-off run in every mode, and the floorplan and scan
