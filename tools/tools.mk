@@ -23,7 +23,10 @@ $(FLOW)/synth/dvmp.v: $(RTL) tools/synth.tcl $(CONSTRAINTS) design.json
 	grep -E 'FLOW-040|PROOF-001' $(FLOW)/synth/synth.log
 
 # one layout stage: $(call layout,SCRIPT,STAGE)
-layout = FLOW_DIR=$(FLOW) NETLIST=$(FLOW)/synth/dvmp.v $(LAYOUT) -exit $(1) > $(FLOW)/$(2).log 2>&1 \
+# The ECO stage reaches the layout tool's own repair loop through a hook.
+LAYOUT_HOOKS := tools/hooks/routed_repair.tcl
+layout = FLOW_DIR=$(FLOW) NETLIST=$(FLOW)/synth/dvmp.v ROUTED_REPAIR=tools/hooks/routed_repair.tcl \
+  $(LAYOUT) -exit $(1) > $(FLOW)/$(2).log 2>&1 \
   || { tail -20 $(FLOW)/$(2).log; exit 1; }
 
 # equivalence of the placed netlist with the RTL, scan held off
