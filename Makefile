@@ -58,14 +58,17 @@ $(FLOW)/7_shift_global.odb: $(FLOW)/7_capture_global.odb $(POST_TREE)
 $(FLOW)/7_route.odb: $(FLOW)/7_shift_global.odb flow/detail.tcl flow/modes.tcl
 	$(call layout,flow/detail.tcl,7_route)
 
-# ECO on the routed database, one mode a session, on wires extracted afresh
-# before each
-ECO := flow/extract.tcl flow/eco.tcl flow/modes.tcl $(CONSTRAINTS)
+# ECO on the routed database: slew and load limits, then one mode a session,
+# each on wires extracted afresh
+ECO := flow/extract.tcl flow/eco.tcl flow/modes.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS)
 eco_mode = EXTRACT_STAGE=$(2) $(call layout,flow/extract.tcl,$(2)_extract) \
   && ECO_MODE=$(1) ECO_FROM=$(2) ECO_STAGE=$(3) $(call layout,flow/eco.tcl,$(3))
 
-$(FLOW)/8_func.odb: $(FLOW)/7_route.odb $(ECO)
-	$(call eco_mode,func,7_route,8_func)
+$(FLOW)/8_limits.odb: $(FLOW)/7_route.odb $(ECO)
+	$(call eco_mode,limits,7_route,8_limits)
+
+$(FLOW)/8_func.odb: $(FLOW)/8_limits.odb $(ECO)
+	$(call eco_mode,func,8_limits,8_func)
 
 $(FLOW)/8_capture.odb: $(FLOW)/8_func.odb $(ECO)
 	$(call eco_mode,capture,8_func,8_capture)
@@ -107,10 +110,11 @@ clock-report-final: $(FLOW)/final/dvmp.odb
 	$(call clock_report,$(FLOW)/final/dvmp.def,final)
 
 # the whole sign-off on the routed design, after the checks of our own
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 signoff: $(FLOW)/final/dvmp.gds
 	sh tests/scan/run.sh $(FLOW)/final/dvmp.v $(FLOW)/reports/scan_chains.txt
 	$(MAKE) clock-report-final occ xcheck
-	signoff run signoff/dvmp.toml --out build/signoff/full
+	signoff run signoff/dvmp.toml --out build/signoff/full $(SIGNOFF_FLAGS)
 
 equivalence: $(FLOW)/equivalence/pass
 

@@ -8,19 +8,33 @@ read_stage $from
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHL* DLL* ICG* SDF* DFF*}
-set block [ord::get_db_block]
 
 # timing on the extracted wires
-read_mode $mode
+# The limits stage reads func with scan_en and test_mode free. Every mode
+# holds them constant, so the modes' own timing gives their trees no slew,
+# while sign-off checks it. That stage repairs limits alone.
+if {$mode eq "limits"} {
+  read_mode func
+  unset_case_analysis [get_ports {scan_en test_mode}]
+} else {
+  read_mode $mode
+}
 read_spef $out/$from.spef
 report_mode ${stage}_before
+report_check_types -max_slew -max_capacitance -violators > $out/reports/${stage}_limits.txt
 set setup_slack [worst_slack max]
 set hold_slack [worst_slack min]
+set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$mode eq "limits"} {
+  set misses $limit_misses
+} else {
+  set misses [expr {$setup_slack < 0 || $hold_slack < 0 || $limit_misses}]
+}
 
 # nothing missed
 # The routed database goes on unchanged, since writing it again after this
 # session's edits would be the only reason to route.
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+if {!$misses} {
   foreach extension {odb def} {
     file copy -force $out/$from.$extension $out/$stage.$extension
     file mtime $out/$stage.$extension [clock seconds]
@@ -28,47 +42,19 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
   exit
 }
 
-# cells as routed
-set routed [dict create]
-foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [[$inst getMaster] getName]
-}
-
-# repair of the misses alone
-# Cells are sized and buffers added, but no cell is moved for timing and the
-# clock tree stays as it was routed.
+# repair on the routed design
+# The router's own loop sizes and buffers, routes the changed nets, extracts
+# again, and puts back the cells of any round whose routing leaves markers.
+# A plain incremental route of such a repair left 6,500 spacing markers.
+set eco_setup_margin [expr {$mode eq "limits" ? -1000 : 0}]
+set eco_hold_margin 0
+set eco_skip [expr {$mode eq "limits" ? "-skip_hold" : ""}]
 remove_fillers
-global_route -start_incremental
-if {$setup_slack < 0} {
-  repair_timing -setup -setup_margin 0 -skip_size_down -skip_cell_moves -skip_last_gasp
-}
-if {$hold_slack < 0} {
-  repair_timing -hold -hold_margin 2 -hold_missed_only
-}
-
-# legalize new and resized cells only
-# Every other cell is locked, so that no routed pin moves under the wires of
-# its neighbours.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $routed $name]} continue
-  if {[dict get $routed $name] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_route -end_incremental
-
-# wires of the changed nets
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
-  -output_drc $out/reports/${stage}_drc.rpt
+source $::env(ROUTED_REPAIR)
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
+report_mode ${stage}_after
+report_check_types -max_slew -max_capacitance -violators > $out/reports/${stage}_limits_after.txt
 
 save_stage $stage
