@@ -477,17 +477,29 @@ Floorplan
 ---------
 
 The outline is 1.4:1, wider than tall, and sized for 54% utilization from the
-first synthesized netlist. The expected core is a planning figure that
-assumes about 9,500 um2 of standard cells.
+synthesized netlist. The core holds the standard cells and the SRAMs at 54%,
+and the die adds a margin of 2.16 um on every side, a step that the rows
+(0.27 um) and the M4 pin tracks (0.048 um) share.
 
-=======================  ==================
-Item                     Planning figure
-=======================  ==================
-macros                   5,950 um2
-standard cells           about 9,500 um2
-core at 54% utilization  about 28,600 um2
-core at 1.4:1            about 200 x 143 um
-=======================  ==================
+=======================  ==================  ===============================
+Item                     Planning figure     Frozen netlist (commit 094568d)
+=======================  ==================  ===============================
+macros                   5,950 um2           5,949.9 um2
+standard cells           about 9,500 um2     10,295.1 um2
+core at 54% utilization  about 28,600 um2    30,092 um2
+core at 1.4:1            about 200 x 143 um  205.254 x 146.610 um
+die                                          209.574 x 150.930 um
+die area                                     31,631 um2
+=======================  ==================  ===============================
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 094568d, the last change to rtl/, the macro
+models and the file list. The frozen netlist gives the core and die above,
+which the floorplan stage derives from the synthesized cell area. After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test, and the reason is given in its commit.
 
 The link logic needs only about 900 um2. It is placed in a band about 40 um
 tall along the south edge, and mesh logic takes the rest of the core.
@@ -542,10 +554,11 @@ M9     upright    1.6         10.8        straps, and the block's supply pins
 The vias between M6 and M7 stand at a cut pitch of 0.078 um and those between
 M8 and M9 at 0.114 um, because the default arrays break the kit's cut
 spacing. The package is taken to feed each rail through bumps on a 50 um
-grid, with the VDD and VSS columns 25 um apart and bump rows at 25, 75 and
-125 um. Each bump is a 16 um pad over the M9 straps of its rail. The
-requirements give no bump map, so this is an assumption, and the drop is
-computed with these bumps as its only sources.
+grid, with VDD columns at 25, 75, 125 and 175 um, VSS columns 25 um to their
+right, and bump rows at 25, 75 and 125 um. Each bump is a 16 um pad over the
+M9 straps of its rail, and feeds each strap under it at five points 3 um
+apart along the pad. The requirements give no bump map, so this is an
+assumption, and the drop is computed with these bumps as its only sources.
 
 Hand-off views
 --------------
