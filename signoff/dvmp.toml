@@ -1,4 +1,4 @@
-include = "signoff/dvmp.limits.toml"
+include = ["signoff/dvmp.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 # The layout folder can be moved with -D flow=FOLDER, for a run built apart.
@@ -10,22 +10,13 @@ synth = "$flow/synth/dvmp.v"
 def = "$flow/final/dvmp.def"
 gds = "$flow/final/dvmp.gds"
 
-# The package feeds each rail through bumps on a 50 um grid, VDD and VSS
-# columns 25 um apart, with bump centres at 25, 75 and 125 um in y. Each bump
-# is a 16 um pad over the M9 straps of its rail, and each strap under a pad is
-# one source at the pad's centre. The block's pins cover every M9 strap over
-# its whole length, which would show far less drop than the bumps give.
-[power]
-sources.VDD = [
-  ["M9", 24.76, 25.0], ["M9", 67.96, 25.0], ["M9", 78.76, 25.0], ["M9", 121.96, 25.0], ["M9", 132.76, 25.0], ["M9", 175.96, 25.0],
-  ["M9", 24.76, 75.0], ["M9", 67.96, 75.0], ["M9", 78.76, 75.0], ["M9", 121.96, 75.0], ["M9", 132.76, 75.0], ["M9", 175.96, 75.0],
-  ["M9", 24.76, 125.0], ["M9", 67.96, 125.0], ["M9", 78.76, 125.0], ["M9", 121.96, 125.0], ["M9", 132.76, 125.0], ["M9", 175.96, 125.0],
-]
-sources.VSS = [
-  ["M9", 48.96, 25.0], ["M9", 92.16, 25.0], ["M9", 102.96, 25.0], ["M9", 146.16, 25.0], ["M9", 156.96, 25.0], ["M9", 200.16, 25.0],
-  ["M9", 48.96, 75.0], ["M9", 92.16, 75.0], ["M9", 102.96, 75.0], ["M9", 146.16, 75.0], ["M9", 156.96, 75.0], ["M9", 200.16, 75.0],
-  ["M9", 48.96, 125.0], ["M9", 92.16, 125.0], ["M9", 102.96, 125.0], ["M9", 146.16, 125.0], ["M9", 156.96, 125.0], ["M9", 200.16, 125.0],
-]
+# The package feeds each rail through bumps on a 50 um grid, VDD columns at
+# 25 um and every 50 um after, VSS columns 25 um to their right, and rows at
+# 25, 75 and 125 um. Each bump is a 16 um pad over the M9 straps of its rail,
+# and feeds each strap under it at five points along the pad. The points are
+# in signoff/bumps.toml, written from the routed DEF by flow/bumps.py. The
+# block's pins cover every M9 strap over its whole length, which would show
+# far less drop than the bumps give.
 
 [[mode]]
 name = "func"
