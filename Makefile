@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
-.PHONY: check-scan views synth floorplan place cts global-route route eco gds clock-report clock-report-final signoff equivalence early check-floorplan picture picture-routed ci ci-flow clean-flow bench occ xcheck model
+.PHONY: check-scan check-final views synth floorplan place cts global-route route eco gds clock-report clock-report-final signoff equivalence early check-floorplan picture picture-routed ci ci-flow clean-flow bench occ xcheck model
 
 synth: $(FLOW)/synth/dvmp.v
 
@@ -111,10 +111,14 @@ clock-report-final: $(FLOW)/final/dvmp.odb
 
 # the whole sign-off on the routed design, after the checks of our own
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# Every check runs even when an earlier one fails, and the target fails
+# after them if any did.
 signoff: $(FLOW)/final/dvmp.gds
-	sh tests/scan/run.sh $(FLOW)/final/dvmp.v $(FLOW)/reports/scan_chains.txt
-	$(MAKE) clock-report-final occ xcheck
-	signoff run signoff/dvmp.toml --out build/signoff/full $(SIGNOFF_FLAGS)
+	status=0; \
+	sh tests/scan/run.sh $(FLOW)/final/dvmp.v $(FLOW)/reports/scan_chains.txt || status=1; \
+	$(MAKE) -k clock-report-final occ xcheck check-final || status=1; \
+	signoff run signoff/dvmp.toml --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
 equivalence: $(FLOW)/equivalence/pass
 
@@ -124,6 +128,10 @@ early: $(FLOW)/placed.odb
 
 check-floorplan: $(FLOW)/placed.odb
 	FLOW_DIR=$(FLOW) openroad -no_init -exit tests/floorplan/check.tcl
+
+# the same targets on the final layout, with the SLVT share
+check-final: $(FLOW)/final/dvmp.odb
+	CHECK_DEF=$(FLOW)/final/dvmp.def FLOW_DIR=$(FLOW) openroad -no_init -exit tests/floorplan/check.tcl
 
 picture: $(FLOW)/placed.odb
 	FLOW_DIR=$(FLOW) QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl

@@ -35,12 +35,25 @@ judge outline [expr {abs($width / $height - 1.4) < 0.01}] [format "core %.2f x %
 set synthesized [dict create {*}[read [open $flow/reports/floorplan.txt]]]
 set planned [expr {([dict get $synthesized cell_area_um2] + [dict get $synthesized sram_area_um2]) / ($width * $height)}]
 set placed 0.0
+set cells 0
+set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
   set placed [expr {$placed + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
 }
 judge utilization [expr {abs($planned - 0.54) < 0.005}] \
   [format "synthesized cells and SRAMs %.1f%% of the core, placed design %.1f%%" [expr {100 * $planned}] [expr {100 * $placed / ($width * $height)}]]
+
+# threshold mix
+# Fillers, decaps and taps are left out of the instance count.
+judge slvt_share [expr {$cells > 0 && $slvt <= 0.32 * $cells}] \
+  [format "%d of %d instances SLVT, %.1f%%" $slvt $cells [expr {$cells ? 100.0 * $slvt / $cells : 0}]]
 
 # SRAMs: inside the core, apart, turned R0 or MY, and with a 2 um keep-out
 set srams {}
