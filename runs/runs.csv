@@ -8,3 +8,5 @@ F,671c880,GDS and sign-off,61.7,121.7,-1438,-132.3,42,12,18758
 H,77b96ec,global route (stopped),,,-381612,-347.1,1,,19487
 J,d85f152,global route,49.3,114.0,0,5.3,2,,18911
 K,2a220cf,placed (CI flow),-9.6,161.7,-9.6,,,,17956
+L,44a98a1,GDS and sign-off (stopped in the constraint audit),41.6,111.1,0,8.4,0,1,19046
+M,d2be46e,GDS and sign-off (ECO of 325c2c0),41.6,111.1,0,8.4,0,1,19047

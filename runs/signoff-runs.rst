@@ -1,0 +1,153 @@
+Routed sign-off runs L and M
+============================
+
+Run L is the first layout of the committed per-mode repair taken through
+detailed routing, the ECO stage and the GDS merge, and the first whole
+sign-off run since run F. It was built by ``make gds`` at commit 44a98a1,
+whose flow equals that of 694a125 and whose placement equals run K's
+(mesh -9.6 ps, link +161.7 ps). Detailed routing ended with no router marker
+in 93 s. Run M is run L's routed design after the ECO stage of commit
+325c2c0, signed off at commit d2be46e.
+
+Run L
+-----
+
+The former ECO stage repaired func with margins and let detailed placement
+move any cell. On run L it found no miss, but padded 220 ends that met hold,
+moved their neighbours under routed wires, and left the router with 9,902
+markers (7,120 M1 spacing). That database was not signed off. The stage was
+rewritten to repair only what misses, one mode a session on wires extracted
+in a session of their own. No mode missed on the flow's extraction (func
++20.3 ps setup at SS, +9.6 ps hold at FF), so the final database equalled the
+detailed route, and ``make signoff`` ran on it.
+
+The sign-off run was stopped after 93 minutes, with the timing audit of the
+constraints still running, once the ECO and IR faults below were known. The
+checks that had ended:
+
+Every other check that had ended passed: lock, size, design, placement,
+structure, grid, equiv, crossings, coverage, bench, rtl, macros, gatesim,
+mutants, parasitics and corners. The rest, from the log:
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 1537 s
+           fail pending/shorts: nothing fails under the pending row dvmp:lvs:shorts: remove the row
+   OPEN  drc          3 of 4 items passed, 2666 s
+           fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (91.02, 95.72) in dvmp
+   FAIL  routing      5 of 13 items passed, 3080 s
+           fail pending/shorts: nothing fails under the pending row dvmp:routing:shorts: remove the row
+   ERROR ir           0 of 2 items passed, 3191 s
+           error drop/VDD: power.sources: ['M9', 24.76, 25.0] lies on no wire of VDD
+   FAIL  electrical   16 of 20 items passed, 3597 s
+           fail slew/func/SS: 15 pins over; worst rebuffer754/A 0.3588 ns (at most 0.32), rebuffer12878/A 0.3588 ns (at most 0.32)
+   FAIL  slack        54 of 61 items passed, 3610 s
+           fail pending/setup/capture/SS: nothing fails under the pending row dvmp:slack:setup/capture/SS: remove the row
+
+The routing, lvs and slack failures are only pending rows of run F that
+nothing fails under any more.
+
+Setup and hold met in every mode and corner. The figures from the timing
+reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+   * - func
+     - +41.6 (mesh_clk), +111.1 (link_clk)
+     - +8.4
+   * - capture
+     - +41.6
+     - +8.4
+   * - shift
+     - +95.6
+     - +8.4
+
+Two faults followed:
+
+- The 15 slew misses lie on one net of the scan enable tree, an INVx1
+  (rebuffer752) that drives 14 inverters. Every mode holds scan_en constant,
+  so the flow's own timing gave that tree no slew, while sign-off checks it.
+  The ECO stage now starts with a limits session that reads func with scan_en
+  and test_mode free and repairs slew and load alone. Its first repair with
+  an incremental global route and ``detailed_route`` left 6,499 markers, so
+  the repair goes through the router's own loop, which routes, checks and
+  puts cells back (``tools/README.rst``). It resized 12 cells and added 15
+  buffers, with no pin left over a limit and no router marker.
+- The IR drop sources named the M9 straps of an older grid. They are now
+  written from the routed DEF by ``flow/bumps.py``, for the bump plan of the
+  specification, with each 16 um pad feeding every strap of its rail under it
+  at five points.
+
+The routing, LVS, slack, port-buffer and power rows that run F had left in
+``signoff/pending`` were removed, since run L passed them.
+
+Run M
+-----
+
+The limits stage of the ECO resized 12 cells and added 15 buffers on the scan
+enable tree, and the mode stages found nothing to repair. ``make signoff
+SIGNOFF_FLAGS=--record`` then ran the project's own checks and the whole
+sign-off run (5,466 s), which wrote ``runs/signoff.csv``. The verdict, from
+``runs/signoff-excerpt.txt``:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 3380 s
+           fail drop/VDD: 4.5059 % (at most 3), 31.5 mV at u_link1.u_tx_fifo.g_ram[1].u_ram.u_macro (137.856, 32.304)
+           fail drop/VSS: 3.6157 % (at most 3), 25.3 mV at u_link0.u_tx_fifo.g_ram[0].u_ram.u_macro (85.552, 31.536)
+   OPEN  drc          3 of 4 items passed, 2192 s
+           fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 ...' at (91.02, 95.72) in dvmp
+   SIGNOFF FAIL dvmp (not signed off): 26 passed; failed: ir; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed in all three modes, the slew misses of run L
+included. Setup, hold and the clock figures equal run L's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run F
+     - Run L
+     - Run M
+   * - setup WNS at SS, func / capture / shift (ps)
+     - +61.7 / -58.3 / not reported
+     - +41.6 / +41.6 / +95.6
+     - +41.6 / +41.6 / +95.6
+   * - hold WNS at FF, worst mode (ps)
+     - -132.3 (shift)
+     - +8.4
+     - +8.4
+   * - pins over the slew limit at SS
+     - not reported
+     - 15
+     - 0
+   * - router markers, shorts, DRC markers
+     - 16, 1, 1
+     - 0, 0, 1
+     - 0, 0, 1
+   * - static IR drop, VDD / VSS
+     - not computed
+     - not computed
+     - 4.51% / 3.62%
+
+The IR drop is 0.77% on average over VDD, and its worst points are the
+small transmit FIFO SRAMs of the link band, each taken as 3 mW (an estimate)
+and fed through the M5 straps over the macro into its M4 rails. The grid
+there is the next change; it has not been tried. The DRC marker lies where
+the router joins two M2 segments of net _015858_ with an 18 nm M1 stub over a
+cell pin, so that the V0 below is narrower than its M1. The deck ran on 68
+of the die's 336 windows, so markers of this kind elsewhere are not ruled
+out.
+
+The project's own checks of the same call passed: the scan shift through all
+16 chains of the final netlist (17,089 flops), the clock report (mesh 221.8
+ps insertion and 38.4 ps skew at SS, link 164.2 and 26.9 ps), the controller
+simulation and the four-state reset check. The floorplan check on the final
+layout (``make check-final``, added afterwards and run apart) passes the
+outline, utilization (63.3%), SLVT share (4.6%), pin sides, layers and
+chains, and fails the SRAM pin side of four link FIFO macros, which is listed
+in ``signoff/pending``.
