@@ -14,72 +14,81 @@ in functional, scan shift and capture modes. Its plan, interface and review
 are in `doc/`, its runs in `runs/`, and the tools behind each step in
 `tools/README.rst`.
 
-![Routed layout of run F: signal wiring on M2 to M7 and the 14 SRAMs](runs/routed.png)
+![Routed layout of run M: signal wiring on M2 to M7 and the 14 SRAMs](runs/routed.png)
 
-The design is **not signed off**: the one whole sign-off run (run F) ended in
-SIGNOFF FAIL, and every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. The whole sign-off run of run M (`make
+signoff` at commit d2be46e) passed every check in all three modes but two:
+the static IR drop, over its 3% limit on both rails, and one DRC marker of a
+rule that stock blocks never break. Both stand in `signoff/pending` with
+their figures, as do the project's own rows for the instance count and the
+locked planned size.
 
 ## Targets and results
 
-Bench figures come from the sign-off command's bench check at commit 094568d.
-Layout figures come from run F (commit 671c880, routed to GDS, whole sign-off
-run, `runs/route.rst` and `runs/signoff-excerpt.txt`) unless a row names
-another run. Every run is in `runs/runs.csv`. CI (`.ci/run`) passed on a
-clean checkout of commit 2a220cf.
+Layout figures come from run M: the placement of CI, routed in detail, the
+ECO stage of commit 325c2c0, the GDS merge, and the whole sign-off run at
+commit d2be46e (`runs/signoff-runs.rst`, `runs/signoff-excerpt.txt`). Bench
+figures come from the same run's bench check. Every run is in
+`runs/runs.csv`. CI (`.ci/run`) passed on a clean checkout of commit d2be46e
+in 12 minutes.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
 | `ingress_cycles_per_op` | at most 1.0 | 1.00 | bench `test=workload` |
 | broadcast time ratio | at most 1.0 | 6.00 / (12/2) = 1.00 | bench `test=workload` |
-| sustained unicast rate (plan figure) | 2 mesh cycles per operation | 1.75 | bench `test=workload`, `runs/unicast.rst` |
-| instances (plan) | about 50,000 | 67,581 synthesized at NUM_TARGETS 12, **over** | `runs/sizing.rst` |
-| setup, func, SS | 0 | +61.7 ps | F, sign-off |
-| setup, capture, SS | 0 | **-58.3 ps** (scan-mode reset path) | F, sign-off |
-| hold, func and capture, FF | 0 | +5.8 ps | F, sign-off |
-| hold, shift | 0 | **-132.3 ps** (crossing flops on scan_clk) | F, sign-off |
-| insertion delay, mesh / link | at most 350 ps | 221.0 / 156.2 ps at SS (routed); 319.6 / 233.8 ps before routing | F, `tests/clock` |
-| skew, mesh / link | at most 80 ps | 35.3 / 32.9 ps at SS (routed) | F, `tests/clock` |
-| port registers against the domain mean | within 30 ps | pass, 27 of 27 clock items | F, sign-off |
-| setup at placement, mesh / link | WNS no worse than -50 / -45 ps | -9.6 / +161.7 ps | K (CI flow at 2a220cf) |
-| outline | 1.4:1 at 54% | 204.5 x 146.1 um core (1.40); 54.0% at the floorplan, 62.6% routed | F |
-| SLVT share | at most 32% | 4.9% of routed cells | F |
-| static IR drop | at most 3% per rail | **not computed** by sign-off; the flow's own estimate 3.9% (VDD), since strengthened | F |
-| routing, DRC, LVS | clean | **16 router markers, 1 short, 1 DRC marker** at the east sent-mask SRAMs | F, sign-off |
-| scan | 16 chains, domains apart | 16 chains, every flop shifted through | `tests/scan`, placement in CI |
-| clock controller pulses | two full pulses per pattern, none shorter than half a period | pass, all three controllers | `tests/occ` |
+| sustained unicast rate (plan figure) | 2 mesh cycles per operation | 1.75 at the request side, 2.00 at the link port | bench `test=workload`, `runs/unicast.rst`, `runs/mutants.rst` |
+| instances (plan) | about 50,000 | 67,581 synthesized at NUM_TARGETS 12, 82,989 routed, **over** | `runs/sizing.rst`, `make check-final` |
+| setup, func and capture, SS | 0 | +41.6 ps (mesh_clk), +111.1 ps (link_clk) | sign-off |
+| setup, shift, SS | 0 | +95.6 ps | sign-off |
+| hold, every mode, FF | 0 | +8.4 ps | sign-off |
+| slew, capacitance | Liberty limits | pass in every mode | sign-off |
+| insertion delay, mesh / link | at most 350 ps | 221.8 / 164.2 ps at SS, func and capture | `make clock-report-final` |
+| skew, mesh / link / fabric | at most 80 ps | 38.4 / 26.9 / 2.8 ps at SS | `make clock-report-final` |
+| port registers against the domain mean | within 30 ps | pass | sign-off |
+| outline | 1.4:1 at 54% | core 205.25 x 146.61 um (1.400), die 209.574 x 150.930 um; 54.0% at the floorplan, 63.3% routed | `make check-final` |
+| SLVT share | at most 32% | 4.6% (3,794 of 82,989 instances) | `make check-final` |
+| static IR drop | at most 3% per rail | **4.51% VDD, 3.62% VSS** at the link FIFO SRAMs (estimate: 3 mW per SRAM) | sign-off |
+| routing, LVS | clean | clean | sign-off |
+| DRC | no rule beyond a stock block's | **1 marker**, V0.M1.AUX.3 | sign-off |
+| scan | 16 chains, domains apart | 16 chains, 17,089 flops shifted through on the final netlist | `tests/scan` |
+| clock controller pulses | two full pulses per pattern, none shorter than half a period | pass, each controller alone and through the top | `tests/occ` |
+| coverage | 90% lines and branches | 99.2% lines, 97.7% branches | sign-off, in CI |
+| mutants | 85% / 70% | 30 of 30, 20 of 20 | sign-off, in CI |
 
 ## What is closed and what is open
 
+The RTL is frozen at commit 094568d (`doc/plan.rst`, section RTL freeze).
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test.
+
 Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`) and the review table
-  (`doc/design_review.rst`), with every first- and second-review case
-  settled and its covering run named.
-- Protocol models of the messages and of the mesh pipeline (`make model`,
-  `doc/protocol_models.rst`).
-- Full RTL at NUM_TARGETS 12 and a self-checking testbench of twelve runs, all
-  passing, with mutants in CI (30 of 30 and 20 of 20 caught at commit
-  9a061e1; see `runs/mutants.rst`).
+  (`doc/design_review.rst`), with every review case settled and its covering
+  run named; protocol models (`make model`, `doc/protocol_models.rst`).
+- Full RTL at NUM_TARGETS 12 and a self-checking testbench of twelve runs,
+  all passing, with mutants (every drawn mutant caught) and coverage in CI.
 - Synthesis, constraints for func, shift and capture, and the flow through
-  placement with scan stitching, equivalence of the placed netlist with the
-  RTL, the early sign-off run in every mode, and the floorplan and scan
-  checks, all in CI.
-- Clock trees, routing and GDS stages, and one whole sign-off run (run F).
+  placement with scan stitching, equivalence, the early sign-off run and the
+  floorplan and scan checks, all in CI.
+- Clock trees, per-mode repair, detailed routing, the ECO stage, the GDS
+  merge and the hand-off views (`make views`: GDS, LEF, netlist, SPEF, SDC
+  and Liberty of each mode, scan chain description).
+- One whole `make signoff` run on the routed design in all three modes (run
+  M): setup, hold, slew, crossings, equivalence, gate-level simulation,
+  power, routing and LVS pass.
 
-Open (each sign-off miss is in `signoff/pending`):
-- Run F's misses: capture setup and shift hold, 55 ports without a buffer,
-  one short and the router markers at the east sent masks, one DRC marker,
-  and power and the IR drop, which could not run before the unicast fix. The
-  crossings (now listed by scheme), the structure check (unread reserved
-  inputs now listed with their reason) and gate-level simulation (after a
-  testbench reset fix) pass on the placed design of commit 4a858c5
-  (`runs/crossings-gatesim.rst`), not yet on a routed one.
-- The committed post-tree repair now takes func, capture and shift one at a
-  time. Run J meets setup and hold in all three modes at global routing
-  (func +49.3 ps setup, +5.3 ps hold), but has not been routed in detail or
-  signed off; run F's is the best routed layout.
-- The instance count is 67,581 at the smallest allowed NUM_TARGETS, against
-  about 50,000. Storage held in flops by the plan dominates.
-- Coverage, from RTL freeze on, which has not been declared.
+Open (each in `signoff/pending`):
+- Static IR drop: 4.51% on VDD and 3.62% on VSS, both at the link FIFO SRAMs
+  in the south band, under the assumed 3 mW per SRAM and the assumed bump
+  plan. The grid over those macros is the next change.
+- One DRC marker (V0.M1.AUX.3) where the router joined two M2 segments with
+  an 18 nm M1 stub over a cell pin.
+- On the final layout, the connected cells of four link FIFO macros lie on
+  average on the far side of their pins (`make check-final`), which the
+  placed design in CI does not show.
+- The instance count is 67,581 synthesized at the smallest allowed
+  NUM_TARGETS, against about 50,000; storage held in flops by the plan
+  dominates. The locked limits plan 100,000 cells.
 
 ## Building and testing
 
@@ -87,17 +96,19 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutants checks, the
-clock controller simulation, the four-state reset check, and the flow through
-placement with its checks: synthesis, layout with scan, equivalence, the early
-sign-off run, the floorplan check and the scan shift test. It takes about 22
-minutes on 15 cores.
+It runs the sign-off command's lock, design, bench, mutants and coverage
+checks beside the flow through placement with its checks (synthesis, layout
+with scan, equivalence, the early sign-off run, the floorplan check and the
+scan shift test), then the clock controller simulation and the four-state
+reset check. It takes 12 to 20 minutes on 15 cores.
 
 Other targets: `make synth`, `make place`, `make equivalence`, `make early`,
-`make check-floorplan`, `make check-scan`, `make views` (scan chain
-description), `make cts`, `make route`, `make eco`, `make gds`, `make
-clock-report`, `make signoff` (the whole sign-off run), `make picture`, and
-`make model` (protocol models, needs the `rumur` package, outside CI).
+`make check-floorplan`, `make check-scan`, `make cts`, `make route`, `make
+eco`, `make gds`, `make views` (the hand-off views), `make clock-report-final`,
+`make check-final`, `make signoff` (the project's own checks on the final
+layout and the whole sign-off run; `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`), `make picture`, and `make model` (protocol models, needs
+the `rumur` package, outside CI).
 
 The project needs the installed `signoff` command (sign-off), OpenROAD,
 Verilator, Yosys, KLayout and the ASAP7 platform of OpenROAD-flow-scripts
