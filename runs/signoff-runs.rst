@@ -136,8 +136,10 @@ included. Setup, hold and the clock figures equal run L's.
 
 The IR drop is 0.77% on average over VDD, and its worst points are the
 small transmit FIFO SRAMs of the link band, each taken as 3 mW (an estimate)
-and fed through the M5 straps over the macro into its M4 rails. The grid
-there is the next change; it has not been tried. The DRC marker lies where
+and fed through the M5 straps over the macro into its M4 rails. Cells
+beside them read 2.9% (x 145, y 30 um), so the grid between the bump columns
+of that band is short as well. Both are the next change; neither has been
+tried. The DRC marker lies where
 the router joins two M2 segments of net _015858_ with an 18 nm M1 stub over a
 cell pin, so that the V0 below is narrower than its M1. The deck ran on 68
 of the die's 336 windows, so markers of this kind elsewhere are not ruled

@@ -20,8 +20,8 @@ The design is **not signed off**. The whole sign-off run of run M (`make
 signoff` at commit d2be46e) passed every check in all three modes but two:
 the static IR drop, over its 3% limit on both rails, and one DRC marker of a
 rule that stock blocks never break. Both stand in `signoff/pending` with
-their figures, as do the project's own rows for the instance count and the
-locked planned size.
+their figures, as do the project's own rows for the instance count, the
+locked planned size and the SRAM pin sides on the final layout.
 
 ## Targets and results
 
@@ -80,7 +80,8 @@ Closed:
 Open (each in `signoff/pending`):
 - Static IR drop: 4.51% on VDD and 3.62% on VSS, both at the link FIFO SRAMs
   in the south band, under the assumed 3 mW per SRAM and the assumed bump
-  plan. The grid over those macros is the next change.
+  plan. Cells beside those SRAMs read 2.9%, so the grid between the bump
+  columns and the straps into the SRAMs are the next change.
 - One DRC marker (V0.M1.AUX.3) where the router joined two M2 segments with
   an 18 nm M1 stub over a cell pin.
 - On the final layout, the connected cells of four link FIFO macros lie on
