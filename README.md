@@ -29,8 +29,8 @@ Layout figures come from run M: the placement of CI, routed in detail, the
 ECO stage of commit 325c2c0, the GDS merge, and the whole sign-off run at
 commit d2be46e (`runs/signoff-runs.rst`, `runs/signoff-excerpt.txt`). Bench
 figures come from the same run's bench check. Every run is in
-`runs/runs.csv`. CI (`.ci/run`) passed on a clean checkout of commit 2ece5d1
-with an empty HOME in 11 minutes.
+`runs/runs.csv`. CI (`.ci/run`) passed on a clean checkout of commit 0e709e1
+with an empty HOME in 12 minutes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
