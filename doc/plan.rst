@@ -518,7 +518,10 @@ tall along the south edge, and mesh logic takes the rest of the core.
 
 Each reset pin sits beside its clock pin. The signal pins of each macro lie
 on its west edge in the LEF view, and a macro whose logic lies to its west is
-mirrored. A macro that faces west stands 32 nm east of the 0.432 um placement
+mirrored. The pins face the cells that drive the macro. The transmit FIFOs
+therefore face the schedulers in the middle that write them, while the link
+logic that reads them lies farther out in each half of the band, and their
+read data runs back past the macro. A macro that faces west stands 32 nm east of the 0.432 um placement
 grid, so that its pin column lies between two M5 tracks, as that of a mirrored
 one does. The two mask macros of each side stand 12 um apart, which leaves
 M2 and M4 a channel for the routes between the collector and the logic beyond

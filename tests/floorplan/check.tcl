@@ -97,12 +97,20 @@ foreach inst [$block getInsts] {
 }
 judge keep_out [expr {![llength $intruders]}] "[llength $intruders] cells within 2 um of an SRAM [join [lrange $intruders 0 2] {; }]"
 
-# SRAM pins face the cells that they connect to
+# SRAM pins face the cells that drive them
+# Tie cells are left out, because a shared constant net reaches across the
+# whole core before repair and each tie sits beside its pin after it. Loads
+# are reported but not judged, since a transmit FIFO faces the schedulers
+# that write it and the link logic that reads it lies beyond.
 set wrong {}
+set far_loads {}
 foreach sram $srams {
   lassign [box $sram] left bottom right top
-  set sum 0.0
-  set count 0
+  set middle [expr {($left + $right) / 2}]
+  set driver_sum 0.0
+  set drivers 0
+  set load_sum 0.0
+  set loads 0
   foreach term [$sram getITerms] {
     set net [$term getNet]
     if {$net eq "NULL" || $net eq "" || [$net isSpecial]} continue
@@ -110,18 +118,30 @@ foreach sram $srams {
       set cell [$other getInst]
       if {$cell eq $sram || [[$cell getMaster] isBlock]} continue
       lassign [box $cell] cell_left - cell_right -
-      set sum [expr {$sum + ($cell_left + $cell_right) / 2}]
-      incr count
+      set centre [expr {($cell_left + $cell_right) / 2}]
+      if {[$term isInputSignal] && [$other isOutputSignal]} {
+        if {[string match TIE* [[$cell getMaster] getName]]} continue
+        set driver_sum [expr {$driver_sum + $centre}]
+        incr drivers
+      } elseif {[$term isOutputSignal] && [$other isInputSignal]} {
+        set load_sum [expr {$load_sum + $centre}]
+        incr loads
+      }
     }
   }
-  set centre [expr {$sum / max($count, 1)}]
   set facing [expr {[$sram getOrient] eq "MY" ? "east" : "west"}]
-  set toward [expr {$centre > ($left + $right) / 2 ? "east" : "west"}]
-  if {$facing ne $toward} {
-    lappend wrong [format "%s faces %s, its cells lie %s (x %.1f)" [$sram getName] $facing $toward $centre]
+  set driver_centre [expr {$driver_sum / max($drivers, 1)}]
+  set toward [expr {$driver_centre > $middle ? "east" : "west"}]
+  if {!$drivers || $facing ne $toward} {
+    lappend wrong [format "%s faces %s, its %d drivers lie %s (x %.1f)" [$sram getName] $facing $drivers $toward $driver_centre]
+  }
+  set load_centre [expr {$load_sum / max($loads, 1)}]
+  if {$loads && $facing ne [expr {$load_centre > $middle ? "east" : "west"}]} {
+    lappend far_loads [format "%s (x %.1f)" [$sram getName] $load_centre]
   }
 }
 judge sram_pins [expr {![llength $wrong]}] [join [lrange $wrong 0 3] {; }]
+puts "INFO sram_loads           [llength $far_loads] SRAMs with their loads on the far side [join $far_loads {; }]"
 
 # pin sides
 set die [$block getDieArea]

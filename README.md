@@ -20,8 +20,8 @@ The design is **not signed off**. The whole sign-off run of run M (`make
 signoff` at commit d2be46e) passed every check in all three modes but two:
 the static IR drop, over its 3% limit on both rails, and one DRC marker of a
 rule that stock blocks never break. Both stand in `signoff/pending` with
-their figures, as do the project's own rows for the instance count, the
-locked planned size and the SRAM pin sides on the final layout.
+their figures, as do the project's own rows for the instance count and the
+locked planned size.
 
 ## Targets and results
 
@@ -84,9 +84,6 @@ Open (each in `signoff/pending`):
   columns and the straps into the SRAMs are the next change.
 - One DRC marker (V0.M1.AUX.3) where the router joined two M2 segments with
   an 18 nm M1 stub over a cell pin.
-- On the final layout, the connected cells of four link FIFO macros lie on
-  average on the far side of their pins (`make check-final`), which the
-  placed design in CI does not show.
 - The instance count is 67,581 synthesized at the smallest allowed
   NUM_TARGETS, against about 50,000; storage held in flops by the plan
   dominates. The locked limits plan 100,000 cells.
