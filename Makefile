@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
-.PHONY: check-scan check-final views synth floorplan place cts global-route route eco gds clock-report clock-report-final signoff equivalence early check-floorplan picture picture-routed ci ci-flow clean-flow bench occ xcheck model
+.PHONY: bumps check-scan check-final views synth floorplan place cts global-route route eco gds clock-report clock-report-final signoff equivalence early check-floorplan picture picture-routed ci ci-flow clean-flow bench occ xcheck model
 
 synth: $(FLOW)/synth/dvmp.v
 
@@ -112,13 +112,20 @@ clock-report-final: $(FLOW)/final/dvmp.odb
 # the whole sign-off on the routed design, after the checks of our own
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 # Every check runs even when an earlier one fails, and the target fails
-# after them if any did.
+# after them if any did. Bumps that no longer lie on the M9 straps stop it
+# before the first check.
 signoff: $(FLOW)/final/dvmp.gds
+	python3 flow/bumps.py $(FLOW)/final/dvmp.def | cmp -s - signoff/bumps.toml \
+	  || { echo "signoff/bumps.toml does not match the M9 straps of the final layout: make bumps"; exit 1; }
 	status=0; \
 	sh tests/scan/run.sh $(FLOW)/final/dvmp.v $(FLOW)/reports/scan_chains.txt || status=1; \
 	$(MAKE) -k clock-report-final occ xcheck check-final || status=1; \
 	signoff run signoff/dvmp.toml --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
+
+# feed points of the assumed bumps on the final M9 straps, committed
+bumps: $(FLOW)/final/dvmp.odb
+	python3 flow/bumps.py $(FLOW)/final/dvmp.def > signoff/bumps.toml.new && mv signoff/bumps.toml.new signoff/bumps.toml
 
 equivalence: $(FLOW)/equivalence/pass
 

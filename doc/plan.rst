@@ -549,10 +549,17 @@ M2     across     0.018       row         rails at every row edge
 M5     upright    0.12        5.4         straps
 M5     upright    0.12        1.08        straps over each SRAM, into its M4 rails
 M6     across     0.288       5.4         straps
+M6     across     0.288       1.08        straps over each transmit FIFO
 M7     upright    0.544       10.8        straps
-M8     across     1.6         10.8        straps
-M9     upright    1.6         10.8        straps, and the block's supply pins
+M7     upright    0.544       2.16        straps over each transmit FIFO
+M8     across     1.7         5.4         straps
+M9     upright    1.7         5.4         straps, and the block's supply pins
 =====  =========  ==========  ==========  =====================================
+
+Signals use neither M8 nor M9, so their straps are as wide and as close as
+the kit's spacing allows. A transmit FIFO draws its 3 mW on 6 by 17 um, which
+is ten times the current density of the logic around it, so it has straps of
+its own on M6 and M7 that take the current straight up to M8.
 
 The vias between M6 and M7 stand at a cut pitch of 0.078 um and those between
 M8 and M9 at 0.114 um, because the default arrays break the kit's cut
