@@ -103,9 +103,11 @@ reset check. It takes 12 to 20 minutes on 15 cores.
 Other targets: `make synth`, `make place`, `make equivalence`, `make early`,
 `make check-floorplan`, `make check-scan`, `make cts`, `make route`, `make
 eco`, `make gds`, `make views` (the hand-off views), `make clock-report-final`,
-`make check-final`, `make signoff` (the project's own checks on the final
-layout and the whole sign-off run; `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`), `make picture`, and `make model` (protocol models, needs
+`make check-final`, `make bumps` (rewrites `signoff/bumps.toml`, the feed
+points of the assumed bumps on the final M9 straps), `make signoff` (the
+project's own checks on the final layout and the whole sign-off run, which
+stops first if `signoff/bumps.toml` is out of date; `SIGNOFF_FLAGS=--record`
+renews `runs/signoff.csv`), `make picture`, and `make model` (protocol models, needs
 the `rumur` package, outside CI).
 
 The project needs the installed `signoff` command (sign-off), OpenROAD,
