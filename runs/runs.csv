@@ -10,3 +10,4 @@ J,d85f152,global route,49.3,114.0,0,5.3,2,,18911
 K,2a220cf,placed (CI flow),-9.6,161.7,-9.6,,,,17956
 L,44a98a1,GDS and sign-off (stopped in the constraint audit),41.6,111.1,0,8.4,0,1,19046
 M,d2be46e,GDS and sign-off (ECO of 325c2c0),41.6,111.1,0,8.4,0,1,19047
+N,8b024b4,GDS and sign-off (signed at cd2b1e5),54.3,119.1,0,8.7,0,0,19035

@@ -1,5 +1,5 @@
-Routed sign-off runs L and M
-============================
+Routed sign-off runs L, M and N
+===============================
 
 Run L is the first layout of the committed per-mode repair taken through
 detailed routing, the ECO stage and the GDS merge, and the first whole
@@ -152,4 +152,90 @@ simulation and the four-state reset check. The floorplan check on the final
 layout (``make check-final``, added afterwards and run apart) passes the
 outline, utilization (63.3%), SLVT share (4.6%), pin sides, layers and
 chains, and fails the SRAM pin side of four link FIFO macros, which is listed
-in ``signoff/pending``.
+in ``signoff/pending``. That check now judges the cells that drive each
+macro (``runs/sram-pins.rst``), which passes on run M's layout too.
+
+Run N
+-----
+
+Run N is run M's flow with the supply grid of ``runs/ir-grid.rst``: M8 and
+M9 straps 1.7 um wide at 5.4 um, and M6 and M7 straps of their own over each
+transmit FIFO. ``make gds`` rebuilt it from the grid stage at commit 8b024b4
+in 56 minutes. Global placement ended with run M's figures (overflow 0.095,
+worst slack -9 ps) and the clock trees with run M's insertion and skew.
+Detailed routing again ended with no router marker, and the ECO stage found
+nothing to repair. ``make bumps`` wrote the feed points for the new straps
+(commit 5b6b37b), three straps of each rail under each pad, 180 points a
+rail in place of 90. ``make signoff`` had refused the old file first.
+
+The first sign-off call (commit 5b6b37b) was stopped after 62 minutes, once
+IR drop and DRC had ended. Both failed only on their pending rows:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2898 s
+           fail pending/rule/V0.M1.AUX.3: nothing fails under the pending row dvmp:drc:rule/V0.M1.AUX.3: remove the row
+   FAIL  ir           2 of 4 items passed, 3687 s
+           fail pending/drop/VDD: nothing fails under the pending row dvmp:ir:drop/VDD: remove the row
+           fail pending/drop/VSS: nothing fails under the pending row dvmp:ir:drop/VSS: remove the row
+
+The rows were removed (commit 8d71beb), and ``make signoff
+SIGNOFF_FLAGS=--record`` ran again on the same layout at commit cd2b1e5.
+That call ran the project's own checks and the whole sign-off run (6,333 s,
+beside the CI run of the same commit), which wrote ``runs/signoff.csv``. The
+verdict, from ``runs/signoff-excerpt.txt``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2783 s
+           note: the deck ran on 68 of the die's 336 windows; --seed draws others
+   PASS  ir           2 of 2 items passed, 4422 s
+           note: static, with ideal supplies: VDD at the 180 points of power.sources; VSS at the 180 points of power.sources
+   SIGNOFF PASS dvmp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst drop is 10.5 mV (1.49%) on VDD at the link 1 FIFO macro g_ram[2]
+(151.7, 32.3 um) and 10.0 mV (1.43%) on VSS at the link 0 FIFO macro
+g_ram[1] (71.3, 31.5 um), as the trials had estimated. The project's own
+checks of the call passed: the scan shift through all 16 chains of the final
+netlist, the clock report (mesh 221.8 ps insertion and 38.4 ps skew at SS,
+link 164.2 and 26.9 ps, as in run M), the controller simulation, the
+four-state reset check and the floorplan check of the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run M
+     - Run N
+   * - setup WNS at SS, func / capture / shift (ps)
+     - +41.6 / +41.6 / +95.6
+     - +61.6 / +54.3 / +95.7
+   * - setup WNS at SS on link_clk (ps)
+     - +111.1
+     - +119.1
+   * - hold WNS at FF, worst mode (ps)
+     - +8.4
+     - +8.7
+   * - router markers, shorts, DRC markers
+     - 0, 0, 1
+     - 0, 0, 0
+   * - static IR drop, VDD / VSS
+     - 4.51% / 3.62%
+     - 1.49% / 1.43%
+   * - instances, SLVT share
+     - 82,989, 4.6%
+     - 83,068, 5.8%
+   * - cell area (um2), power at TT (mW)
+     - 12,958, 134.0
+     - 12,946, 134.0
+
+Not checked, or checked only in part:
+
+- The DRC deck ran on a draw of 68 of the die's 336 windows. Two more draws
+  of the same layout (``signoff run signoff/dvmp.toml --only drc --seed 1``
+  and ``--seed 2``, each with its own ``--out``) passed as well, with 77,209
+  and 71,177 markers of stock rules. Windows that no draw took were not
+  checked, and run M's V0.M1.AUX.3 marker shows that the router can leave
+  one such fault.
+- Power and IR drop rest on 3 mW assumed for each SRAM and on the assumed
+  bumps, so they are estimates. The drop is static.
