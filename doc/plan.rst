@@ -653,14 +653,14 @@ and an estimate rests on the typical-only SRAM views or on assumed activity.
 ============================  =============  =====================  ================================================
 Figure                        Limit          Planning figure        Measured
 ============================  =============  =====================  ================================================
-instances                     about 50,000                          67,581 synthesized, 82,989 routed (run M)
-core outline                  1.4:1 at 54%   about 200 x 143 um     205.25 x 146.61 um (run M)
-insertion delay, fast clocks  350 ps                                mesh 221.8 ps, link 164.2 ps (run M, SS)
-skew within a domain          80 ps                                 mesh 38.4, link 26.9, fabric 2.8 ps (run M, SS)
-port register offset          30 ps                                 within 30 ps, sign-off clocks check (run M)
+instances                     about 50,000                          67,581 synthesized, 83,068 routed (run N)
+core outline                  1.4:1 at 54%   about 200 x 143 um     205.25 x 146.61 um (run N)
+insertion delay, fast clocks  350 ps                                mesh 221.8 ps, link 164.2 ps (run N, SS)
+skew within a domain          80 ps                                 mesh 38.4, link 26.9, fabric 2.8 ps (run N, SS)
+port register offset          30 ps                                 within 30 ps, sign-off clocks check (run N)
 ``ingress_cycles_per_op``     1.0            1.0                    1.00 (bench, commit 094568d)
 ``broadcast_link_cycles``     NUM_TARGETS/2  6                      6.00 (bench, commit 094568d)
 sustained unicast rate                       one per 2 mesh cycles  1.75 mesh cycles (bench, commit 094568d)
-static IR drop                3% per rail                           4.51% VDD, 3.62% VSS, estimate (run M)
-SLVT share                    32%                                   4.6% of routed instances (run M)
+static IR drop                3% per rail                           1.49% VDD, 1.43% VSS, estimate (run N)
+SLVT share                    32%                                   5.8% of routed instances (run N)
 ============================  =============  =====================  ================================================

@@ -14,42 +14,43 @@ in functional, scan shift and capture modes. Its plan, interface and review
 are in `doc/`, its runs in `runs/`, and the tools behind each step in
 `tools/README.rst`.
 
-![Routed layout of run M: signal wiring on M2 to M7 and the 14 SRAMs](runs/routed.png)
+![Routed layout of run N: signal wiring on M2 to M7 and the 14 SRAMs](runs/routed.png)
 
-The design is **not signed off**. The whole sign-off run of run M (`make
-signoff` at commit d2be46e) passed every check in all three modes but two:
-the static IR drop, over its 3% limit on both rails, and one DRC marker of a
-rule that stock blocks never break. Both stand in `signoff/pending` with
-their figures, as do the project's own rows for the instance count and the
-locked planned size.
+The whole sign-off run of run N (`make signoff` at commit cd2b1e5) gives
+SIGNOFF PASS in all three modes, and the project's own checks of that call
+pass. One target of the requirements stays open: the block has 67,581
+synthesized cells against the plan's about 50,000, at the smallest allowed
+number of target slots. It stands in `signoff/pending`, with the locked
+limits' planned size of 100,000 cells.
 
 ## Targets and results
 
-Layout figures come from run M: the placement of CI, routed in detail, the
-ECO stage of commit 325c2c0, the GDS merge, and the whole sign-off run at
-commit d2be46e (`runs/signoff-runs.rst`, `runs/signoff-excerpt.txt`). Bench
-figures come from the same run's bench check. Every run is in
-`runs/runs.csv`. CI (`.ci/run`) passed on a clean checkout of commit 0e709e1
-with an empty HOME in 12 minutes.
+Layout figures come from run N: the flow of commit 8b024b4 (the placement
+of CI, the clock trees, routing, the ECO stage and the GDS merge) and the
+whole sign-off run at commit cd2b1e5 (`runs/signoff-runs.rst`,
+`runs/signoff-excerpt.txt`). Bench figures come from the same run's bench
+check. Every run is in `runs/runs.csv`. CI (`.ci/run`) passed on a clean
+checkout of commit cd2b1e5 with an empty HOME in 16 minutes, beside the
+sign-off run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | `ingress_cycles_per_op` | at most 1.0 | 1.00 | bench `test=workload` |
 | broadcast time ratio | at most 1.0 | 6.00 / (12/2) = 1.00 | bench `test=workload` |
 | sustained unicast rate (plan figure) | 2 mesh cycles per operation | 1.75 at the request side, 2.00 at the link port | bench `test=workload`, `runs/unicast.rst`, `runs/mutants.rst` |
-| instances (plan) | about 50,000 | 67,581 synthesized at NUM_TARGETS 12, 82,989 routed, **over** | `runs/sizing.rst`, `make check-final` |
-| setup, func and capture, SS | 0 | +41.6 ps (mesh_clk), +111.1 ps (link_clk) | sign-off |
-| setup, shift, SS | 0 | +95.6 ps | sign-off |
-| hold, every mode, FF | 0 | +8.4 ps | sign-off |
+| instances (plan) | about 50,000 | 67,581 synthesized at NUM_TARGETS 12, 83,068 routed, **over** | `runs/sizing.rst`, `make check-final` |
+| setup, func and capture, SS | 0 | +61.6 ps func and +54.3 ps capture (mesh_clk), +119.1 ps (link_clk) | sign-off |
+| setup, shift, SS | 0 | +95.7 ps | sign-off |
+| hold, every mode, FF | 0 | +8.7 ps | sign-off |
 | slew, capacitance | Liberty limits | pass in every mode | sign-off |
 | insertion delay, mesh / link | at most 350 ps | 221.8 / 164.2 ps at SS, func and capture | `make clock-report-final` |
 | skew, mesh / link / fabric | at most 80 ps | 38.4 / 26.9 / 2.8 ps at SS | `make clock-report-final` |
 | port registers against the domain mean | within 30 ps | pass | sign-off |
 | outline | 1.4:1 at 54% | core 205.25 x 146.61 um (1.400), die 209.574 x 150.930 um; 54.0% at the floorplan, 63.3% routed | `make check-final` |
-| SLVT share | at most 32% | 4.6% (3,794 of 82,989 instances) | `make check-final` |
-| static IR drop | at most 3% per rail | **4.51% VDD, 3.62% VSS** at the link FIFO SRAMs (estimate: 3 mW per SRAM) | sign-off |
+| SLVT share | at most 32% | 5.8% (4,792 of 83,068 instances) | `make check-final` |
+| static IR drop | at most 3% per rail | 1.49% VDD, 1.43% VSS, at the link FIFO SRAMs (estimate: 3 mW per SRAM, assumed bumps) | sign-off, `runs/ir-grid.rst` |
 | routing, LVS | clean | clean | sign-off |
-| DRC | no rule beyond a stock block's | **1 marker**, V0.M1.AUX.3 | sign-off |
+| DRC | no rule beyond a stock block's | none in the 68 of 336 windows drawn, nor in two more draws | sign-off, `runs/signoff-runs.rst` |
 | scan | 16 chains, domains apart | 16 chains, 17,089 flops shifted through on the final netlist | `tests/scan` |
 | clock controller pulses | two full pulses per pattern, none shorter than half a period | pass, each controller alone and through the top | `tests/occ` |
 | coverage | 90% lines and branches | 99.2% lines, 97.7% branches | sign-off, in CI |
@@ -73,20 +74,24 @@ Closed:
 - Clock trees, per-mode repair, detailed routing, the ECO stage, the GDS
   merge and the hand-off views (`make views`: GDS, LEF, netlist, SPEF, SDC
   and Liberty of each mode, scan chain description).
-- One whole `make signoff` run on the routed design in all three modes (run
-  M): setup, hold, slew, crossings, equivalence, gate-level simulation,
-  power, routing and LVS pass.
+- The whole `make signoff` run on the routed design (run N): SIGNOFF PASS in
+  all three modes, with the static IR drop at 1.49% after the supply grid
+  was strengthened (`runs/ir-grid.rst`), and the project's own checks.
 
-Open (each in `signoff/pending`):
-- Static IR drop: 4.51% on VDD and 3.62% on VSS, both at the link FIFO SRAMs
-  in the south band, under the assumed 3 mW per SRAM and the assumed bump
-  plan. Cells beside those SRAMs read 2.9%, so the grid between the bump
-  columns and the straps into the SRAMs are the next change.
-- One DRC marker (V0.M1.AUX.3) where the router joined two M2 segments with
-  an 18 nm M1 stub over a cell pin.
+Open (in `signoff/pending`):
 - The instance count is 67,581 synthesized at the smallest allowed
   NUM_TARGETS, against about 50,000; storage held in flops by the plan
   dominates. The locked limits plan 100,000 cells.
+
+Limits of the figures:
+- Power and IR drop rest on 3 mW assumed for each SRAM and on an assumed
+  bump plan (`doc/plan.rst`, section Power and cells), and SRAM paths on
+  typical-only timing views, so they are estimates.
+- The DRC deck runs on a draw of 68 of the die's 336 windows. Neither run
+  N's draw nor two further draws (`--seed 1` and `2`) hold a marker beyond
+  the stock rules, but run M's one marker (V0.M1.AUX.3, a router stub over
+  a cell pin) shows that such a marker can arise, so one in a window never
+  drawn is not ruled out.
 
 ## Building and testing
 
