@@ -73,7 +73,10 @@ Closed:
   floorplan and scan checks, all in CI.
 - Clock trees, per-mode repair, detailed routing, the ECO stage, the GDS
   merge and the hand-off views (`make views`: GDS, LEF, netlist, SPEF, SDC
-  and Liberty of each mode, scan chain description).
+  and Liberty of each mode, scan chain description), all built from run N's
+  final database. Each Liberty corner is written in a session of its own,
+  and the fast models hold the fast clock-to-output (203 ps against 362 ps
+  at SS on `link0_tx_flitv`).
 - The whole `make signoff` run on the routed design (run N): SIGNOFF PASS in
   all three modes, with the static IR drop at 1.49% after the supply grid
   was strengthened (`runs/ir-grid.rst`), and the project's own checks.
