@@ -30,8 +30,7 @@ of CI, the clock trees, routing, the ECO stage and the GDS merge) and the
 whole sign-off run at commit cd2b1e5 (`runs/signoff-runs.rst`,
 `runs/signoff-excerpt.txt`). Bench figures come from the same run's bench
 check. Every run is in `runs/runs.csv`. CI (`.ci/run`) passed on a clean
-checkout of commit cd2b1e5 with an empty HOME in 16 minutes, beside the
-sign-off run.
+checkout of commit 0338973 with an empty HOME in 14 minutes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
