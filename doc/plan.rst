@@ -11,8 +11,9 @@ completes only when each target of its set has also acknowledged all older
 operations. Each target has its own rate limiter, and a target that no longer
 answers can be flushed from the AHB-Lite configuration port.
 
-The block is built flat in ASAP7 for a 1.0 GHz mesh clock, from about 50,000
-instances and 14 SRAM macros. Ports, flit formats, registers, ordering and the
+The block is built flat in ASAP7 for a 1.0 GHz mesh clock, from about 68,000
+instances (the requirements' estimate of about 50,000, corrected after the
+first synthesis, see Sizing) and 14 SRAM macros. Ports, flit formats, registers, ordering and the
 outcome of colliding requests are given in "DVM message proxy interface" and
 are not repeated here.
 
@@ -32,6 +33,17 @@ SYNC_SLOTS       4           SYNCs tracked at once by the sync lane.
 Tracker entries  256         Operations in flight, from acceptance to
                              freeing.
 ===============  ==========  ===============================================
+
+The requirements estimate about 50,000 instances. After the first synthesis
+no allowed NUM_TARGETS came near that figure: the trial netlists held 81,834,
+95,970 and 123,198 instances at 12, 16 and 24 targets, and 68,294 and 80,165
+at 12 and 16 once the storage rows were put behind clock gates. The cause is
+the storage that the plan keeps in flops rather than in macros, about 10,000
+flops at 12 targets for the tracker state, pending counts, allocation-order
+and free lists and the 32-deep queue of every target, each with its write
+logic. The planned size is therefore corrected to the trial synthesis at 12
+targets, about 68,000 instances. The frozen netlist has 67,581. Nothing was
+padded or cut to approach either figure.
 
 The figures below are derived planning figures, given at the 12 targets
 that the first synthesis set.
@@ -476,10 +488,14 @@ not tested by scan.
 Floorplan
 ---------
 
-The outline is 1.4:1, wider than tall, and sized for 54% utilization from the
-synthesized netlist. The core holds the standard cells and the SRAMs at 54%,
-and the die adds a margin of 2.16 um on every side, a step that the rows
-(0.27 um) and the M4 pin tracks (0.048 um) share.
+The outline is 1.4:1, wider than tall, and sized once for 54% utilization
+from the frozen netlist. The core holds the standard cells and the SRAMs at
+54%, and the die adds a margin of 2.16 um on every side, a step that the rows
+(0.27 um) and the M4 pin tracks (0.048 um) share. The core is 3,801 sites
+wide and 543 rows tall, and both it and the die are fixed figures of the
+floorplan stage from the RTL freeze on, because chip integration plans the die
+around them. The floorplan check holds the layout to them and reports the
+utilization that the current netlist gives in that core.
 
 =======================  ==================  ===============================
 Item                     Planning figure     Frozen netlist (commit 094568d)
@@ -496,8 +512,9 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit 094568d, the last change to rtl/, the macro
-models and the file list. The frozen netlist gives the core and die above,
-which the floorplan stage derives from the synthesized cell area. After the
+models and the file list. The core and die above were derived once from the
+synthesized cell area of the frozen netlist, and the floorplan stage takes
+them as fixed figures. After the
 freeze an RTL change needs a reason from a report, a review or a failing
 test, and the reason is given in its commit.
 
