@@ -13,9 +13,19 @@ read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 
 # outline
-# The core holds the synthesized cells and the SRAMs at 54% and is 1.4 times
-# as wide as it is tall. Its corner sits 2.16 um in, a step that both the rows
-# (0.27 um) and the M4 pin tracks (0.048 um) share.
+# The core and die are fixed at the figures of the frozen netlist (plan,
+# Floorplan), because chip integration plans the die around them. The core
+# corner sits 2.16 um in, a step that both the rows (0.27 um) and the M4 pin
+# tracks (0.048 um) share.
+set core_width 205.254
+set core_height 146.610
+set margin 2.16
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# area of this netlist in the fixed core
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cell_area 0.0
@@ -29,16 +39,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $size}]
   }
 }
-set core_area [expr {($cell_area + $sram_area) / 0.54}]
-set row_height 0.27
-set site_width 0.054
-set core_height [expr {round(sqrt($core_area / 1.4) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * 1.4 / $site_width) * $site_width}]
-set margin 2.16
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-source $platform/openRoad/make_tracks.tcl
 set report [open $out/reports/floorplan.txt w]
 puts $report [format "cell_area_um2 %.1f\nsram_area_um2 %.1f\ncore_width_um %.3f\ncore_height_um %.3f" \
   $cell_area $sram_area $core_width $core_height]

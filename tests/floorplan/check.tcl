@@ -26,11 +26,19 @@ proc box {object} {
 }
 
 # outline and utilization
+# The core and die are fixed at the figures of the frozen netlist. The
+# utilization that the current netlist gives in that core is reported.
 set core [$block getCoreArea]
 lassign [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] core_left core_bottom core_right core_top
 set width [expr {$core_right - $core_left}]
 set height [expr {$core_top - $core_bottom}]
-judge outline [expr {abs($width / $height - 1.4) < 0.01}] [format "core %.2f x %.2f um, ratio %.3f" $width $height [expr {$width / $height}]]
+set die [$block getDieArea]
+set die_width [um [expr {[$die xMax] - [$die xMin]}]]
+set die_height [um [expr {[$die yMax] - [$die yMin]}]]
+judge outline [expr {abs($width - 205.254) < 0.001 && abs($height - 146.610) < 0.001 && abs($width / $height - 1.4) < 0.01}] \
+  [format "core %.3f x %.3f um, ratio %.3f" $width $height [expr {$width / $height}]]
+judge die [expr {abs($die_width - 209.574) < 0.001 && abs($die_height - 150.930) < 0.001}] \
+  [format "die %.3f x %.3f um, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
 
 set synthesized [dict create {*}[read [open $flow/reports/floorplan.txt]]]
 set planned [expr {([dict get $synthesized cell_area_um2] + [dict get $synthesized sram_area_um2]) / ($width * $height)}]
@@ -47,8 +55,8 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 }
-judge utilization [expr {abs($planned - 0.54) < 0.005}] \
-  [format "synthesized cells and SRAMs %.1f%% of the core, placed design %.1f%%" [expr {100 * $planned}] [expr {100 * $placed / ($width * $height)}]]
+puts [format "INFO utilization            synthesized cells and SRAMs %.1f%% of the fixed core, placed design %.1f%%" \
+  [expr {100 * $planned}] [expr {100 * $placed / ($width * $height)}]]
 
 # threshold mix
 # Fillers, decaps and taps are left out of the instance count.
