@@ -48,3 +48,39 @@ $(VIEWS)/dvmp_shift_%.lib: $(VIEWS)/dvmp_shift.sdc $(TIMING_INPUTS)
 
 $(VIEWS)/dvmp_capture_%.lib: $(VIEWS)/dvmp_capture.sdc $(TIMING_INPUTS)
 	$(call view,views/handoff.tcl,timing_capture_$*,VIEW_MODE=capture VIEW_CORNER=$*)
+
+# each mode's models at SS and FF against the routed block, port by port
+# Only built views are read, so VIEWS can name any layout's views folder.
+CHECK_VIEWS_OUT := $(FLOW)/check-views
+CHECK_CORNERS := SS FF
+check_view_env = CHECK_VIEWS=$(VIEWS) CHECK_OUT=$(CHECK_VIEWS_OUT) CHECK_MODE=$$mode CHECK_CORNER=$$corner
+
+.PHONY: check-views
+check-views:
+	rm -rf $(CHECK_VIEWS_OUT) && mkdir -p $(CHECK_VIEWS_OUT)
+	status=0; for mode in $(VIEW_MODES); do for corner in $(CHECK_CORNERS); do \
+	  case=$${mode}_$$corner; \
+	  $(check_view_env) $(LAYOUT) -exit tests/views/flat.tcl > $(CHECK_VIEWS_OUT)/flat_$$case.log 2>&1 \
+	    || { tail -20 $(CHECK_VIEWS_OUT)/flat_$$case.log; echo "$$case: flat timing failed"; status=1; continue; }; \
+	  $(check_view_env) sta -no_init -threads 4 -exit tests/views/model.tcl > $(CHECK_VIEWS_OUT)/model_$$case.log 2>&1 \
+	    || { echo "$$case: FAIL"; status=1; }; \
+	  sed -n '/^model /,$$p' $(CHECK_VIEWS_OUT)/model_$$case.log | grep . || tail -20 $(CHECK_VIEWS_OUT)/model_$$case.log; \
+	done; done; \
+	$(MAKE) --no-print-directory check-views-fault || status=1; \
+	exit $$status
+
+# The check must fail on a copy of the func model at SS whose setup tables of
+# one input are raised by 50 ps, and name that input.
+FAULT_PORT := mesh_req_flitv
+FAULT_OUT := $(CHECK_VIEWS_OUT)/fault
+
+.PHONY: check-views-fault
+check-views-fault:
+	tclsh tests/views/fault.tcl $(VIEWS)/dvmp_func_SS.lib $(FAULT_OUT)/dvmp_func_SS.lib $(FAULT_PORT) 50
+	mode=func; corner=SS; $(check_view_env) CHECK_MODEL=$(FAULT_OUT)/dvmp_func_SS.lib CHECK_REPORT=$(FAULT_OUT)/compare.txt \
+	  sta -no_init -threads 4 -exit tests/views/model.tcl > $(FAULT_OUT)/model.log 2>&1 \
+	  && { echo "self-test: the check passed the raised model"; exit 1; } || true
+	sed -n '/^model /,$$p' $(FAULT_OUT)/model.log
+	grep -q '^$(FAULT_PORT) *setup .* FAIL$$' $(FAULT_OUT)/compare.txt \
+	  || { echo "self-test: the check did not name $(FAULT_PORT)"; exit 1; }
+	@echo "self-test: the check failed on $(FAULT_PORT) as it must"
