@@ -1,0 +1,321 @@
+Integration notes
+=================
+
+The proxy (``dvmp``) is handed over as a flat ASAP7 block, 209.574 by
+150.930 um, with the views listed in "DVM message proxy specification",
+section Hand-off views. It is built at NUM_TARGETS 12, so CONFIG reads
+0xFF04200C, and targets 0 to 5 are served by link port 0 and 6 to 11 by port
+1. Ports, flits and registers are given in "DVM message proxy interface".
+Figures that come from a layout name their run. Run N is the layout of
+commit 8b024b4, signed off at commit cd2b1e5 with SIGNOFF PASS in func, shift
+and capture.
+
+Pins
+----
+
+Signal pins lie on the die edge, on M5 at the north and south edges (0.024 by
+0.084 um) and on M4 at the west edge (0.084 by 0.024 um). The east edge has no
+pin. Coordinates below are in the die frame, with its origin at the lower left
+corner, and are those of run N. The pin placer keeps each group on its edge
+and orders the pins by wire length, so the bits of a bus are not in index
+order and can move along the edge with a new layout. Only the two fast clocks
+are held to the middle of their edges. The LEF of the release run gives each
+pin's place.
+
+=====  =====  ===============================================  ====  =================
+Edge   Layer  Ports                                            Pins  Along the edge (um)
+=====  =====  ===============================================  ====  =================
+north  M5     mesh_req_flit[6:4], reserved and unread          3     x 2.0 to 2.2
+north  M5     mesh_rst_n                                       1     x 14.124
+north  M5     mesh request and response ports, interleaved     193   x 59.4 to 152.5
+              (flit, flitv and lcrdv of each)
+north  M5     mesh_clk                                         1     x 103.788
+south  M5     link0_rx_flit[57:44], unread                     14    x 2.0 to 3.3
+south  M5     link_rst_n                                       1     x 14.028
+south  M5     link port 0, transmit flit, flitv and lcrdv      130   x 17.1 to 33.6
+south  M5     link port 0, receive flit and flitv              45    x 26.0 to 71.8
+south  M5     link_clk                                         1     x 103.788
+south  M5     link port 1, receive flit and flitv              45    x 107.2 to 182.1
+south  M5     link port 1, transmit flit, flitv and lcrdv      130   x 176.7 to 193.3
+south  M5     link0_rx_flit[63:58], link1_rx_flit[63:44],      26    x 205.1 to 207.5
+              unread
+west   M4     scan_in[15:0]                                    16    y 142.2 to 143.6
+west   M4     AHB-Lite port and ahb_irq                        91    y 90.3 to 148.8
+west   M4     scan_en                                          1     y 102.732
+west   M4     scan_out[15:0]                                   16    y 98.6 to 100.0
+west   M4     test_occ_en[2:0]                                 3     y 97.4 to 98.3
+west   M4     fab_clk                                          1     y 97.836
+west   M4     scan_clk                                         1     y 97.068
+west   M4     test_mode                                        1     y 96.588
+west   M4     fab_rst_n                                        1     y 96.300
+=====  =====  ===============================================  ====  =================
+
+The west pins start 4 um above the port 0 replay buffer, which is 84 um tall
+and stands at the south end of that edge. The reserved and unread inputs reach
+no logic inside the block.
+
+Supply
+------
+
+VDD and VSS are pins on M9, and the package is taken to feed them from bumps
+straight above. Each rail has 38 straps 1.7 um wide at a pitch of 5.4 um,
+running upright from y 2.151 to 148.779 um. VDD straps are centred at x = 5.86
++ 5.4 k um and VSS straps at x = 3.16 + 5.4 k um (k = 0 to 37), so the rails
+alternate 2.7 um apart. M8 straps of the same width and pitch run across below
+them, and the layers under M8 are given in "DVM message proxy
+specification", section Power and cells.
+
+The requirements give no bump map, and the static IR drop was computed with
+the bumps below as its only sources. A package with other bumps must have the
+drop computed again.
+
+=============  ===========================================================
+Item           Assumed bump plan
+=============  ===========================================================
+VDD columns    x 25, 75, 125 and 175 um
+VSS columns    x 50, 100, 150 and 200 um
+rows           y 25, 75 and 125 um, 12 bumps for each rail
+pad            16 um, over the M9 straps of its rail (three straps)
+feed points    five on each strap under the pad, 3 um apart along it, 180
+               for each rail
+=============  ===========================================================
+
+With these bumps run N reads a worst static drop of 10.5 mV (1.49%) on VDD at
+the link 1 transmit FIFO macro ``g_ram[2]`` (151.7, 32.3 um) and 10.0 mV
+(1.43%) on VSS at the link 0 transmit FIFO macro ``g_ram[1]`` (71.3, 31.5 um),
+against the block's limit of 3% of 0.70 V. The block is flat, and that limit
+belongs wholly to its own grid, so the drop of the top grid, the bumps and the
+package comes on top of it.
+
+Clocks
+------
+
+========  =========  =====  =================================  ==================
+Port      Period     Edge   Source                             Modes
+========  =========  =====  =================================  ==================
+mesh_clk  1.000 ns   north  die PLL                            func, capture
+link_clk  0.909 ns   south  die-to-die adapter                 func, capture
+fab_clk   4.000 ns   west   fabric                             func, capture
+scan_clk  10.000 ns  west   die test controller                shift
+========  =========  =====  =================================  ==================
+
+The three functional clocks are asynchronous to each other. Each one enters a
+clock controller beside its pin, and its tree starts at the controller's
+output. In shift every tree carries scan_clk.
+
+The insertion delay runs from the clock port through the controller to every
+register and SRAM clock pin of the domain, on the rising edge and without
+on-chip variation. The table gives the earliest, mean and latest arrival, and
+the skew is the difference between the latest and the earliest. The limits
+are 350 ps of insertion on mesh_clk and link_clk, in func and capture, and
+80 ps of skew in every domain. scan_clk is not measured, since it drives the
+trees only in shift.
+
+========  =======  ======  =============  =========  ===========  =========
+Clock     Mode     Corner  Earliest (ps)  Mean (ps)  Latest (ps)  Skew (ps)
+========  =======  ======  =============  =========  ===========  =========
+mesh_clk  func     SS      183.3          200.1      221.8        38.4
+mesh_clk  func     FF      111.8          118.8      131.6        19.8
+mesh_clk  capture  SS      183.3          200.1      221.8        38.4
+mesh_clk  capture  FF      111.8          118.8      131.6        19.8
+link_clk  func     SS      137.3          144.2      164.2        26.9
+link_clk  func     FF      83.2           87.2       96.4         13.2
+link_clk  capture  SS      137.3          144.2      164.2        26.9
+link_clk  capture  FF      83.2           87.2       96.4         13.2
+fab_clk   func     SS      96.7           98.7       99.5         2.8
+fab_clk   func     FF      56.6           57.7       58.3         1.7
+fab_clk   capture  SS      96.7           98.7       99.5         2.8
+fab_clk   capture  FF      56.6           57.7       58.3         1.7
+========  =======  ======  =============  =========  ===========  =========
+
+The figures are the clock reports of the routed layout of run N (``make
+clock-report-final``), on wires extracted by OpenROAD. The timing models of
+run N were written against the hand-off SPEF, which comes from the layout
+tool's own extraction, and they state longer fast trees. Their
+``max_clock_tree_path`` at zero input slew is 284.8 ps on mesh_clk, 194.5 ps
+on link_clk and 99.9 ps on fab_clk in the SS models, and 184.9, 123.7 and
+61.0 ps in the FF models. An integrator that budgets on the models budgets
+on these figures.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each port is registered beside its pin. Its outside budget counts from the
+mean clock arrival of its domain, not from the clock port, so the insertion
+delay is not taken from the budget. The hand-off constraints name, as
+``-reference_pin``, the register clock pin nearest that mean. The budgets
+therefore hold when the registers outside that face a port are clocked at
+the block's mean arrival, which means that the top's tree must reach the
+block's clock pin one mean insertion delay (the table above) ahead of those
+registers. The port registers are clocked within 30 ps of the mean, and in
+run N's sign-off they lay within 15.4 ps (mesh), 5.8 ps (link) and 1.1 ps
+(fabric) of it at SS.
+
+===================  ==============  ===================================
+Ports                Outside budget  Left inside the block
+===================  ==============  ===================================
+mesh inputs          400 ps          540 ps, pin to register
+mesh outputs         450 ps          490 ps, register clock to pin
+link inputs          500 ps          349 ps, pin to register
+link outputs         450 ps          399 ps, register clock to pin
+AHB-Lite, both ways  1.8 ns          2.05 ns
+test ports (shift)   4 ns            about 5.7 ns
+===================  ==============  ===================================
+
+The time left inside is the period less the outside budget, the setup
+uncertainty and the 30 ps register offset. The minimum input and output
+delays are zero. In run N the tightest output is ``link1_tx_flit[30]``, with
+94.6 ps of setup slack at SS in func and capture. In capture, test_occ_en is
+bounded by one period of its domain into each controller's synchronizer and
+has no port budget.
+
+Resets
+------
+
+mesh_rst_n, link_rst_n and fab_rst_n are active low. Each is asserted
+asynchronously at its port and released through a two-stage synchronizer in
+its own domain. The flops take a synchronous reset, so the domain's clock must
+run for its reset to act. A domain's outputs go quiet from the third rising
+edge of its clock after the port falls. After the port rises the domain stays
+in reset until every partner domain has cleared its side of the crossings.
+The link and fabric domains each partner the mesh domain, and a partner
+answers even while it is itself in reset, provided its clock runs. The clocks
+of a domain and of its partners must therefore run through every reset.
+
+The three resets may be applied alone or overlapping, in any order, and each
+one alone has the outcome below ("DVM message proxy interface", section Reset
+of one domain). A second mesh reset must not follow the first until the
+traffic sent before the first has drained, one longest round trip, because
+the epoch has one bit. The testbench holds a reset low for at least four
+cycles of its clock, and shorter pulses are not tested.
+
+===========  ============================================  ================================================
+Reset        Outcome when applied alone                    First access after it
+===========  ============================================  ================================================
+mesh_rst_n   Tracker, queues, limiters and registers       Request flits only on new credits. The first is
+             return to their reset values. The link side   granted in the second mesh cycle after the
+             empties its FIFO side, restarts each          handshake completes. The cross-point must grant
+             target's sequence numbers and counts and      completion credits again. An AHB-Lite access
+             toggles the epoch. Link sequence numbers and  before the handshake completes gets an error
+             the replay buffer are kept.                   response. Registers must be written again.
+link_rst_n   Link sequence numbers restart at 0, and the   The adapter must grant transmit credits again
+             replay buffer, transmit credits and target    and restart its own link sequence at 0. Receive
+             status restart. Target sequence and expected  flits that arrive before the handshake completes
+             numbers are kept. The mesh side rewinds each  are not taken. Unacknowledged operations are
+             queue of both ports and sends the             sent again with their original numbers, so an
+             unacknowledged operations again.              acknowledgment lost this way is repeated.
+fab_rst_n    An AHB-Lite access in flight is dropped       While fab_rst_n is low, hreadyout is high and no
+             without a response, and a register write      transfer is taken. An access whose address phase
+             already started may or may not take effect.   comes after the port rises is held with wait
+             Registers keep their values.                  states until the handshake completes, and then
+                                                           carried out.
+===========  ============================================  ================================================
+
+In test mode each reset acts straight from its pin, without the synchronizer,
+and the tester holds it constant through each pattern.
+
+Test
+----
+
+The die test controller drives test_mode, scan_en, test_occ_en[2:0] and
+scan_clk. Every flop outside the three clock controllers is a scan flop on
+one of 16 chains, and the SRAMs are not tested by scan.
+
+=======  =========  =======  =================================  ================================
+Mode     test_mode  scan_en  test_occ_en                        Trees
+=======  =========  =======  =================================  ================================
+func     0          0        any                                own functional clock
+shift    1          1        set for the next capture           scan_clk
+capture  1          0        exactly one bit set (0 mesh,       two pulses of the enabled
+                             1 link, 2 fabric)                  domain's clock, the others still
+=======  =========  =======  =================================  ================================
+
+test_mode and scan_en must change only while scan_clk is low, because the
+controllers' clock switch relies on it. The functional clocks must run at
+their own frequencies for the whole test, since the capture pulses are taken
+from them and a controller whose clock is stopped never hands its tree over
+to scan_clk. A pattern runs as follows:
+
+1. Shift. With test_mode and scan_en at 1, every chain shifts on the rising
+   edge of scan_clk, at up to 100 MHz. The first load after func must start
+   with three pad pulses, which a controller may drop while it changes over.
+   Each test port has a 4 ns budget on scan_clk.
+2. Enable. test_occ_en is set to the pattern's controller at least one
+   scan_clk period before scan_en falls and is held to the end of the
+   capture.
+3. Capture. scan_en falls while scan_clk is low, and scan_clk then stays low.
+   The enabled controller synchronizes the fall and passes exactly two
+   full-period pulses of its own clock, a launch and a capture. The other
+   trees stay still. scan_en must stay low for at least four scan_clk periods
+   without a pulse, the shortest capture window of the controller
+   simulation.
+4. Unload. scan_en rises while scan_clk is low, and the next shift unloads
+   the result.
+
+The test controller must enable exactly one controller in each pattern. The
+capture constraints rest on that rule. They keep only the bounds of func mode
+on the paths between mesh_clk, link_clk and fab_clk (a maximum delay of the
+shorter period, without clock latency) and check no hold on them. The pulses
+of two controllers have no phase relation. A pattern that pulses two
+controllers can therefore capture a wrong or metastable value wherever one
+domain feeds the other (synchronizer first stages, Gray counts, the transmit
+FIFO macros and the register handshake), and the pattern then fails on a good
+die. A pattern with no bit set pulses nothing.
+
+=================  ======  ==========  ========  ===
+Chains             Domain  Length      Inverted  Run
+=================  ======  ==========  ========  ===
+0 to 4, 6 to 10    mesh    1,219 each  yes       N
+5 and 11           mesh    1,220 each  no        N
+12 to 14           link    789 each    yes       N
+15                 fabric  92          no        N
+=================  ======  ==========  ========  ===
+
+Chain k runs from scan_in[k] to scan_out[k]. An inverted chain returns the
+complement of the bit applied at its input. Run N's chains hold 17,089 flops,
+and the 27 flops of the controllers are on none. The order and lengths change
+with every placement, so the chain description (``dvmp.scan``) of the release
+run is the reference, and its format is given in "Scan chains", section Chain
+description.
+
+Abstract
+--------
+
+The LEF abstract blocks every layer from M1 to M9, and the threshold-voltage
+layers, over the whole outline. Signal wiring fills M1 to M7 and the supply
+grid fills M8 and M9, so a top can route nothing over the block and must
+reach its pins at the edges. The M9 obstruction covers the supply pins too,
+since the bumps, not top routing, feed them.
+
+Estimates and what was not checked
+----------------------------------
+
+The following figures rest on estimates:
+
+- SRAM power. The limits assume 3 mW for each of the 14 SRAMs. The sign-off
+  power analysis adds that figure to the internal power that each SRAM's
+  Liberty view gives for the workload, so run N's 134 mW at TT holds 110.6 mW
+  in the SRAMs (5.8 to 8.8 mW each), and the IR drop rests on the same
+  figures.
+- The bump plan above, which the requirements do not give.
+- SRAM timing. The SRAM views have one typical corner, so every path through
+  an SRAM is an estimate at SS and FF, and the SRAM delays are derated by 10%
+  instead of 5%. The timing models inherit these estimates.
+
+The following were not checked, or only in part ("Routed sign-off runs L, M
+and N", section Run N):
+
+- DRC ran on a drawn sample of 68 of the die's 336 windows. Two further draws
+  of run N's layout passed as well, but windows that no draw took were not
+  checked, and run M showed that the router can leave a fault of a rule
+  beyond a stock block's.
+- Equivalence with the RTL was proved with scan_en at 0 only, and scan_out is
+  not compared. The scan path is covered instead by the shift simulation
+  through every chain of the final netlist.
+- The kit has no LVS deck. The layout's metal and vias were traced to the
+  cells' pins, and no device was extracted. The SRAMs are black boxes taken
+  as their LEF pins in LVS and DRC.
+- The kit has no antenna rules, so antennas were not checked.
+- The crossings inside the transmit FIFO macros are not seen by the
+  crossing check. The Gray coding and data stability of the crossings rest on
+  the testbench.
