@@ -6,12 +6,18 @@ alone, in which an earlier version of the plan failed. The fix is now a rule
 of "DVM message proxy specification", and section names in the table refer
 to that document unless they name "DVM message proxy interface". The last
 column names the testbench run (by its ``test=`` setting), model or check that
-covers the case, and its result. Testbench results are those of commit
-7a5192d on the RTL of b9cb75e, and of 094568d for the unicast rate; the protocol models are those of 834cef8; the
-floorplan check and the equivalence proof are from placement run D
-(runs/placement.rst). Sign-off timing has not run on a routed layout yet. The
-table is brought up to date as each run passes, and a later change of the
-architecture adds its own rows.
+covers the case, and its result. The results are those of run N, the layout
+of commit 8b024b4 on the RTL frozen at 094568d, whose whole sign-off run at
+commit cd2b1e5 gave SIGNOFF PASS in func, shift and capture with 28 checks
+passed ("Routed sign-off runs L, M and N", section Run N). That run repeats
+every testbench run on the RTL and on the synthesized and final netlists,
+times every mode at SS and FF on the routed layout, and runs the clock
+controller simulation and the floorplan check of the final layout beside it.
+Its timing figures are the worst of the block in each mode, so they cover a
+row's paths without naming them, and paths through an SRAM are estimates. The
+protocol models (``make model``) run outside sign-off, and their results are
+those of commit 834cef8 ("Protocol models"). The table is brought up to date
+as each run passes, and a later change of the architecture adds its own rows.
 
 .. list-table::
    :header-rows: 1
@@ -32,27 +38,35 @@ architecture adds its own rows.
        the counts in cycle 1 and the SYNC retires in cycle 2. Retirement only
        sets the done bit. Pops use candidates prepared a cycle earlier
        (sections Sync lane and Collector).
-     - ``test=sync``, the sync retirement assertion in the mesh units:
-       pass (a SYNC completes 13.3 ns after its last acknowledgment at the
-       pins, against 18 ns). Sign-off timing of the sync lane and collector:
-       not yet run.
+     - ``test=sync`` with the sync retirement assertion in the mesh units:
+       pass in run N on the RTL and both netlists. A SYNC completes 13.3 ns
+       after its last acknowledgment at the pins, against 18 ns, and 15.0 ns
+       against 17 ns when one target acknowledges an operation and the SYNC
+       in consecutive link cycles. Run N timing of the sync lane and
+       collector: setup +61.6 ps in func and +54.3 ps in capture at SS, hold
+       +8.7 ps at FF.
    * - Each unicast used the payload macro three times (allocation write,
        scheduler read, completion read), giving one unicast per three mesh
        cycles.
      - serious
      - Requester IDs live in the sent-mask word, written at allocation and
        read for the completion (section Memories).
-     - ``test=workload``, sustained unicast rate: pass at 1.75 mesh cycles
-       per unicast from commit 094568d (2.09 before; runs/unicast.rst). The
-       FIFO room feedback, the payload arbitration and the ack-mask clear,
-       not the payload memory, had limited it.
+     - ``test=workload``, sustained unicast rate: 1.75 mesh cycles per
+       unicast in run N, as from commit 094568d (2.09 before, "Sustained
+       unicast rate"). The FIFO room feedback, the payload arbitration and
+       the ack-mask clear, not the payload memory, had limited it.
    * - A FIFO entry carrying the full flit, tag, mask and kind needed 146
        bits, 150 at 24 targets, against the 138 bits of three 32x46 macros.
      - serious
      - The entry is 112 bits (98 DVM bits, 12-bit port mask, 2-bit kind). The
        tag stays in the mesh domain because acknowledgments match by queue
        order.
-     - FIFO entry width check at elaboration: passes at 12 to 24 targets.
+     - FIFO entry width check at elaboration, which stops on an entry wider
+       than the three macros: passes at 12 targets in run N (synthesis and
+       testbench). The entry is 112 bits at every NUM_TARGETS. The sizing
+       trials synthesized the block at 16 and 24 targets ("Sizing:
+       NUM_TARGETS from the first synthesis"), and no run elaborated the
+       other sizes.
    * - Counted from the clock pin, a link output has 909 - 450 - 30 = 429 ps,
        and 350 ps of insertion delay leaves less than 80 ps for the port
        register and its wire.
@@ -60,7 +74,10 @@ architecture adds its own rows.
      - Not a fault. Port budgets count from the mean clock arrival at the
        port registers, and a link output keeps about 400 ps (section Clock
        trees and port budgets).
-     - Sign-off timing of link outputs in func and capture: not yet run.
+     - Run N timing of the outputs in func and capture: the worst is
+       ``link1_tx_flit[30]`` with +94.6 ps of setup slack at SS in both
+       modes. The link port registers lie within 5.8 ps of the domain's mean
+       arrival at SS, and those of the mesh within 15.4 ps.
    * - With 256 flits unacknowledged and the oldest corrupted, a retry from
        its lseq names the next number to be sent. The replay range is empty
        and the link stops.
@@ -68,24 +85,30 @@ architecture adds its own rows.
      - At most 255 flits are unacknowledged ("DVM message proxy interface",
        section Link-level retry).
      - ``test=retry`` with 255 flits outstanding and a retry during replay,
-       the replay start assertion in link tx: pass (replay starts 5 link
-       cycles after the request).
+       with the replay start assertion in link tx: pass in run N on the RTL
+       and both netlists. Over 6 retries the replay starts at most 5 link
+       cycles after the request on each port.
    * - The link logic (about 900 um2) filled the south half of the core to
        about 27% while the north half stood at about 81%.
      - minor
      - A south band about 40 um tall holds the link logic, and the replay
        buffers stand at the south ends of the west and east edges (section
        Floorplan).
-     - Floorplan check (``tests/floorplan``): passes on run D. The link band
-       is not fenced, and mesh logic fills the rest of it.
+     - Floorplan check on the final layout of run N (outline, utilization,
+       keep-outs, SRAM pin sides, pin sides, layers, chains): pass, and run N
+       routed with no router marker. No check measures the fill of each
+       half. The link band is not fenced, and mesh logic fills the rest of
+       it.
    * - A link reset while a target's Gray count is 12 clears it to 0, a
        two-bit change that the mesh side can read as 15 or 3. A FIFO side
        leaving reset at 0 against the other side's pointer resends stale rows.
      - serious
      - Every crossing has a reset handshake, and a domain stays in reset until
        each partner has cleared its side (section Reset of one domain).
-     - ``test=reset_mesh``, ``test=reset_link``, ``test=reset_fab``,
-       ``make model``: pass.
+     - ``test=reset_mesh``, ``test=reset_link``, ``test=reset_fab``: pass
+       in run N on the RTL and both netlists. The crossing check of run N
+       finds every reset flag and acknowledgment behind a two-flop
+       synchronizer. ``make model`` at 834cef8: pass.
    * - A link reset with three broadcasts and a SYNC outstanding. A target
        that had already run two of them acknowledges them after numbering
        restarts, six acknowledgments count for four operations, and a later
@@ -94,52 +117,60 @@ architecture adds its own rows.
      - seq is the queue position mod 64 and survives a link reset. Only the
        expected number counts, and an epoch bit toggled by a mesh reset drops
        older acknowledgments.
-     - ``test=late_acks``, ``make model``: pass.
+     - ``test=late_acks``: pass in run N on the RTL and both netlists.
+       ``make model`` at 834cef8: pass.
    * - Target 9 is disabled while a TLB invalidation waits in its queue. The
        next SYNC goes to the 15 enabled targets and retires before the
        invalidation reaches target 9.
      - serious
      - A SYNC's set includes every target whose queue is not empty, and only
        a flush abandons a queue.
-     - ``test=flush`` and ``test=sync``: pass.
+     - ``test=flush`` and ``test=sync``: pass in run N on the RTL and both
+       netlists.
    * - With only the mesh controller enabled, the fabric clock ran free during
        capture and gave 5 to 10 unrepeatable fabric captures per pattern.
      - serious
      - The fabric domain has its own controller, enabled by test_occ_en[2],
        and each pattern pulses one controller (section Clocks and modes).
-     - Simulation of each clock controller (``tests/occ``): passes for all
-       three, alone and inside the top. In the top, 36 capture patterns with
-       one controller enabled (12 mesh, 8 link, 16 fabric) give two
-       full-period pulses at that controller's output and at a flop of its
-       domain and none in the other domains, and the shortest phases are
-       0.500, 0.454 and 2.000 ns. Sign-off timing in capture: not yet run.
+     - Simulation of each clock controller (``tests/occ``) in the sign-off
+       call of run N: passes for all three, alone and inside the top. In the
+       top, 36 capture patterns with one controller enabled (12 mesh, 8 link,
+       16 fabric) give two full-period pulses at that controller's output and
+       at a flop of its domain and none in the other domains, and the
+       shortest phases are 0.500, 0.454 and 2.000 ns. Run N timing in
+       capture: setup +54.3 ps at SS, hold +8.7 ps at FF, minimum pulse
+       width met by 377 ps. No check covers the data captured across domains
+       in a pattern that enables two controllers, which the test controller
+       must not apply ("Integration notes", section Test).
    * - Target 3 in warning with a 40-cycle gap, behind 300 link cycles
        without transmit credit. Six single-target entries queued in the FIFO
        leave the pin 0.9 ns apart.
      - serious
      - A scheduler pushes only while at most two entries wait in its FIFO.
-     - ``test=throttle``: pass.
+     - ``test=throttle``: pass in run N on the RTL and both netlists.
    * - A TLB invalidation before any target is enabled, or an
        instruction-cache invalidation with no compute target enabled, starts
        with a pending count of zero that nothing tests, and never completes.
      - serious
      - Fanout hands an entry with an empty set to retire select.
-     - ``test=empty_sets``: pass.
+     - ``test=empty_sets``: pass in run N on the RTL and both netlists.
    * - A burst of 128 TLB invalidations into an idle proxy is taken at one
        per cycle for 16 operations and then at one per 6.5 cycles, because
        ingress waited for queue room.
      - serious
      - Ingress waits only for credits and free entries, and a 256-deep
        allocation-order list feeds fanout.
-     - ``test=workload``, ``ingress_cycles_per_op``: 1.00.
+     - ``test=workload``, ``ingress_cycles_per_op``: 1.00 in run N, which
+       the sign-off goal holds to at most 1.
    * - With 16 places per queue, full broadcast rate needs a round trip of at
        most 116 ns. A second-socket target at 200 ns gives 14.6 link cycles
        per broadcast.
      - serious
      - QUEUE_DEPTH is 32, for full rate up to a 233 ns round trip, and the
        rate above it falls in proportion (section Sizing).
-     - ``test=workload``: 6.00 link cycles per broadcast at 12 targets with
-       round trips up to the bound less 64 link cycles, and 11.53 at twice
+     - ``test=workload`` in run N: 6.00 link cycles per broadcast at 12
+       targets with round trips up to the bound less 64 link cycles, 6.00
+       with the slowest target in the middle of port 1, and 11.55 at twice
        the bound. The plan now leaves room in the bound for the proxy's own
        latency (section Sizing).
    * - An entry freed at retirement while its completion waits for credit is
@@ -148,8 +179,9 @@ architecture adds its own rows.
      - serious
      - An entry returns to the free list only when its completion has been
        sent and every queue has released it (section Entry life).
-     - ``test=random,seed=1``, ``test=sync`` (completion credits withheld),
-       ``make model``, the tracker's release assertions: pass.
+     - ``test=random,seed=1`` and ``test=sync`` (completion credits
+       withheld), with the tracker's release assertions: pass in run N on the
+       RTL and both netlists. ``make model`` at 834cef8: pass.
    * - A SYNC whose set and positions are taken at ingress, while an older
        TLB invalidation still waits for fanout, misses that invalidation and
        retires before it is acknowledged. An empty-set SYNC that bypasses
@@ -158,7 +190,8 @@ architecture adds its own rows.
      - Fanout takes a SYNC's set, pending count and queue positions when it
        queues the SYNC, after all older operations. SYNCs with an empty set
        pass through fanout too.
-     - ``test=sync``, ``test=empty_sets``, ``make model``: pass.
+     - ``test=sync`` and ``test=empty_sets``: pass in run N on the RTL and
+       both netlists. ``make model`` at 834cef8: pass.
    * - A flush that only counts the queue as acknowledged leaves link rx's
        expected number behind. Late acknowledgments of flushed operations
        count against new ones, and the first new acknowledgment is ahead of
@@ -167,14 +200,16 @@ architecture adds its own rows.
      - A flush marker travels in order through the transmit FIFO and sets
        the target's next and expected numbers to the flush position
        (section Flush).
-     - ``test=flush``, ``make model``: pass.
+     - ``test=flush``: pass in run N on the RTL and both netlists. ``make
+       model`` at 834cef8: pass.
    * - With sync slots taken at allocation, a fifth SYNC behind four
        outstanding ones stalls ingress, and a slot's queue positions are not
        known until fanout.
      - serious
      - Fanout takes the slot, and a SYNC waits at the head of the fanout list
        until one is free.
-     - ``test=sync`` with five SYNCs outstanding: pass.
+     - ``test=sync`` with five SYNCs outstanding: pass in run N on the RTL
+       and both netlists.
    * - A limiter timed from scheduler pushes lets two flits of a throttled
        target, pushed 40 cycles apart, wait through a credit stall and leave
        the pin back to back.
@@ -182,4 +217,6 @@ architecture adds its own rows.
      - Gap and window rules are timed from sent events returned through the
        crossing, and flits between the scheduler and the pin count inside
        every active gap and window (section Rate limiters).
-     - ``test=throttle`` and the limiter's unit test: pass.
+     - ``test=throttle``: pass in run N on the RTL and both netlists. The
+       limiter's unit test has no script in the flow, and no recorded run
+       covers it.
