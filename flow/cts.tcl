@@ -42,10 +42,15 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $buffers -no_invert
   -max_skew 50 -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 # SRAM clock pins onto the register tree
-# Each pin gets a buffer of its own beside it, driven from the net that feeds
-# the nearest ungated leaf buffer, so that it is clocked at the level of the
-# registers around it. Hung on a leaf net directly, the pins came 60 to 80 ps
-# after the registers.
+# Each pin gets a buffer of its own beside it, driven from the net one buffer
+# level above the nearest ungated leaf buffer. The SRAMs then clock about one
+# buffer delay ahead of the registers around them, which their 50 ps input
+# hold needs and their setup room (over 400 ps on every SRAM path at SS)
+# allows. Clocked at the level of the registers, their inputs took 2,260 hold
+# buffers. Two levels up reached the trunk nets and the root, whose long wires
+# slowed the whole mesh tree by 28 ps. Hung on a leaf net directly, the pins
+# came 60 to 80 ps after the registers.
+set sram_levels 1
 proc leaf_nets {root} {
   set leaves {}
   set nets [list $root]
@@ -55,7 +60,9 @@ proc leaf_nets {root} {
     foreach term [$net getITerms] {
       if {![$term isInputSignal]} continue
       set master [[$term getInst] getMaster]
-      if {[string match BUF* [$master getName]]} {
+      if {[string match sram_clock_* [[$term getInst] getName]]} {
+        continue
+      } elseif {[string match BUF* [$master getName]]} {
         lappend nets [[[$term getInst] findITerm Y] getNet]
       } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
         incr flops
@@ -99,14 +106,22 @@ foreach {term name} $sram_clocks {
   if {$best eq ""} {
     error "no leaf of $name for [$sram getName]/[[$term getMTerm] getName]"
   }
-  $term connect [[$best findITerm A] getNet]
+  set feed [[$best findITerm A] getNet]
+  set levels 0
+  while {$levels < $sram_levels} {
+    set parent [driver_of $feed]
+    if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} break
+    set feed [[$parent findITerm A] getNet]
+    incr levels
+  }
+  $term connect $feed
   set side [expr {[$sram getOrient] eq "MY" ? 3.0 : -3.0}]
   set buffer [insert_buffer -buffer_cell [[$best getMaster] getName] \
     -load_pins [get_pins "[$sram getName]/[[$term getMTerm] getName]"] \
     -location [list [expr {double($x) / $dbu + $side}] [expr {double($y) / $dbu}]] \
     -buffer_name sram_clock_$index -net_name sram_clock_$index]
-  puts $report [format "%s/%s from %s, leaf %s at %.1f um" [$sram getName] [[$term getMTerm] getName] \
-    [[[$best findITerm A] getNet] getName] [$best getName] [expr {double($nearest) / $dbu}]]
+  puts $report [format "%s/%s from %s, %d levels above leaf %s at %.1f um" [$sram getName] [[$term getMTerm] getName] \
+    [$feed getName] $levels [$best getName] [expr {double($nearest) / $dbu}]]
   incr index
 }
 close $report
@@ -128,6 +143,73 @@ foreach port {scan_clk} {
   }
 }
 
+# shift-mode balance of the trees
+# In shift every tree hangs off scan_clk through the scan gate of its
+# controller. The trees differ in depth, so the link and fabric registers
+# clocked 50 and 90 ps ahead of the mesh ones at FF, and hold repair padded
+# every shift path between the trees (synchronizer inputs, the register bridge
+# and the ports, which count from the mean arrival) with about 2,900 buffers.
+# The scan gate of each earlier tree gets a delay chain on its clock pin that
+# brings its mean register arrival to within half a buffer of the latest one.
+# Functional and capture clocks do not pass these gates.
+proc tree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set master [[$term getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend nets [[[$term getInst] findITerm Y] getNet]
+      } elseif {[string match ICG* [$master getName]]} {
+        lappend nets [[[$term getInst] findITerm GCLK] getNet]
+      } elseif {[$master isSequential] && ![$master isBlock]} {
+        lappend sinks [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+estimate_parasitics -placement
+read_mode shift
+set delay_buffer BUFx4f_ASAP7_75t_SL
+set report [open $out/reports/shift_balance.txt w]
+set trees {}
+foreach domain {mesh link fab} {
+  dict set trees $domain [tree_sinks [[[$block findInst u_occ_$domain.u_clock_or] findITerm Y] getNet]]
+}
+foreach round {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20} {
+  set means {}
+  dict for {domain sinks} $trees {
+    dict set means $domain [mean_arrival $sinks]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  puts $report "round $round: [join [lmap {domain mean} $means {format "%s %.1f ps" $domain $mean}] {, }]"
+  set added 0
+  dict for {domain mean} $means {
+    if {$latest - $mean < 8.0} continue
+    set gate [$block findInst u_occ_$domain.u_gate_scan.u_icg]
+    lassign [$gate getLocation] gate_x gate_y
+    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins u_occ_$domain.u_gate_scan.u_icg/CLK] \
+      -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] \
+      -buffer_name shift_delay_${domain}_$round -net_name shift_delay_${domain}_$round
+    incr added
+  }
+  if {!$added} break
+  estimate_parasitics -placement
+}
+close $report
+
 # port budgets on the built tree
 # Setting the func mode anew drops the constraints read before the tree.
 estimate_parasitics -placement
@@ -138,7 +220,12 @@ read_mode func
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+# The margin covers the change from placement estimates to routed wires. It
+# was 15 ps, which left the padded ends 25 to 30 ps above zero at sign-off,
+# while the flow's own hold on the extracted routes and sign-off's agreed
+# within 1.1 ps on runs L to N. Global routing and the routed ECO repair what
+# the estimates miss.
+repair_timing -hold -hold_margin 5
 detailed_placement
 global_connect
 check_placement

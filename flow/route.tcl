@@ -22,7 +22,7 @@ check_antennas -report_file $out/reports/antenna_global.txt
 # their own.
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 5
 detailed_placement
 global_connect
 global_route -end_incremental
