@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
-.PHONY: bumps check-scan check-final views synth floorplan place cts global-route route eco gds clock-report clock-report-final signoff equivalence early check-floorplan picture picture-routed ci ci-flow clean-flow bench occ xcheck model
+.PHONY: hold-report bumps check-scan check-final views synth floorplan place cts global-route route eco gds clock-report clock-report-final signoff equivalence early check-floorplan picture picture-routed ci ci-flow clean-flow bench occ xcheck model
 
 synth: $(FLOW)/synth/dvmp.v
 
@@ -150,6 +150,23 @@ picture-routed: $(FLOW)/final/dvmp.odb
 ci-flow:
 	sh .ci/flow.sh
 
+# every hold buffer of the final layout, by the mode whose repair inserted it
+# and the kind of path it pads, timed at FF on the last extraction of the flow
+HOLD := $(FLOW)/hold
+HOLD_SPEF ?= $(FLOW)/8_capture.spef
+
+$(HOLD)/lists: $(FLOW)/final/dvmp.odb tests/hold/classes.py
+	mkdir -p $(HOLD)
+	python3 tests/hold/classes.py lists $(FLOW) $(HOLD) > $@
+
+$(HOLD)/%.tsv: $(HOLD)/lists tests/hold/paths.tcl
+	HOLD_MODE=$* HOLD_ODB=$(FLOW)/final/dvmp.odb HOLD_SPEF=$(HOLD_SPEF) HOLD_LIST=$(HOLD)/$*.txt HOLD_OUT=$@.new \
+	  $(call layout,tests/hold/paths.tcl,hold/$*) && mv $@.new $@
+
+hold-report: $(HOLD)/func.tsv $(HOLD)/shift.tsv $(HOLD)/capture.tsv
+	cat $(HOLD)/lists
+	python3 tests/hold/classes.py table $(FLOW) $(HOLD)
+
 # lock, design, the twelve testbench runs, their mutants and coverage
 bench:
 	signoff run signoff/dvmp.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
@@ -178,3 +195,4 @@ check-scan: $(FLOW)/placed.odb
 	sh tests/scan/run.sh $(FLOW)/placed.v
 
 include views/views.mk
+-include flow/picture.mk
