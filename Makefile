@@ -151,20 +151,17 @@ ci-flow:
 	sh .ci/flow.sh
 
 # every hold buffer of the final layout, by the mode whose repair inserted it
-# and the kind of path it pads, timed at FF on the last extraction of the flow
+# and the kind of path it pads, timed at FF on the last extraction of the flow;
+# it reads the layout as it stands and builds nothing
 HOLD := $(FLOW)/hold
 HOLD_SPEF ?= $(FLOW)/8_capture.spef
+hold_paths = HOLD_MODE=$(1) HOLD_ODB=$(FLOW)/final/dvmp.odb HOLD_SPEF=$(HOLD_SPEF) HOLD_LIST=$(HOLD)/$(1).txt \
+  HOLD_OUT=$(HOLD)/$(1).tsv $(call layout,tests/hold/paths.tcl,hold/$(1))
 
-$(HOLD)/lists: $(FLOW)/final/dvmp.odb tests/hold/classes.py
+hold-report:
 	mkdir -p $(HOLD)
-	python3 tests/hold/classes.py lists $(FLOW) $(HOLD) > $@
-
-$(HOLD)/%.tsv: $(HOLD)/lists tests/hold/paths.tcl
-	HOLD_MODE=$* HOLD_ODB=$(FLOW)/final/dvmp.odb HOLD_SPEF=$(HOLD_SPEF) HOLD_LIST=$(HOLD)/$*.txt HOLD_OUT=$@.new \
-	  $(call layout,tests/hold/paths.tcl,hold/$*) && mv $@.new $@
-
-hold-report: $(HOLD)/func.tsv $(HOLD)/shift.tsv $(HOLD)/capture.tsv
-	cat $(HOLD)/lists
+	python3 tests/hold/classes.py lists $(FLOW) $(HOLD)
+	$(call hold_paths,func) && $(call hold_paths,shift) && $(call hold_paths,capture)
 	python3 tests/hold/classes.py table $(FLOW) $(HOLD)
 
 # lock, design, the twelve testbench runs, their mutants and coverage
