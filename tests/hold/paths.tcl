@@ -13,9 +13,11 @@ proc tree_of {pin} {
   global block trees
   if {[get_property $pin is_port]} { return port }
   set inst [$block findInst [get_full_name [get_property $pin instance]]]
+  # a two-port SRAM's read pins take rclk and its write pins wclk
+  set clock_pins [expr {[string match r* [lindex [split [get_full_name $pin] /] end]] ? {CLK clk rclk} : {CLK clk wclk}}]
   set net ""
   foreach term [$inst getITerms] {
-    if {[[$term getMTerm] getName] in {CLK clk wclk rclk}} { set net [$term getNet] }
+    if {[[$term getMTerm] getName] in $clock_pins} { set net [$term getNet] }
   }
   set seen {}
   while {$net ne "" && $net ne "NULL"} {
