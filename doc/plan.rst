@@ -124,8 +124,9 @@ the test controller must keep to that.
 
 Exactly one controller is enabled per capture pattern. A path between two
 domains therefore cannot launch and capture in the same pattern, and this is
-the written reason for the capture-mode false paths between mesh_clk,
-link_clk and fab_clk. Capture is closed at 1.0 and 1.1 GHz on the same trees
+the written reason for leaving the paths between mesh_clk, link_clk and
+fab_clk without a hold check in capture. They keep the maximum delay of
+func. Capture is closed at 1.0 and 1.1 GHz on the same trees
 as func.
 
 Clock trees and port budgets
@@ -155,10 +156,21 @@ branches by the tree builder.
 The SRAM clock pins are taken off the clock nets before the tree is built,
 since the tree builder would otherwise give the macros a tree of their own,
 balanced apart from the registers. Each pin then gets a buffer of its own
-beside it, driven from the net that feeds the nearest ungated leaf buffer, so
-that it is clocked at the level of the registers around it. scan_clk reaches
-only the controllers' scan flops in func and capture, and gets a buffer where
-the tree builder leaves none. The clock nets use M1 to M7 only.
+beside it, driven from the net one buffer level above the nearest ungated
+leaf buffer. The SRAMs are therefore clocked about one buffer delay ahead of
+the registers around them, which eases their 50 ps input hold and costs
+their input paths setup time that they have (over 400 ps at SS). scan_clk
+reaches only the controllers' scan flops in func and capture, and gets a
+buffer where the tree builder leaves none. The clock nets use M1 to M7 only.
+
+In shift every tree hangs off scan_clk through the scan gate of its
+controller, so the trees of different domains clock one another's paths.
+The link and fabric trees are shallower than the mesh tree, and their
+registers would clock 50 and 90 ps ahead of the mesh registers at FF. The
+clock pin of each earlier scan gate therefore gets a chain of BUFx4f cells
+that brings the mean register arrival of its tree in shift within 8 ps of the
+latest tree's (report ``shift_balance.txt`` of the tree stage). Functional
+and capture clocks do not pass these gates.
 
 Insertion delay and skew are reported for each domain in func and capture at
 the slow and fast corners (``make clock-report`` on the tree, ``make
@@ -170,7 +182,8 @@ flops inside each controller stand ahead of its gates and are not sinks of the
 tree. The report fails where insertion on mesh_clk or link_clk passes 350 ps
 or skew passes 80 ps.
 
-Port budgets count from the mean clock arrival at the port registers. The
+Port budgets count from the mean clock arrival over the registers of the
+port's domain, taken at the register nearest that mean. The
 insertion delay is therefore not taken from a port budget, only a port
 register's offset from the mean. The time left inside the block is the period
 less the outside budget, the setup uncertainty and the 30 ps offset, before
@@ -192,6 +205,11 @@ Every port is registered next to its pin, and a link output keeps about
 minimum input delay is zero. An input path must then be longer than the
 register's late offset plus the hold uncertainty and hold time, and hold
 repair adds that delay.
+
+Hold is repaired with a margin of 5 ps at the tree and global-route stages
+and in each mode's own stage, and to zero in the ECO stage on the extracted
+routes. On runs L to N the flow's own hold on the extracted routes and
+sign-off's differed by 1.2 ps at most.
 
 Paths between asynchronous domains carry a maximum delay of the shorter of
 the two periods, without clock latency, so that the bits of one Gray count or
@@ -533,7 +551,8 @@ tall along the south edge, and mesh logic takes the rest of the core.
 - West: AHB-Lite and test pins above the replay buffer, fabric logic and its
   clock controller beside them.
 
-Each reset pin sits beside its clock pin. The signal pins of each macro lie
+Each reset pin lies on the edge of its clock's pin, where the pin placer puts
+it by wire length. The signal pins of each macro lie
 on its west edge in the LEF view, and a macro whose logic lies to its west is
 mirrored. The pins face the cells that drive the macro. The transmit FIFOs
 therefore face the schedulers in the middle that write them, while the link
@@ -654,7 +673,8 @@ The setup and hold checks of a model carry the block's on-chip variation
 written. Its clock-to-output and insertion delays carry none, so the top's
 own derate covers them. The SRAMs have one typical view for every corner, so
 the figures of a model that rest on an SRAM are estimates. The TT corner is
-not signed off, and its models are estimates too.
+timed by sign-off in every mode but is not a signed-off corner of the
+requirements, and its models are estimates too.
 
 ``make views`` has run on a copy of the placed database, with a stand-in GDS
 and a SPEF extracted with its open nets allowed, and on a copy of a routed
