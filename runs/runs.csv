@@ -1,13 +1,14 @@
-run,commit,stage,wns_mesh_ps,wns_link_ps,tns_ps,hold_ps,overflow,drc,area_um2
-A,aea8296,placed,-6.2,82.6,-6.2,,,,21293
-B,27d44ac,placed,-23.1,43.3,-63.4,,,,20145
-C,27d44ac,placed,-22.8,75.9,-22.8,,,,20166
-D,35ffeda,placed,17.2,157.6,0,,,,18134
-E,da9de6c,detailed route,54.5,134.3,0,11.8,241,649,19366
-F,671c880,GDS and sign-off,61.7,121.7,-1438,-132.3,42,12,18758
-H,77b96ec,global route (stopped),,,-381612,-347.1,1,,19487
-J,d85f152,global route,49.3,114.0,0,5.3,2,,18911
-K,2a220cf,placed (CI flow),-9.6,161.7,-9.6,,,,17956
-L,44a98a1,GDS and sign-off (stopped in the constraint audit),41.6,111.1,0,8.4,0,1,19046
-M,d2be46e,GDS and sign-off (ECO of 325c2c0),41.6,111.1,0,8.4,0,1,19047
-N,8b024b4,GDS and sign-off (signed at cd2b1e5),54.3,119.1,0,8.7,0,0,19035
+run,commit,stage,wns_mesh_ps,wns_link_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+A,aea8296,placed,-6.2,82.6,-6.2,,,,21293,placement.rst
+B,27d44ac,placed,-23.1,43.3,-63.4,,,,20145,placement.rst
+C,27d44ac,placed,-22.8,75.9,-22.8,,,,20166,placement.rst
+D,35ffeda,placed,17.2,157.6,0,,,,18134,placement.rst
+E,da9de6c,detailed route,54.5,134.3,0,11.8,241,649,19366,route.rst
+F,671c880,GDS and sign-off,61.7,121.7,-1438,-132.3,42,12,18758,route.rst; signoff-runs.rst
+G,6161978,clock tree (stopped),,,,,,,,route.rst
+H,77b96ec,global route (stopped),,,-381612,-347.1,1,,19487,route.rst
+J,d85f152,global route,49.3,114.0,0,5.3,2,,18911,route.rst
+K,2a220cf,placed (CI flow),-9.6,161.7,-9.6,,,,17956,signoff-runs.rst
+L,44a98a1,GDS and sign-off (stopped in the constraint audit),41.6,111.1,0,8.4,0,1,19046,signoff-runs.rst
+M,d2be46e,GDS and sign-off (ECO of 325c2c0),41.6,111.1,0,8.4,0,1,19047,signoff-runs.rst; ir-grid.rst; sram-pins.rst
+N,8b024b4,GDS and sign-off (signed at cd2b1e5),54.3,119.1,0,8.7,0,0,19035,signoff-runs.rst; ir-grid.rst
