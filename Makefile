@@ -55,8 +55,16 @@ $(FLOW)/7_capture_global.odb: $(FLOW)/7_global.odb $(POST_TREE)
 $(FLOW)/7_shift_global.odb: $(FLOW)/7_capture_global.odb $(POST_TREE)
 	$(call repair_mode,shift,7_capture_global,7_shift_global,ON_GLOBAL_ROUTES=1)
 
+# A route that leaves markers is kept aside, and the stage runs once more with
+# the cells at its markers moved aside.
 $(FLOW)/7_route.odb: $(FLOW)/7_shift_global.odb flow/detail.tcl flow/modes.tcl
+	rm -f $(FLOW)/reports/route_drc_first.rpt
 	$(call layout,flow/detail.tcl,7_route)
+	if grep -q '^violation type' $(FLOW)/reports/route_drc.rpt; then \
+	  mv $(FLOW)/reports/route_drc.rpt $(FLOW)/reports/route_drc_first.rpt; \
+	  mv $(FLOW)/7_route.log $(FLOW)/7_route_first.log; \
+	  ROUTE_MARKERS=$(FLOW)/reports/route_drc_first.rpt $(call layout,flow/detail.tcl,7_route); \
+	fi
 
 # ECO on the routed database: slew and load limits, then one mode a session,
 # each on wires extracted afresh
@@ -111,12 +119,14 @@ clock-report-final: $(FLOW)/final/dvmp.odb
 
 # the whole sign-off on the routed design, after the checks of our own
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
-# Every check runs even when an earlier one fails, and the target fails
-# after them if any did. Bumps that no longer lie on the M9 straps stop it
+# The hand-off views are built first, since sign-off holds the committed ones
+# in handoff/ equal to them. Every check runs even when an earlier one fails,
+# and the target fails after them if any did. Bumps that no longer lie on the M9 straps stop it
 # before the first check.
-signoff: $(FLOW)/final/dvmp.gds
+signoff: $(FLOW)/final/dvmp.gds views
 	python3 flow/bumps.py $(FLOW)/final/dvmp.def | cmp -s - signoff/bumps.toml \
 	  || { echo "signoff/bumps.toml does not match the M9 straps of the final layout: make bumps"; exit 1; }
+	$(MAKE) handoff
 	status=0; \
 	sh tests/scan/run.sh $(FLOW)/final/dvmp.v $(FLOW)/reports/scan_chains.txt || status=1; \
 	$(MAKE) -k clock-report-final occ xcheck check-final || status=1; \
