@@ -31,8 +31,11 @@ $(FLOW)/5_stitch.odb: $(FLOW)/4_place.odb flow/scan_stitch.tcl
 $(FLOW)/placed.odb: $(FLOW)/5_stitch.odb flow/repair.tcl $(CONSTRAINTS)
 	$(call layout,flow/repair.tcl,placed)
 
-$(FLOW)/6_cts.odb: $(FLOW)/placed.odb flow/cts.tcl $(CONSTRAINTS)
-	$(call layout,flow/cts.tcl,6_cts)
+$(FLOW)/6_tree.odb: $(FLOW)/placed.odb flow/cts.tcl $(CONSTRAINTS)
+	$(call layout,flow/cts.tcl,6_tree)
+
+$(FLOW)/6_cts.odb: $(FLOW)/6_tree.odb flow/cts_repair.tcl flow/modes.tcl $(CONSTRAINTS)
+	$(call layout,flow/cts_repair.tcl,6_cts)
 
 # Capture and shift are repaired after func, each in a session of its own
 # that reads only its constraints, and func is timed again after each.

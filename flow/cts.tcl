@@ -210,31 +210,4 @@ foreach round {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20} {
 }
 close $report
 
-# port budgets on the built tree
-# Setting the func mode anew drops the constraints read before the tree.
-estimate_parasitics -placement
-read_mode func
-
-# func repair at both corners
-# Capture and shift are repaired in stages of their own after this one.
-estimate_parasitics -placement
-repair_design -case_ports
-repair_timing -setup -setup_margin 10
-# The margin covers the change from placement estimates to routed wires. It
-# was 15 ps, which left the padded ends 25 to 30 ps above zero at sign-off,
-# while the flow's own hold on the extracted routes and sign-off's agreed
-# within 1.1 ps on runs L to N. Global routing and the routed ECO repair what
-# the estimates miss.
-repair_timing -hold -hold_margin 5
-detailed_placement
-global_connect
-check_placement
-
-# reports
-estimate_parasitics -placement
-report_clock_latency -digits 1 > $out/reports/cts_latency.txt
-report_clock_skew -digits 1 > $out/reports/cts_skew.txt
-report_design_area > $out/reports/cts_area.txt
-report_mode cts_func
-
-save_stage 6_cts
+save_stage 6_tree
