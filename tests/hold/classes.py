@@ -86,18 +86,19 @@ def write_table(flow, out):
     for mode in MODES:
         for line in open(f"{out}/{mode}.tsv"):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 11:
-                problems.append(f"{mode}: {line.strip()}")
+            if len(fields) == 2 and fields[1] in ("unconstrained", "missing"):
+                # a buffer whose stage's mode times no path through it
+                problems.append(f"{mode}: {fields[0]} from {stages[fields[0]]}, {fields[1]}")
+                classes[(mode, "-", f"no path ({fields[1]})")].append((0.0, 0.0, 0.0, 0, stages[fields[0]]))
                 continue
+            if len(fields) != 11:
+                sys.exit(f"{mode}: unread line: {line.strip()}")
             name, start, start_tree, start_clock, end, end_tree, end_clock, slack, launch, arrival, buffers = fields
             kind = endpoint_kind(end, masters)
             if start_kind(start) == "reset" and kind == "register":
                 kind = "reset"
             key = (mode, f"{start_tree} to {end_tree}", kind)
             classes[key].append((float(slack), float(launch), float(arrival), int(buffers), stages[name]))
-    if problems:
-        print("\n".join(problems))
-        sys.exit(f"{len(problems)} hold buffers have no timed path")
     total = sum(len(rows) for rows in classes.values())
     print(f"{'mode':8} {'trees':18} {'endpoint':26} {'buffers':>7} {'per path':>8} {'slack':>6} "
           f"{'need':>6} {'data':>6}  stages")
@@ -114,6 +115,9 @@ def write_table(flow, out):
     print("per path: hold buffers on the worst path through a buffer; slack: its hold slack at FF (ps); "
           "need: required time less the launch clock arrival (capture clock offset, hold check and "
           "uncertainty); data: arrival less the launch clock arrival, buffers included")
+    if problems:
+        print("\n".join(problems))
+        sys.exit(f"{len(problems)} hold buffers have no timed path in the mode of the stage that inserted them")
 
 
 if __name__ == "__main__":
