@@ -156,3 +156,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; scan_out is tied low in the RTL"
+
+# hand-off views of the release, committed in handoff/ and rebuilt by make
+# views and make handoff from the final layout
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "$flow/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "$flow/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "$flow/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/*.scan"
+built = "$flow/handoff/*.scan"
