@@ -12,3 +12,5 @@ K,2a220cf,placed (CI flow),-9.6,161.7,-9.6,,,,17956,signoff-runs.rst
 L,44a98a1,GDS and sign-off (stopped in the constraint audit),41.6,111.1,0,8.4,0,1,19046,signoff-runs.rst
 M,d2be46e,GDS and sign-off (ECO of 325c2c0),41.6,111.1,0,8.4,0,1,19047,signoff-runs.rst; ir-grid.rst; sram-pins.rst
 N,8b024b4,GDS and sign-off (signed at cd2b1e5),54.3,119.1,0,8.7,0,0,19035,signoff-runs.rst; ir-grid.rst
+O,bff620e,GDS (not signed off; its tree stage read shift before func),15.2,62.6,0,1.1,0,0,18711,hold-repair.rst; signoff-runs.rst
+P,7c5012b,GDS and sign-off (recorded),44.9,74.7,0,3.0,0,0,18708,hold-repair.rst; signoff-runs.rst

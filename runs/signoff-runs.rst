@@ -1,5 +1,5 @@
-Routed sign-off runs L, M and N
-===============================
+Routed sign-off runs
+====================
 
 Run L is the first layout of the committed per-mode repair taken through
 detailed routing, the ECO stage and the GDS merge, and the first whole
@@ -239,3 +239,92 @@ Not checked, or checked only in part:
   one such fault.
 - Power and IR drop rest on 3 mW assumed for each SRAM and on the assumed
   bumps, so they are estimates. The drop is static.
+
+Runs O and P
+------------
+
+Runs O and P take the hold repair of ``runs/hold-repair.rst`` and the
+limits with the die area goal of the frozen outline, whose floorplan stage
+now takes the core and die as fixed figures. Both were built by ``make
+signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit 67810bc. The
+synthesized netlist, the floorplan and the placement equalled run N's.
+
+Run O's detailed route left two markers after the router's twelve rounds, an
+open scan enable pin of a link 0 FIFO data flop and a cut spacing marker on
+V4, and extraction refused the open net:
+
+.. code-block:: text
+
+   [WARNING DRT-9910] 2 violations are left after 12 rounds; this layout does not close.
+   [WARNING RCX-0570] Net net665 is open: its metal does not reach all its pins.
+   [ERROR RCX-0577] 1 faults of the layout; no parasitics are kept.
+
+More rounds are not offered, and an incremental reroute of the three marked
+nets left four markers. Moving the 15 cells with a pin on a marked net
+within 2 um of a marker four sites aside and routing the stage again left
+none, so the route stage now does that once when its first route leaves
+markers (commit cb40538). The checkout was brought to commit bff620e and the
+run went on from detailed routing. Run O reached GDS with 4,567 hold buffers,
+and its hold report showed that its tree stage had padded input ports to
+shift mode's budgets, because that stage read shift before func in one
+session. It was not signed off.
+
+Run P (commit 7c5012b, the same checkout brought forward) gives func repair
+after the trees a session of its own, and was rebuilt from the tree stage.
+Its first route left no marker, and the ECO stage repaired slew and
+capacitance limits and found no timing miss in any mode. The record call ran the
+project's own checks and the whole sign-off run (5,462 s), which wrote
+``runs/signoff.csv``. The verdict, from ``runs/signoff-excerpt.txt``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2100 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x128, fakeram_256x64, fakeregfile_128x64, fakeregfile_32x46
+           note: the deck ran on 68 of the die's 336 windows; --seed draws others
+           note: 72606 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  ir           2 of 2 items passed, 2616 s
+           note: static, with ideal supplies: VDD at the 180 points of power.sources; VSS at the 180 points of power.sources
+   PASS  slack        54 of 54 items passed, 2847 s
+   SIGNOFF PASS dvmp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The clean checkout lay where sign-off finds no locked copy of the limits, so
+its lock check was not applicable there. ``signoff lock`` passes on the
+project's checkout, whose limits file is the same.
+
+The project's own checks of the call passed: the scan shift through all 16
+chains and 17,089 flops of the final netlist, the clock report (mesh 220.1
+ps insertion and 39.3 ps skew at SS, link 148.5 and 18.1 ps), the controller
+simulation, the four-state reset check and the floorplan check of the final
+layout (core and die at the fixed figures, 62.2% placed, SLVT 6.1% of 79,139
+instances).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run N
+     - Run P
+   * - setup WNS at SS, func / capture / shift (ps)
+     - +61.6 / +54.3 / +95.7
+     - +71.6 / +44.9 / +100.9
+   * - hold WNS at FF, worst mode (ps)
+     - +8.7
+     - +3.0
+   * - router markers, DRC markers
+     - 0, 0
+     - 0, 0
+   * - static IR drop, VDD / VSS
+     - 1.49% / 1.43%
+     - 1.49% / 1.43%
+   * - instances, SLVT share
+     - 83,068, 5.8%
+     - 79,139, 6.1%
+   * - hold buffers
+     - 8,156
+     - 4,220
+   * - cell area (um2), power at TT (mW)
+     - 12,946, 134.0
+     - 12,619, 133.9
+
+Not checked: the DRC deck ran on its draw of 68 of the die's 336 windows,
+and no further draw was taken of run P's layout.
