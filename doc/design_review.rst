@@ -9,14 +9,18 @@ column names the testbench run (by its ``test=`` setting), model or check that
 covers the case, and its result. The results are those of run N, the layout
 of commit 8b024b4 on the RTL frozen at 094568d, whose whole sign-off run at
 commit cd2b1e5 gave SIGNOFF PASS in func, shift and capture with 28 checks
-passed ("Routed sign-off runs L, M and N", section Run N). That run repeats
+passed ("Routed sign-off runs", section Run N). That run repeats
 every testbench run on the RTL and on the synthesized and final netlists,
 times every mode at SS and FF on the routed layout, and runs the clock
 controller simulation and the floorplan check of the final layout beside it.
 Its timing figures are the worst of the block in each mode, so they cover a
 row's paths without naming them, and paths through an SRAM are estimates. The
 protocol models (``make model``) run outside sign-off, and their results are
-those of commit 834cef8 ("Protocol models"). The table is brought up to date
+those of commit 834cef8 ("Protocol models"). Run P, the layout of commit
+7c5012b on the same RTL with the hold repair of "Hold repair at its causes",
+repeated the whole sign-off run with SIGNOFF PASS in every mode ("Routed
+sign-off runs", section Runs O and P). Its bench figures equal run N's, and
+its timing figures are in that record. The table is brought up to date
 as each run passes, and a later change of the architecture adds its own rows.
 
 .. list-table::

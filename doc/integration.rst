@@ -6,9 +6,10 @@ The proxy (``dvmp``) is handed over as a flat ASAP7 block, 209.574 by
 section Hand-off views. It is built at NUM_TARGETS 12, so CONFIG reads
 0xFF04200C, and targets 0 to 5 are served by link port 0 and 6 to 11 by port
 1. Ports, flits and registers are given in "DVM message proxy interface".
-Figures that come from a layout name their run. Run N is the layout of
-commit 8b024b4, signed off at commit cd2b1e5 with SIGNOFF PASS in func, shift
-and capture.
+Figures that come from a layout name their run. Run P is the layout of
+commit 7c5012b, whose views are in ``handoff/``. Its pins and supply grid
+equal those of run N (commit 8b024b4), since the floorplan stage did not
+change between them.
 
 Pins
 ----
@@ -16,7 +17,7 @@ Pins
 Signal pins lie on the die edge, on M5 at the north and south edges (0.024 by
 0.084 um) and on M4 at the west edge (0.084 by 0.024 um). The east edge has no
 pin. Coordinates below are in the die frame, with its origin at the lower left
-corner, and are those of run N. The pin placer keeps each group on its edge
+corner, and are those of runs N and P. The pin placer keeps each group on its edge
 and orders the pins by wire length, so the bits of a bus are not in index
 order and can move along the edge with a new layout. Only the two fast clocks
 are held to the middle of their edges. The LEF of the release run gives each
@@ -80,7 +81,7 @@ feed points    five on each strap under the pad, 3 um apart along it, 180
                for each rail
 =============  ===========================================================
 
-With these bumps run N reads a worst static drop of 10.5 mV (1.49%) on VDD at
+With these bumps run P reads a worst static drop of 10.5 mV (1.49%) on VDD at
 the link 1 transmit FIFO macro ``g_ram[2]`` (151.7, 32.3 um) and 10.0 mV
 (1.43%) on VSS at the link 0 transmit FIFO macro ``g_ram[1]`` (71.3, 31.5 um),
 against the block's limit of 3% of 0.70 V. The block is flat, and that limit
@@ -114,27 +115,27 @@ trees only in shift.
 ========  =======  ======  =============  =========  ===========  =========
 Clock     Mode     Corner  Earliest (ps)  Mean (ps)  Latest (ps)  Skew (ps)
 ========  =======  ======  =============  =========  ===========  =========
-mesh_clk  func     SS      183.3          200.1      221.8        38.4
-mesh_clk  func     FF      111.8          118.8      131.6        19.8
-mesh_clk  capture  SS      183.3          200.1      221.8        38.4
-mesh_clk  capture  FF      111.8          118.8      131.6        19.8
-link_clk  func     SS      137.3          144.2      164.2        26.9
-link_clk  func     FF      83.2           87.2       96.4         13.2
-link_clk  capture  SS      137.3          144.2      164.2        26.9
-link_clk  capture  FF      83.2           87.2       96.4         13.2
+mesh_clk  func     SS      180.8          200.2      220.1        39.3
+mesh_clk  func     FF      108.1          118.9      129.0        20.9
+mesh_clk  capture  SS      180.8          200.2      220.1        39.3
+mesh_clk  capture  FF      108.1          118.9      129.0        20.9
+link_clk  func     SS      130.3          146.3      148.5        18.1
+link_clk  func     FF      76.7           88.6       89.9         13.2
+link_clk  capture  SS      130.3          146.3      148.5        18.1
+link_clk  capture  FF      76.7           88.6       89.9         13.2
 fab_clk   func     SS      96.7           98.7       99.5         2.8
 fab_clk   func     FF      56.6           57.7       58.3         1.7
 fab_clk   capture  SS      96.7           98.7       99.5         2.8
 fab_clk   capture  FF      56.6           57.7       58.3         1.7
 ========  =======  ======  =============  =========  ===========  =========
 
-The figures are the clock reports of the routed layout of run N (``make
+The figures are the clock reports of the routed layout of run P (``make
 clock-report-final``), on wires extracted by OpenROAD. The timing models of
-run N were written against the hand-off SPEF, which comes from the layout
+run P were written against the hand-off SPEF, which comes from the layout
 tool's own extraction, and they state longer fast trees. Their
-``max_clock_tree_path`` at zero input slew is 284.8 ps on mesh_clk, 194.5 ps
-on link_clk and 99.9 ps on fab_clk in the SS models, and 184.9, 123.7 and
-61.0 ps in the FF models. An integrator that budgets on the models budgets
+``max_clock_tree_path`` at zero input slew is 283.1 ps on mesh_clk, 212.1 ps
+on link_clk and 99.8 ps on fab_clk in the SS models, and 184.3, 149.4 and
+60.8 ps in the FF models. An integrator that budgets on the models budgets
 on these figures.
 
 Port budgets
@@ -148,7 +149,7 @@ therefore hold when the registers outside that face a port are clocked at
 the block's mean arrival, which means that the top's tree must reach the
 block's clock pin one mean insertion delay (the table above) ahead of those
 registers. The port registers are clocked within 30 ps of the mean, and in
-run N's sign-off they lay within 15.4 ps (mesh), 5.8 ps (link) and 1.1 ps
+run P's sign-off they lay within 14.9 ps (mesh), 9.4 ps (link) and 1.2 ps
 (fabric) of it at SS.
 
 ===================  ==============  ===================================
@@ -164,8 +165,8 @@ test ports (shift)   4 ns            about 5.7 ns
 
 The time left inside is the period less the outside budget, the setup
 uncertainty and the 30 ps register offset. The minimum input and output
-delays are zero. In run N the tightest output is ``link1_tx_flit[30]``, with
-94.6 ps of setup slack at SS in func and capture. In capture, test_occ_en is
+delays are zero. In run P the tightest output is ``link0_tx_flit[115]``, with
+203.1 ps of setup slack at SS in func. In capture, test_occ_en is
 bounded by one period of its domain into each controller's synchronizer and
 has no port budget.
 
@@ -272,7 +273,7 @@ Chains             Domain  Length      Inverted  Run
 =================  ======  ==========  ========  ===
 
 Chain k runs from scan_in[k] to scan_out[k]. An inverted chain returns the
-complement of the bit applied at its input. Run N's chains hold 17,089 flops,
+complement of the bit applied at its input. Run P's chains hold 17,089 flops,
 and the 27 flops of the controllers are on none. The order and lengths change
 with every placement, so the chain description (``dvmp.scan``) of the release
 run is the reference, and its format is given in "Scan chains", section Chain
@@ -287,6 +288,33 @@ grid fills M8 and M9, so a top can route nothing over the block and must
 reach its pins at the edges. The M9 obstruction covers the supply pins too,
 since the bumps, not top routing, feed them.
 
+Timing models
+-------------
+
+Each mode has a Liberty model at SS and FF in ``handoff/``, written from the
+routed block with the mode's constraints. ``make check-views`` times each
+model in a wrapper with the block's port budgets and compares every port's
+worst setup and hold slack with flat timing of the routed block. On run P's
+views every port agrees within 5 ps in every mode and corner, or differs
+for one of the reasons below, which the check holds in a table.
+
+- Outputs. Flat timing credits an output path with the clock path that its
+  register shares with the budget's reference register, which a
+  clock-to-output arc cannot carry. The models read pessimistic by that
+  credit, at most 52.3 ps (shift at SS).
+- Resets and test_occ_en. These are bounded by a maximum delay that counts
+  no clock latency, while a model's setup arc credits the capture clock's
+  insertion delay. The models read optimistic by up to 241 ps at SS (capture,
+  test_occ_en[0]), so the top must keep the block's own bounds on these
+  ports: one period of the port's domain from the pin.
+- scan_in[0]. Its long wire is lumped into the pin capacitance of the model,
+  which makes the driver about 6 ps slower than into the routed wire.
+
+The handed-off SDC names registers inside the block as the reference pins of
+its port budgets, so it applies to the block's netlist, not to a model. With
+a model, a top takes the same budgets against the clock port, adding the
+mean insertion delay of the domain (Clocks) to each.
+
 Estimates and what was not checked
 ----------------------------------
 
@@ -294,7 +322,7 @@ The following figures rest on estimates:
 
 - SRAM power. The limits assume 3 mW for each of the 14 SRAMs. The sign-off
   power analysis adds that figure to the internal power that each SRAM's
-  Liberty view gives for the workload, so run N's 134 mW at TT holds 110.6 mW
+  Liberty view gives for the workload, so run P's 133.9 mW at TT holds 110.6 mW
   in the SRAMs (5.8 to 8.8 mW each), and the IR drop rests on the same
   figures.
 - The bump plan above, which the requirements do not give.
@@ -302,12 +330,12 @@ The following figures rest on estimates:
   an SRAM is an estimate at SS and FF, and the SRAM delays are derated by 10%
   instead of 5%. The timing models inherit these estimates.
 
-The following were not checked, or only in part ("Routed sign-off runs L, M
-and N", section Run N):
+The following were not checked, or only in part ("Routed sign-off runs",
+sections Run N and Runs O and P):
 
 - DRC ran on a drawn sample of 68 of the die's 336 windows. Two further draws
-  of run N's layout passed as well, but windows that no draw took were not
-  checked, and run M showed that the router can leave a fault of a rule
+  of run N's layout passed as well, and none was taken of run P's. Windows
+  that no draw took were not checked, and run M showed that the router can leave a fault of a rule
   beyond a stock block's.
 - Equivalence with the RTL was proved with scan_en at 0 only, and scan_out is
   not compared. The scan path is covered instead by the shift simulation

@@ -627,6 +627,14 @@ File                        Content                              Made by
 ``dvmp.scan``               scan chains                          ``views/scan_chains.tcl`` on the routed DEF
 ==========================  ===================================  ==============================================
 
+The release's text views (the LEF, the scan chains, each mode's SDC and each
+mode's model at SS and FF) are committed in ``handoff/``. ``make handoff``
+writes them from the built views with a first line that names ``make
+views``, the release run and its commit, and sign-off holds the committed
+files equal to them. ``make check-views`` compares each model at SS and FF,
+port by port, with flat timing of the routed block, and fails on a
+difference of more than 5 ps that has no written reason.
+
 The abstract blocks every layer from M1 to M9 over the whole outline. The
 signal wiring fills M1 to M7 and the supply grid fills M8 and M9, so a top has
 no room to route over the block. The signal pins lie on M4 and M5 at the
@@ -690,14 +698,14 @@ and an estimate rests on the typical-only SRAM views or on assumed activity.
 ============================  =============  =====================  ================================================
 Figure                        Limit          Planning figure        Measured
 ============================  =============  =====================  ================================================
-instances                     about 50,000                          67,581 synthesized, 83,068 routed (run N)
-core outline                  1.4:1 at 54%   about 200 x 143 um     205.25 x 146.61 um (run N)
-insertion delay, fast clocks  350 ps                                mesh 221.8 ps, link 164.2 ps (run N, SS)
-skew within a domain          80 ps                                 mesh 38.4, link 26.9, fabric 2.8 ps (run N, SS)
-port register offset          30 ps                                 within 30 ps, sign-off clocks check (run N)
+instances                     about 68,000   about 50,000           67,581 synthesized, 79,139 routed (run P)
+core outline                  1.4:1 at 54%   about 200 x 143 um     205.254 x 146.610 um, fixed (run P)
+insertion delay, fast clocks  350 ps                                mesh 220.1 ps, link 148.5 ps (run P, SS)
+skew within a domain          80 ps                                 mesh 39.3, link 18.1, fabric 2.8 ps (run P, SS)
+port register offset          30 ps                                 within 14.9, 9.4 and 1.2 ps at SS, sign-off clocks check (run P)
 ``ingress_cycles_per_op``     1.0            1.0                    1.00 (bench, commit 094568d)
 ``broadcast_link_cycles``     NUM_TARGETS/2  6                      6.00 (bench, commit 094568d)
 sustained unicast rate                       one per 2 mesh cycles  1.75 mesh cycles (bench, commit 094568d)
-static IR drop                3% per rail                           1.49% VDD, 1.43% VSS, estimate (run N)
-SLVT share                    32%                                   5.8% of routed instances (run N)
+static IR drop                3% per rail                           1.49% VDD, 1.43% VSS, estimate (run P)
+SLVT share                    32%                                   6.1% of routed instances (run P)
 ============================  =============  =====================  ================================================
