@@ -32,8 +32,7 @@ checkout) has not been made. Nothing stands in `signoff/pending`.
 Layout and sign-off figures come from run P (`runs/signoff-runs.rst`,
 `runs/signoff-excerpt.txt`, `runs/hold-repair.rst`), bench figures from the
 same run's bench check. Every run is in `runs/runs.csv`. CI (`.ci/run`)
-passed on a clean checkout of commit 9eb91b4 with an empty HOME in 807 s,
-beside the sign-off run.
+passed on a clean checkout of commit b918a15 with an empty HOME in 879 s.
 
 | Target | Limit | Measured (run P) | Source |
 |---|---|---|---|
