@@ -630,8 +630,8 @@ File                        Content                              Made by
 The release's text views (the LEF, the scan chains, each mode's SDC and each
 mode's model at SS and FF) are committed in ``handoff/``. ``make handoff``
 writes them from the built views with a first line that names ``make
-views``, the release run and its commit, and sign-off holds the committed
-files equal to them. ``make check-views`` compares each model at SS and FF,
+views``, the release run and the commit of its layout scripts, and sign-off
+holds the committed files equal to them. ``make check-views`` compares each model at SS and FF,
 port by port, with flat timing of the routed block, and fails on a
 difference of more than 5 ps that has no written reason.
 
