@@ -15,6 +15,7 @@ module dvmp_regs_tb;
   // resets and their partner views
   logic mesh_reset = 1'b1;
   logic fab_reset = 1'b1;
+  logic fab_rst_n;
   logic mesh_in_reset_f = 1'b1;
   logic fab_in_reset_m = 1'b1;
 
@@ -71,8 +72,12 @@ module dvmp_regs_tb;
   logic [T-1:0] diag_ack;
   logic [12:0] diag_state;
 
+  // the pin reset follows the domain reset here
+  assign fab_rst_n = ~fab_reset;
+
   dvmp_ahb_bridge u_bridge (
     .fab_clk         (fab_clk),
+    .fab_rst_n       (fab_rst_n),
     .fab_reset       (fab_reset),
     .mesh_in_reset_f (mesh_in_reset_f),
     .mesh_clk        (mesh_clk),
