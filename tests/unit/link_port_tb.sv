@@ -81,7 +81,6 @@ module tb_link_port;
       if (mask[i]) begin
         ref_q.push_back({entry[111:110], 5'(FIRST + i), 6'(ref_next[i]), entry[97:0]});
         ref_next[i] = (ref_next[i] + 1) % 64;
-        sent_model[i] = (sent_model[i] + 1) % 64;
       end
     end
   endfunction
@@ -254,6 +253,25 @@ module tb_link_port;
     end
   end
 
+
+  // first sends and replays at the pins
+  // A flit is a first send when it carries the next new lseq. Link tx counts
+  // only these in the sent counts, and a replay must repeat the first send.
+  logic [7:0] next_new_lseq = 0;
+  logic [127:0] first_send [256];
+
+  always @(posedge link_clk) begin
+    if (checking && tx_flitv) begin
+      if (tx_flit[21:14] == next_new_lseq) begin
+        first_send[next_new_lseq] = tx_flit;
+        sent_model[int'(tx_flit[6:2]) - FIRST] = (sent_model[int'(tx_flit[6:2]) - FIRST] + 1) % 64;
+        next_new_lseq++;
+      end else if (tx_flit != first_send[tx_flit[21:14]]) begin
+        fail($sformatf("replayed flit lseq %0d differs from its first send in bits %h", tx_flit[21:14], tx_flit ^ first_send[tx_flit[21:14]]));
+      end
+    end
+    if (link_reset) next_new_lseq = 0;
+  end
 
   // mesh-side observers
   int ack_ahead_seen = 0, link_error_seen = 0, overrun_seen = 0;
@@ -545,26 +563,42 @@ module tb_link_port;
       end
 
       "link_reset": begin
+        int held;
+        held = 0;
+        // acknowledgments stop first, so none is inside link rx when the reset hits
         push_on = 1;
         link_cycles(300);
         quiesce_rx();
-        push_on = 0;
         link_cycles(30);
         link_rst_n = 0;
-        link_cycles(3);
-        // pushes stop and sent counts read zero while the link side is in reset
+
+        // pushes stop, and the sent counts keep what was sent, while the link side is in reset
         wait (link_in_reset_m);
+        push_on = 0;
         @(posedge mesh_clk);
         @(posedge mesh_clk);
         if (push_ready) fail("push_ready high during link reset");
-        if (sent_count != 0) fail("sent_count not zero during link reset");
-        link_cycles(10);
-        link_rst_n = 1;
+        fork
+          begin
+            link_cycles(10);
+            link_rst_n = 1;
+          end
+          begin
+            repeat (4) @(posedge mesh_clk);
+            while (link_in_reset_m) begin
+              for (int t = 0; t < H; t++) begin
+                if (int'(sent_count[t*6 +: 6]) != sent_model[t]) fail($sformatf("during link reset: sent_count[%0d] %0d, want %0d", t, sent_count[t*6 +: 6], sent_model[t]));
+              end
+              held++;
+              @(posedge mesh_clk);
+            end
+          end
+        join
+        $display("sent counts held for %0d mesh cycles of link reset, target 0 at %0d", held, sent_model[0]);
         ref_q.delete();
         for (int t = 0; t < H; t++) begin
           ack_q[t].delete();
           ref_next[t] = acks_delivered[t];
-          sent_model[t] = 0;
         end
         acks_on = 1;
         link_ack_on = 1;
