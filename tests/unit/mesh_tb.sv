@@ -34,7 +34,7 @@ module tb_mesh;
   logic [T-1:0] busy_out;
 
   dvmp_mesh #(.NUM_TARGETS(T)) dut (
-    .mesh_clk(clk), .mesh_reset(reset), .link_in_reset_m(link_in_reset), .fab_in_reset_m(1'b0), .scan_en(1'b0),
+    .mesh_clk(clk), .mesh_reset(reset), .crossing_clear(reset), .link_in_reset_m(link_in_reset), .fab_in_reset_m(1'b0), .scan_en(1'b0),
     .mesh_req_flitv(req_flitv), .mesh_req_flit(req_flit), .mesh_req_lcrdv(req_lcrdv),
     .mesh_rsp_flitv(rsp_flitv), .mesh_rsp_flit(rsp_flit), .mesh_rsp_lcrdv(rsp_lcrdv),
     .reg_req(1'b0), .reg_write(1'b0), .reg_addr(16'd0), .reg_wdata(32'd0), .reg_ack(), .reg_rdata(), .reg_error(), .irq(),
@@ -57,6 +57,8 @@ module tb_mesh;
   bit op_sent [MAXOPS][24];
   bit op_acked [MAXOPS][24];
   longint op_done_cycle [MAXOPS];
+  bit overrun_sent;
+  bit overrun_accepted;
   int pos_op [24][64];
   int completed;
   int errors;
@@ -75,6 +77,8 @@ module tb_mesh;
   int rx_tail [24];
   bit alive [24];
   int delay_max [24];
+  longint last_send [24];
+  longint closest [24];
   int debug_target = -1;
 
   // test controls
@@ -152,6 +156,12 @@ module tb_mesh;
       fail($sformatf("resend to %0d seq %0d: op %0d, expected op %0d", t, s, id, pos_op[t][s]));
     end
     if (op_done[id] && !op_sent[id][t]) fail($sformatf("op %0d first sent to %0d after completion", id, t));
+    if (last_send[t] >= 0) begin
+      if (cycle - last_send[t] < longint'(gap_normal[10*t +: 10]))
+        fail($sformatf("target %0d: flits %0d cycles apart, gap %0d", t, cycle - last_send[t], gap_normal[10*t +: 10]));
+      if (closest[t] < 0 || cycle - last_send[t] < closest[t]) closest[t] = cycle - last_send[t];
+    end
+    last_send[t] = cycle;
     if (t == debug_target) $display("cycle %0d: flit t%0d seq %0d op %0d port %0d", cycle, t, s, id, port);
     rx_seq[t][rx_tail[t] % 1024] = int'(s);
     rx_time[t][rx_tail[t] % 1024] = cycle + 4 + $urandom_range(0, delay_max[t]);
@@ -198,6 +208,8 @@ module tb_mesh;
     rsp_credits_out = 0;
     ready_rate = 90;
     overrun_once = 0;
+    overrun_sent = 0;
+    overrun_accepted = 0;
     for (int t = 0; t < T; t++) begin
       next_seq[t] = 0;
       expected[t] = 0;
@@ -206,6 +218,8 @@ module tb_mesh;
       rx_head[t] = 0;
       rx_tail[t] = 0;
       delay_max[t] = (t % 5 == 0) ? 60 : 12;
+      last_send[t] = -1;
+      closest[t] = -1;
       for (int p = 0; p < 64; p++) pos_op[t][p] = -1;
     end
     repeat (5) @(posedge clk);
@@ -238,6 +252,7 @@ module tb_mesh;
         next_req_flitv = 1;
         next_req_flit = {98'h3ffff_ffff, 11'h7ff, 12'hfff, 3'b000, 4'h1};
         overrun_once = 0;
+        overrun_sent = 1;
         // it takes a credit already on its way if one is, so count it spent
         req_credits--;
       end else if (req_credits > 0) begin
@@ -271,6 +286,7 @@ module tb_mesh;
       rsp_credits_out--;
       if (id == 12'hfff) begin
         $display("note: the credit-less flit met a credit in flight");
+        overrun_accepted = 1;
       end else if (id >= op_count) fail($sformatf("completion for unknown txn %0d", id));
       else begin
         if (op_done[id]) fail($sformatf("op %0d completed twice", id));
@@ -382,8 +398,7 @@ module tb_mesh;
     push_ready = next_push_ready;
     for (int t = 0; t < T; t++) begin
       if (link_in_reset || $urandom_range(0, 2) != 0) ack_out[t] = expected[t];
-      if (link_in_reset) sent_out[t] = 0;
-      else if ($urandom_range(0, 1) != 0) sent_out[t] = sent_counter[t];
+      if ($urandom_range(0, 1) != 0) sent_out[t] = sent_counter[t];
     end
   end
 
@@ -414,10 +429,7 @@ module tb_mesh;
       fifo_dvm[p].delete();
     end
     wait_cycles(n);
-    for (int t = 0; t < T; t++) begin
-      next_seq[t] = expected[t];
-      sent_counter[t] = 0;
-    end
+    for (int t = 0; t < T; t++) next_seq[t] = expected[t];
     @(negedge clk);
     link_in_reset = 0;
   endtask
@@ -463,7 +475,6 @@ module tb_mesh;
     // link reset in mid traffic
     traffic_on = 40;
     wait_cycles(500);
-    debug_target = 15;
     $display("cycle %0d: link reset", cycle);
     link_reset(20);
     $display("cycle %0d: link reset end", cycle);
@@ -474,12 +485,14 @@ module tb_mesh;
 
     // a limiter gap on one target, compute-only and SYNC traffic
     gap_normal[10*1 +: 10] = 10'd30;
+    last_send[1] = -1;
+    closest[1] = -1;
     opcode_mix = 2;
     traffic_on = 30;
     target_enable[T-1] = 0;
     wait_cycles(1500);
     drain(30000);
-    $display("phase limiter done: ops %0d errors %0d", op_count, errors);
+    $display("phase limiter done: ops %0d errors %0d, target 1 flits at least %0d cycles apart", op_count, errors, closest[1]);
 
     // diagnosis of a freed entry
     @(negedge clk);
@@ -498,6 +511,21 @@ module tb_mesh;
       end
     join_any
     disable fork;
+
+    // interrupt status and operation counts
+    begin
+      logic [6:0] irq_expected;
+      irq_expected = '0;
+      for (int id = 0; id < op_count; id++) if (op_class[id] == 3) irq_expected[4] = 1'b1;
+      irq_expected[5] = overrun_sent && !overrun_accepted;
+      if (dut.u_regs.irq_status != irq_expected)
+        fail($sformatf("IRQ_STATUS %b, want %b", dut.u_regs.irq_status, irq_expected));
+      if (dut.u_regs.ops_accepted != 32'(op_count + int'(overrun_accepted)))
+        fail($sformatf("OPS_ACCEPTED %0d, want %0d", dut.u_regs.ops_accepted, op_count + int'(overrun_accepted)));
+      if (dut.u_regs.ops_completed != 32'(completed + int'(overrun_accepted)))
+        fail($sformatf("OPS_COMPLETED %0d, want %0d", dut.u_regs.ops_completed, completed + int'(overrun_accepted)));
+      $display("IRQ_STATUS %b, OPS_ACCEPTED %0d, OPS_COMPLETED %0d", dut.u_regs.irq_status, dut.u_regs.ops_accepted, dut.u_regs.ops_completed);
+    end
 
     if (errors == 0) $display("TEST PASS ops=%0d", op_count);
     else $display("TEST FAIL errors=%0d", errors);
