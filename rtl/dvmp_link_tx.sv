@@ -238,7 +238,7 @@ module dvmp_link_tx #(
 
   // bits 29:22 and the upper kind bit are always zero
   dvmp_replay_ram #(
-    .USED_BITS ({{98{1'b1}}, 8'd0, {21{1'b1}}, 1'b0})
+    .USED_BITS ({{98{1'b1}}, 8'd0, {20{1'b1}}, 1'b0, 1'b1})
   ) u_replay_ram (
     .clk                    (link_clk),
     .enable_d               (launch | restart_read | replay_read),
