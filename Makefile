@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
-.PHONY: hold-report bumps check-scan check-final views synth floorplan place cts global-route route eco gds clock-report clock-report-final signoff equivalence early check-floorplan picture picture-routed ci ci-flow clean-flow bench occ xcheck model
+.PHONY: hold-report bumps check-scan check-final views synth floorplan place cts global-route route eco gds clock-report clock-report-final signoff equivalence early check-floorplan picture picture-routed ci ci-flow clean-flow bench occ xcheck model unit
 
 synth: $(FLOW)/synth/dvmp.v
 
@@ -187,6 +187,11 @@ occ:
 
 xcheck:
 	sh tools/xcheck.sh
+
+# unit testbenches of the limiter, register block, mesh core and link port,
+# outside CI
+unit:
+	status=0; for bench in limiter regs mesh link_port; do sh tests/unit/$$bench.sh || status=1; done; exit $$status
 
 # protocol models, outside CI
 model:
