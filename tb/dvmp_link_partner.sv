@@ -56,6 +56,7 @@ package dvmp_bench_pkg;
     int retry_latency_max;
     int retries_sent;
     int replays_done;
+    int syncs_replayed;
 
     // targets
     int round_trip[MAX_TARGETS];
@@ -97,6 +98,7 @@ package dvmp_bench_pkg;
       retry_latency_max = 0;
       retries_sent = 0;
       replays_done = 0;
+      syncs_replayed = 0;
       unacked_max = 0;
       for (int t = 0; t < targets; t++) begin
         round_trip[t] = 24;
@@ -225,6 +227,8 @@ package dvmp_bench_pkg;
       if (replay_active && lseq == replay_next && replay_next != next_new) begin
         if (seen[lseq] != flit)
           fail($sformatf("replayed flit lseq %0d differs from the one first sent", lseq));
+        if (seen[lseq][1:0] == 1)
+          syncs_replayed++;
         if (!replay_started) begin
           replay_started = 1;
           previous_replay = 0;
@@ -242,6 +246,8 @@ package dvmp_bench_pkg;
       end else if (previous_replay && !replay_started && lseq == previous_next) begin
         if (seen[lseq] != flit)
           fail($sformatf("replayed flit lseq %0d differs from the one first sent", lseq));
+        if (seen[lseq][1:0] == 1)
+          syncs_replayed++;
         previous_next++;
       end else if (lseq == next_new) begin
         if (replay_active && replay_started)

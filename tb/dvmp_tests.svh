@@ -182,33 +182,54 @@
     clear_irq(7'h10);
   endtask
 
+  // TLBIs with a SYNC first and then every spacing operations
+  task automatic send_with_syncs(int count, int spacing);
+    for (int i = 0; i < count; i++)
+      void'(request(i % spacing == 0 ? OP_SYNC : OP_TLBI));
+  endtask
+
+  function automatic void expect_syncs_replayed(int p, int earlier, string where);
+    if (partner[p].syncs_replayed == earlier)
+      bench_fail($sformatf("no SYNC replayed on port %0d in %s", p, where));
+  endfunction
+
   // link-level retry
   task automatic test_retry();
     int previous;
     int first;
+    int syncs;
     bit [7:0] released;
     reset_all();
     set_enable(all_targets());
     all_round_trips(30);
 
-    // one retry on each port, replay timed from the pins
-    partner[0].corrupt(0, 1, 2, 0);
+    // One retry on each port, replay timed from the pins. Port 1 retries from
+    // its first flit, a SYNC. Port 0 retries from the third last flit of the
+    // second operation, so that its replay runs from a TLBI into a SYNC.
+    partner[0].corrupt(8'(2 * half - 3), 0, 2, 0);
     partner[1].corrupt(0, 1, 5, 0);
-    send(OP_TLBI, 40);
+    send_with_syncs(40, 2);
     drain();
     if (partner[0].replays_done < 1 || partner[1].replays_done < 1)
       bench_fail("a retry was not replayed");
+    expect_syncs_replayed(0, 0, "the first retry");
+    expect_syncs_replayed(1, 0, "the first retry");
 
-    // retry during a replay
+    // retry during a replay, placed as above and then four flits on, so that
+    // both replays hold TLBIs and SYNCs
     previous = partner[0].retries_sent;
-    partner[0].corrupt(0, 1, 14, 0);
-    send(OP_TLBI, 60);
+    syncs = partner[0].syncs_replayed;
+    partner[0].corrupt(partner[0].next_new + 8'(2 * half - 3), 0, 14, 0);
+    send_with_syncs(60, 2);
     while (partner[0].retries_sent == previous)
       @(negedge link_clk);
     partner[0].corrupt(partner[0].retry_lseq + 8'd4, 0, 1, 0);
     while (partner[0].retries_sent < previous + 2)
       @(negedge link_clk);
+    expect_syncs_replayed(0, syncs, "the replay cut short by a second retry");
+    syncs = partner[0].syncs_replayed;
     drain();
+    expect_syncs_replayed(0, syncs, "the replay after a retry during a replay");
 
     // 255 flits outstanding, then a retry from as early in the window as the
     // target queues allow: flits from the corrupted one on are discarded and
@@ -217,13 +238,18 @@
     if (partner[0].unacked != 0)
       bench_fail("link acknowledgments did not drain");
     previous = partner[0].retries_sent;
+    syncs = partner[0].syncs_replayed;
     first = 256 - half * QUEUE_DEPTH + half;
     if (first < 0)
       first = 0;
     partner[0].hold_link_ack = 1;
     partner[0].unacked_max = 0;
     partner[0].corrupt(partner[0].next_new + 8'(first), 0, 100, 60);
-    send(OP_TLBI, 256 / half + 40);
+
+    // Only every tenth operation is a SYNC. A SYNC among the discarded flits
+    // keeps its sync slot until the replay, and with all four slots taken
+    // fanout stops before the window is full.
+    send_with_syncs(256 / half + 40, 10);
     while (partner[0].retries_sent == previous)
       @(negedge link_clk);
     if (partner[0].unacked_max != 255)
@@ -231,6 +257,7 @@
     previous = partner[0].replays_done;
     while (partner[0].replays_done == previous)
       @(negedge link_clk);
+    expect_syncs_replayed(0, syncs, "the replay of 255 flits");
     partner[0].hold_link_ack = 0;
     drain();
 
@@ -242,14 +269,16 @@
     check_irq();
     clear_irq(7'h08);
 
-    // two flits, a retry from the second, then an acknowledgment of the first:
-    // the retry already released it, so the acknowledgment is a link error
+    // a TLBI and a SYNC, a retry from the SYNC, then an acknowledgment of the
+    // TLBI: the retry already released it, so the acknowledgment is a link error
     set_enable(target_mask_t'(1));
     link_wait(20);
     previous = partner[0].retries_sent;
+    syncs = partner[0].syncs_replayed;
     partner[0].hold_link_ack = 1;
     partner[0].corrupt(partner[0].next_new + 8'd1, 0, 2, 0);
-    send(OP_TLBI, 2);
+    send(OP_TLBI, 1);
+    send(OP_SYNC, 1);
     while (partner[0].retries_sent == previous)
       @(negedge link_clk);
     released = partner[0].retry_lseq - 8'd1;
@@ -257,10 +286,12 @@
     model.irq_expected[IRQ_LINK_ERROR0] = 1;
     partner[0].hold_link_ack = 0;
     drain();
+    expect_syncs_replayed(0, syncs, "the replay of one SYNC");
     check_irq();
     clear_irq(7'h04);
-    $display("retry: %0d retries, longest replay start %0d and %0d link cycles", partner[0].retries_sent +
-             partner[1].retries_sent, partner[0].retry_latency_max, partner[1].retry_latency_max);
+    $display("retry: %0d retries, %0d and %0d SYNC flits replayed, longest replay start %0d and %0d link cycles",
+             partner[0].retries_sent + partner[1].retries_sent, partner[0].syncs_replayed, partner[1].syncs_replayed,
+             partner[0].retry_latency_max, partner[1].retry_latency_max);
   endtask
 
   // transmit credits withheld on both ports until the proxy has spent the
