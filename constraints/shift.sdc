@@ -21,3 +21,14 @@ set_input_delay {*}[at_mean_arrival scan_clk] -max 4000 $inputs
 set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $inputs
 set_output_delay {*}[at_mean_arrival scan_clk] -max 4000 $outputs
 set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $outputs
+
+# resets
+# In test mode a reset acts straight from its pin, and in shift every path from
+# a reset pin ends at the D pin of a scan flop, which takes SI while scan_en is
+# high. The tester also holds the pins constant through a pattern, so they keep
+# the tester's bound and no hold check. tests/shift/reset_ends.tcl checks the
+# endpoints on the layout.
+set resets [get_ports {mesh_rst_n link_rst_n fab_rst_n}]
+set_input_delay {*}[at_mean_arrival scan_clk] 0 $resets
+set_max_delay 4000 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
