@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
-.PHONY: hold-report bumps check-scan check-final views synth floorplan place cts global-route route eco gds clock-report clock-report-final signoff equivalence early check-floorplan picture picture-routed ci ci-flow clean-flow bench occ xcheck model unit
+.PHONY: hold-report bumps check-scan check-final views synth floorplan place cts global-route route eco gds clock-report clock-report-final signoff equivalence early check-floorplan check-shift-resets check-shift-resets-final picture picture-routed ci ci-flow clean-flow bench occ xcheck model unit
 
 synth: $(FLOW)/synth/dvmp.v
 
@@ -132,7 +132,7 @@ signoff: $(FLOW)/final/dvmp.gds views
 	$(MAKE) handoff
 	status=0; \
 	sh tests/scan/run.sh $(FLOW)/final/dvmp.v $(FLOW)/reports/scan_chains.txt || status=1; \
-	$(MAKE) -k clock-report-final occ xcheck check-final || status=1; \
+	$(MAKE) -k clock-report-final occ xcheck check-final check-shift-resets-final || status=1; \
 	signoff run signoff/dvmp.toml --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
@@ -152,6 +152,14 @@ check-floorplan: $(FLOW)/placed.odb
 # the same targets on the final layout, with the SLVT share
 check-final: $(FLOW)/final/dvmp.odb
 	CHECK_DEF=$(FLOW)/final/dvmp.def FLOW_DIR=$(FLOW) openroad -no_init -exit tests/floorplan/check.tcl
+
+# The shift constraints drop the hold check of the reset pins, which holds
+# only while each of their paths ends at the D pin of a scan flop.
+check-shift-resets: $(FLOW)/placed.odb
+	CHECK_DEF=$(FLOW)/placed.def openroad -no_init -exit tests/shift/reset_ends.tcl
+
+check-shift-resets-final: $(FLOW)/final/dvmp.odb
+	CHECK_DEF=$(FLOW)/final/dvmp.def openroad -no_init -exit tests/shift/reset_ends.tcl
 
 picture: $(FLOW)/placed.odb
 	FLOW_DIR=$(FLOW) QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl

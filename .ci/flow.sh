@@ -16,4 +16,5 @@ step equivalence make equivalence
 step constraints make early
 step floorplan make check-floorplan
 step scan make check-scan
+step "shift resets" make check-shift-resets
 echo "flow passed in $(( $(date +%s) - started )) s"
