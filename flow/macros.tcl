@@ -42,16 +42,20 @@ place_sram $replay1 [expr {$core_right - 16.72}] $core_bottom R0
 # transmit FIFOs, three a port on the north side of the link band, both groups
 # facing the middle, where the schedulers that write them and the link logic
 # that reads them meet: port 0 west of the middle, port 1 east of it
+# The first FIFO of a port stands 20 um from the middle. At 16 um the write
+# registers of port 1's first FIFO were placed behind it, between it and the
+# second one, and its pins faced away from its drivers.
 set fifo_y [expr {$core_bottom + $link_band - 16.8}]
+set fifo_gap 20.0
 set pitch 14.04
 set offset 0
 foreach fifo [srams fakeregfile_32x46 0] {
-  place_sram $fifo [expr {$middle - 16.0 - 6.08 - $offset}] $fifo_y MY
+  place_sram $fifo [expr {$middle - $fifo_gap - 6.08 - $offset}] $fifo_y MY
   set offset [expr {$offset + $pitch}]
 }
 set offset 0
 foreach fifo [srams fakeregfile_32x46 1] {
-  place_sram $fifo [expr {$middle + 16.0 + $offset}] $fifo_y R0
+  place_sram $fifo [expr {$middle + $fifo_gap + $offset}] $fifo_y R0
   set offset [expr {$offset + $pitch}]
 }
 
