@@ -213,7 +213,8 @@ fab_rst_n    An AHB-Lite access in flight is dropped       While fab_rst_n is lo
 ===========  ============================================  ================================================
 
 In test mode each reset acts straight from its pin, without the synchronizer,
-and the tester holds it constant through each pattern.
+and the tester must hold it constant through each pattern. The shift
+constraints rest on that and check no hold from the reset pins.
 
 Test
 ----

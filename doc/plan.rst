@@ -129,6 +129,13 @@ fab_clk without a hold check in capture. They keep the maximum delay of
 func. Capture is closed at 1.0 and 1.1 GHz on the same trees
 as func.
 
+In shift the reset pins keep the tester's 4 ns bound and have no hold check.
+In test mode a reset acts straight from its pin, every path from a reset pin
+ends at the D pin of a scan flop, which takes SI while scan_en is high, and the
+test controller holds the resets constant through a pattern. ``make
+check-shift-resets`` checks the endpoints on the placed layout, and ``make
+check-shift-resets-final`` on the final one.
+
 Clock trees and port budgets
 ----------------------------
 
@@ -529,12 +536,15 @@ die area                                     31,631 um2
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 094568d, the last change to rtl/, the macro
-models and the file list. The core and die above were derived once from the
-synthesized cell area of the frozen netlist, and the floorplan stage takes
-them as fixed figures. After the
-freeze an RTL change needs a reason from a report, a review or a failing
-test, and the reason is given in its commit.
+The RTL was frozen at commit 094568d, and the core and die above were
+derived once from the synthesized cell area of that netlist. The floorplan
+stage takes them as fixed figures. After the freeze an RTL change needs a
+reason from a report, a review or a failing test, and the reason is given in
+its commit. One change followed, at commit bcc1ccc: the replay buffer had
+dropped the kind bit of a SYNC, which the link port unit testbench found
+("Replayed SYNC sent as an operation"). It adds one stored bit and its read
+path, and the core and die stay as they are. Layouts from run R on are of
+that RTL.
 
 The link logic needs only about 900 um2. It is placed in a band about 40 um
 tall along the south edge, and mesh logic takes the rest of the core.
@@ -545,7 +555,8 @@ tall along the south edge, and mesh logic takes the rest of the core.
   and east of them, the four mask macros beside the collector with their pins
   facing it.
 - South band: link port 0 in the west half and port 1 in the east half, each
-  with its three FIFO macros on the band's north side. The replay buffers
+  with its three FIFO macros on the band's north side, the first of them 20
+  um from the middle of the core. The replay buffers
   stand at the south ends of the west and east edges with their pins facing
   the port logic. The link clock controller is at the middle of the edge.
 - West: AHB-Lite and test pins above the replay buffer, fabric logic and its
@@ -562,9 +573,13 @@ grid, so that its pin column lies between two M5 tracks, as that of a mirrored
 one does. The two mask macros of each side stand 12 um apart, which leaves
 M2 and M4 a channel for the routes between the collector and the logic beyond
 the masks. The replay buffers are 84 um tall and reach above the band. The
-link pins (392 with the link clock and reset) are spread along the 166 um of
-the south edge between them. The north edge holds 198 pins over 200 um, and
-the west edge 131 pins over the 59 um above the replay buffer.
+link pins (392 with the link clock and reset) may lie anywhere on the south
+edge, and the north edge takes the 198 mesh pins. The pin placer orders each
+group by wire length, so in runs N and P each port's transmit pins lie under
+its replay buffer and its receive pins between the buffers, and the mesh
+ports fill 93 um of the north edge above ingress and response. The west edge
+holds 131 pins over the 59 um above the replay buffer. The integration notes
+give the places.
 
 Signals are routed on M1 to M7. The supply grid may also use M8 and M9.
 

@@ -326,5 +326,93 @@ instances).
      - 12,946, 134.0
      - 12,619, 133.9
 
-Not checked: the DRC deck ran on its draw of 68 of the die's 336 windows,
-and no further draw was taken of run P's layout.
+Not checked in the record call: the DRC deck ran on its draw of 68 of the
+die's 336 windows. Two further draws of run P's layout (``signoff run
+signoff/dvmp.toml --only drc --seed 1`` and ``--seed 2``, each with its own
+``--out``) passed later, in 1,337 s and 1,089 s, with 77,287 and 72,456
+markers in the rules that stock blocks break too. Whether the draws overlap
+was not counted.
+
+Run R
+-----
+
+Run R is the layout of commit bcc1ccc, whose RTL keeps the SYNC kind bit in
+the replay buffer ("Replayed SYNC sent as an operation"). It was built by
+``make gds views`` in a clean checkout. The netlist differs from run P's by
+the one stored bit, so the placement differs too. The stages up to the trees
+closed as run P's did. The shift repair at global route, which times shift
+mode alone, found hold misses at FF from the link reset pin. In shift that pin
+is timed from the mean arrival of scan_clk at the port registers (227 ps at
+FF), and a read-enable flop of a port 0 transmit FIFO is clocked 111 ps after
+it:
+
+.. code-block:: text
+
+   Startpoint: link_rst_n (input port clocked by scan_clk)
+   Endpoint: u_link0.u_tx_fifo.g_ram[0].u_ram.read_enable_q$_DFF_P_
+                 349.51   data required time
+                -298.66   data arrival time
+                 -50.85   slack (VIOLATED)
+
+The repair put 16 hold buffers on the reset's shared path, five at the pin,
+eight behind the reset select and three at the FIFO. In capture the same path
+carries the link reset's one-period bound (909 ps from the mean arrival of
+link_clk), and the capture ECO could not take the buffers back:
+
+.. code-block:: text
+
+   8_capture_after: slow  setup wns   -321.9  failing 379
+   [INFO RCX-0970] The rounds end short of the target (setup), since the clocks that miss are out of reach.
+
+Run P has the same path, but its shift repair padded it less, and its capture
+setup was +44.9 ps at sign-off. Run R reached GDS and was not signed off.
+
+In shift every path from a reset pin ends at the D pin of a scan flop (5,460
+endpoints on run R's global-route database), which takes SI while scan_en is
+high, and the tester holds the resets through a pattern. The shift constraints
+therefore give the reset pins the tester's 4 ns bound and no hold check
+(commit aab6392), and ``make check-shift-resets`` holds the endpoint rule on
+the placed layout in CI and on the final layout in ``make signoff`` (commit
+33ca164). The check fails on 458 link_rst_n endpoints when SDFHx1 is left out
+of the scan cells.
+
+Run S
+-----
+
+Run S is run R's checkout with those shift constraints (commit 33ca164). Up
+to the tree stage its databases equal run R's. From the shift repair on, no
+buffer pads a reset path, and the func timing of the shift stage's database
+at global route shows the difference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the shift repair at global route (flow, SS)
+     - Run R
+     - Run S
+   * - func setup WNS, endpoints failing
+     - -36.9 ps, 23
+     - +11.8 ps, 0
+   * - shift hold WNS at FF, endpoints failing
+     - -4.2 ps, 17
+     - -4.4 ps, 19
+
+The shift misses left at global route are link-to-mesh synchronizer first
+stages, which the shift ECO repairs on the extracted layout. CI on the same
+commit then failed the floorplan check on the placed design, which run R
+shares:
+
+.. code-block:: text
+
+   FAIL sram_pins              u_link1.u_tx_fifo.g_ram\[0\].u_ram.u_macro faces west, its 60 drivers lie east (x 127.5)
+
+The write registers of port 1's first transmit FIFO had been placed behind
+it, between it and the second FIFO (driver mean x 126.6 against the macro's
+middle at 123.6; run P's stood at x 118.9). Run S was stopped at global route.
+Placement trials of the CI flow tried three changes. With the FIFOs facing
+away from the middle, two FIFOs of port 0 failed, since the write registers
+stand toward the middle. Soft blockages in the channels between a port's
+FIFOs pushed the registers of two FIFOs to their back sides. With the first
+FIFO of each port 20 um from the middle instead of 16, every floorplan check
+passed (driver mean x 123.7 against 127.5), and 12 um failed again. Commit
+29cdf8b takes 20 um.
