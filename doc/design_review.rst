@@ -91,7 +91,10 @@ as each run passes, and a later change of the architecture adds its own rows.
      - ``test=retry`` with 255 flits outstanding and a retry during replay,
        with the replay start assertion in link tx: pass in run N on the RTL
        and both netlists. Over 6 retries the replay starts at most 5 link
-       cycles after the request on each port.
+       cycles after the request on each port. Since commit 28115c3 every
+       replayed range holds SYNCs too (31 and 6 SYNC flits replayed on ports
+       0 and 1), and the run fails on the RTL before commit bcc1ccc, whose
+       replay buffer dropped the SYNC kind bit.
    * - The link logic (about 900 um2) filled the south half of the core to
        about 27% while the north half stood at about 81%.
      - minor

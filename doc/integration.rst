@@ -17,38 +17,38 @@ Pins
 Signal pins lie on the die edge, on M5 at the north and south edges (0.024 by
 0.084 um) and on M4 at the west edge (0.084 by 0.024 um). The east edge has no
 pin. Coordinates below are in the die frame, with its origin at the lower left
-corner, and are those of runs N and P. The pin placer keeps each group on its edge
+corner, and are those of run T. The pin placer keeps each group on its edge
 and orders the pins by wire length, so the bits of a bus are not in index
 order and can move along the edge with a new layout. Only the two fast clocks
-are held to the middle of their edges. The LEF of the release run gives each
+are held to the middle of their edges. The LEF in ``handoff/`` gives each
 pin's place.
 
 =====  =====  ===============================================  ====  =================
 Edge   Layer  Ports                                            Pins  Along the edge (um)
 =====  =====  ===============================================  ====  =================
 north  M5     mesh_req_flit[6:4], reserved and unread          3     x 2.0 to 2.2
-north  M5     mesh_rst_n                                       1     x 14.124
-north  M5     mesh request and response ports, interleaved     193   x 59.4 to 152.5
+north  M5     mesh_rst_n                                       1     x 7.116
+north  M5     mesh request and response ports, interleaved     193   x 49.5 to 159.9
               (flit, flitv and lcrdv of each)
 north  M5     mesh_clk                                         1     x 103.788
 south  M5     link0_rx_flit[57:44], unread                     14    x 2.0 to 3.3
-south  M5     link_rst_n                                       1     x 14.028
-south  M5     link port 0, transmit flit, flitv and lcrdv      130   x 17.1 to 33.6
-south  M5     link port 0, receive flit and flitv              45    x 26.0 to 71.8
+south  M5     link_rst_n                                       1     x 8.076
+south  M5     link port 0, transmit flit, flitv and lcrdv      130   x 17.6 to 32.8
+south  M5     link port 0, receive flit and flitv              45    x 27.7 to 60.1
+south  M5     link port 1, receive flit and flitv              45    x 60.2 to 183.5
 south  M5     link_clk                                         1     x 103.788
-south  M5     link port 1, receive flit and flitv              45    x 107.2 to 182.1
-south  M5     link port 1, transmit flit, flitv and lcrdv      130   x 176.7 to 193.3
+south  M5     link port 1, transmit flit, flitv and lcrdv      130   x 179.0 to 193.5
 south  M5     link0_rx_flit[63:58], link1_rx_flit[63:44],      26    x 205.1 to 207.5
               unread
 west   M4     scan_in[15:0]                                    16    y 142.2 to 143.6
 west   M4     AHB-Lite port and ahb_irq                        91    y 90.3 to 148.8
-west   M4     scan_en                                          1     y 102.732
-west   M4     scan_out[15:0]                                   16    y 98.6 to 100.0
-west   M4     test_occ_en[2:0]                                 3     y 97.4 to 98.3
-west   M4     fab_clk                                          1     y 97.836
-west   M4     scan_clk                                         1     y 97.068
-west   M4     test_mode                                        1     y 96.588
-west   M4     fab_rst_n                                        1     y 96.300
+west   M4     scan_en                                          1     y 123.372
+west   M4     fab_clk                                          1     y 101.676
+west   M4     test_occ_en[2:0]                                 3     y 100.5 to 101.5
+west   M4     scan_out[15:0]                                   16    y 98.0 to 100.3
+west   M4     scan_clk                                         1     y 99.948
+west   M4     test_mode                                        1     y 98.412
+west   M4     fab_rst_n                                        1     y 97.932
 =====  =====  ===============================================  ====  =================
 
 The west pins start 4 um above the port 0 replay buffer, which is 84 um tall

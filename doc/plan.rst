@@ -575,9 +575,9 @@ M2 and M4 a channel for the routes between the collector and the logic beyond
 the masks. The replay buffers are 84 um tall and reach above the band. The
 link pins (392 with the link clock and reset) may lie anywhere on the south
 edge, and the north edge takes the 198 mesh pins. The pin placer orders each
-group by wire length, so in runs N and P each port's transmit pins lie under
-its replay buffer and its receive pins between the buffers, and the mesh
-ports fill 93 um of the north edge above ingress and response. The west edge
+group by wire length, so in runs N, P and T each port's transmit pins lie
+under its replay buffer and its receive pins between the buffers, and the mesh
+ports fill 93 to 110 um of the north edge above ingress and response. The west edge
 holds 131 pins over the 59 um above the replay buffer. The integration notes
 give the places.
 
@@ -645,10 +645,11 @@ File                        Content                              Made by
 The release's text views (the LEF, the scan chains, each mode's SDC and each
 mode's model at SS and FF) are committed in ``handoff/``. ``make handoff``
 writes them from the built views with a first line that names ``make
-views``, the release run and the commit of its layout scripts, and sign-off
-holds the committed files equal to them. ``make check-views`` compares each model at SS and FF,
-port by port, with flat timing of the routed block, and fails on a
-difference of more than 5 ps that has no written reason.
+views``, the run that built the layout and the commit of its layout scripts,
+and sign-off holds the committed files equal to them. ``make check-views``
+compares each model at SS and FF, port by port, with flat timing of the
+routed block, and fails on a difference of more than 5 ps that has no
+written reason.
 
 The abstract blocks every layer from M1 to M9 over the whole outline. The
 signal wiring fills M1 to M7 and the supply grid fills M8 and M9, so a top has

@@ -14,5 +14,6 @@ M,d2be46e,GDS and sign-off (ECO of 325c2c0),41.6,111.1,0,8.4,0,1,19047,signoff-r
 N,8b024b4,GDS and sign-off (signed at cd2b1e5),54.3,119.1,0,8.7,0,0,19035,signoff-runs.rst; ir-grid.rst
 O,bff620e,GDS (not signed off; its tree stage read shift before func),15.2,62.6,0,1.1,0,0,18711,hold-repair.rst; signoff-runs.rst
 P,7c5012b,GDS and sign-off (recorded),44.9,74.7,0,3.0,0,0,18708,hold-repair.rst; signoff-runs.rst
+Q,c0ca3ae,GDS and release sign-off (pass; RTL with the replay fault),44.9,74.7,0,3.0,0,0,18708,signoff-runs.rst; replay-kind.rst
 R,bcc1ccc,GDS (not signed off; capture missed the link reset bound in the flow),,-321.9,-60214,5.0,0,0,18802,signoff-runs.rst; replay-kind.rst
 S,33ca164,global route (stopped; its placement failed the floorplan check),,11.8,0,-4.4,0,,,signoff-runs.rst

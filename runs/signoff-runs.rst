@@ -333,6 +333,30 @@ signoff/dvmp.toml --only drc --seed 1`` and ``--seed 2``, each with its own
 markers in the rules that stock blocks break too. Whether the draws overlap
 was not counted.
 
+Run Q
+-----
+
+Run Q is the release run of run P's layout: ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean checkout of commit c0ca3ae, beside
+the locked limits, from synthesis on. The synthesized netlist, the placed,
+tree, routed and final DEFs, the final netlist and the hand-off views equalled
+run P's (the GDS differs only in its time stamps), and ``make handoff`` wrote
+the committed views. The
+project's own checks passed, and so did sign-off under the release bars:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      11 of 11 items passed, 10 s
+   PASS  slack        54 of 54 items passed, 3496 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS dvmp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+While it ran, the unit testbenches found that the RTL of runs N, P and Q
+sends a replayed SYNC as an operation ("Replayed SYNC sent as an operation").
+Run Q's testbench, whose ``retry`` run replayed no SYNC, passed that RTL, so
+run Q was not taken as release 1.0.
+
 Run R
 -----
 
