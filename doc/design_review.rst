@@ -22,6 +22,11 @@ repeated the whole sign-off run with SIGNOFF PASS in every mode ("Routed
 sign-off runs", section Runs O and P). Its bench figures equal run N's, and
 its timing figures are in that record. The table is brought up to date
 as each run passes, and a later change of the architecture adds its own rows.
+The RTL of runs N and P sends a replayed SYNC as an operation, a fault of the
+implementation that no case below names and that the testbench missed until
+commit 28115c3 ("Replayed SYNC sent as an operation"). Run T is the layout of
+the fixed RTL and has no sign-off verdict yet. Its testbench runs, mutants
+and coverage pass in CI at commit 29cdf8b.
 
 .. list-table::
    :header-rows: 1

@@ -6,10 +6,13 @@ The proxy (``dvmp``) is handed over as a flat ASAP7 block, 209.574 by
 section Hand-off views. It is built at NUM_TARGETS 12, so CONFIG reads
 0xFF04200C, and targets 0 to 5 are served by link port 0 and 6 to 11 by port
 1. Ports, flits and registers are given in "DVM message proxy interface".
-Figures that come from a layout name their run. Run P is the layout of
-commit 7c5012b, whose views are in ``handoff/``. Its pins and supply grid
-equal those of run N (commit 8b024b4), since the floorplan stage did not
-change between them.
+Figures that come from a layout name their run. The views in ``handoff/``
+are those of run T, the layout of commit 29cdf8b, whose RTL sends a replayed
+SYNC with its kind. Run T has no sign-off verdict yet, so the clock, drop and
+port figures below are those of run P (commit 7c5012b), the last layout
+signed off, whose RTL sent a replayed SYNC as an operation. Run T's pin places
+differ from run P's and are given below. Its supply grid equals run P's
+except over the transmit FIFOs, which stand 4 um farther from the middle.
 
 Pins
 ----

@@ -440,3 +440,42 @@ FIFOs pushed the registers of two FIFOs to their back sides. With the first
 FIFO of each port 20 um from the middle instead of 16, every floorplan check
 passed (driver mean x 123.7 against 127.5), and 12 um failed again. Commit
 29cdf8b takes 20 um.
+
+Run T
+-----
+
+Run T is the layout of commit 29cdf8b: the fixed RTL, the shift constraints
+of run S and the transmit FIFOs 20 um from the middle. It was built by ``make
+gds views`` in a clean checkout, and every floorplan check passed in CI on
+the same commit. Detailed routing ended with no marker after its first pass.
+The flow's figures at SS after the ECO stage, before sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow)
+     - Run P
+     - Run T
+   * - setup WNS, func and capture, mesh / link (ps)
+     - +45.4 (worst clock)
+     - +7.8 / +23.8
+   * - setup WNS, shift (ps)
+     - +95.1
+     - +87.7
+   * - hold WNS at FF, worst mode (ps)
+     - +1.1
+     - +5.3
+   * - hold buffers
+     - 4,220
+     - 4,365
+   * - router markers
+     - 0
+     - 0
+
+The mesh path at +7.8 ps runs from a link status crossing register into a
+limiter's permit flop, in func and capture alike. Its whole sign-off run
+(``make signoff SIGNOFF_FLAGS=--record``, in the clean checkout brought
+forward to commit 83642cf, which adds run T's hand-off views and changes no
+input of the layout) was started and had not finished when these records
+were written, so run T has no sign-off figure yet, and ``make
+check-views`` has not been run on its views.

@@ -15,72 +15,88 @@ are in `doc/`, its runs in `runs/`, and the tools behind each step in
 `tools/README.rst`.
 
 
-![Floorplan of run P: the 14 SRAMs, the standard cells by unit and the pins by edge](runs/floorplan.png)
+![Floorplan of run T: the 14 SRAMs, the standard cells by unit and the pins by edge](runs/floorplan.png)
 
-Run P is the layout of commit 7c5012b, built by `make signoff
-SIGNOFF_FLAGS=--record` in a clean checkout (its stages up to placement at
-commit 67810bc, whose inputs to them are the same). That whole sign-off run
-gives SIGNOFF PASS in all three modes under the limits that hold the die to
-the frozen outline, and the project's own checks of that call pass. Its lock
-check was not applicable in that checkout, and `signoff lock` passes here. Release 1.0 is
-not yet signed off: the hand-off views of run P are committed in `handoff/`,
-but the release run (`make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout) has not been made. Nothing stands in `signoff/pending`.
+Release 1.0 is not signed off. Run Q, the release run of run P's layout
+(`make signoff SIGNOFF_FLAGS=--release` in a clean checkout of commit
+c0ca3ae), gave SIGNOFF PASS under the release bars, with the project's own
+checks passing. The unit testbenches then showed that this RTL sends a
+replayed SYNC as an operation, which the top-level testbench had not
+exercised (`runs/replay-kind.rst`), so run Q is not the release. Commit
+bcc1ccc fixes the RTL, and the top-level `retry` run now replays SYNCs and
+fails on the old RTL.
+
+Run T is the layout of the fixed RTL at commit 29cdf8b. It also takes the
+shift constraints that give the reset pins no hold check, after run R's shift
+hold repair padded the link reset until capture missed its bound, and the
+transmit FIFOs 20 um from the middle, after run S failed the floorplan check
+(`runs/signoff-runs.rst`, runs R to T). Run T routed without a marker and
+meets setup and hold in every mode in the flow. Its whole sign-off run (`make
+signoff SIGNOFF_FLAGS=--record` in its clean checkout, brought forward to
+commit 83642cf, which adds its hand-off views) was still running when this
+was written, so no sign-off figure of run T is given here. The release run
+of run T's commit follows that record run. Nothing stands in
+`signoff/pending`, because no check of the current design has failed.
 
 ## Targets and results
 
-Layout and sign-off figures come from run P (`runs/signoff-runs.rst`,
-`runs/signoff-excerpt.txt`, `runs/hold-repair.rst`), bench figures from the
-same run's bench check. Every run is in `runs/runs.csv`. CI (`.ci/run`)
-passed on a clean checkout of commit b918a15 with an empty HOME in 879 s.
+Sign-off figures come from run P (`runs/signoff-runs.rst`,
+`runs/signoff-excerpt.txt`, `runs/hold-repair.rst`), whose RTL has the replay
+fault, and run Q repeated them exactly. Run T's figures are those of the
+flow and of the project's own scripts, since its sign-off had not finished.
+Bench figures of the fixed RTL come from CI on commit 29cdf8b. Every run is
+in `runs/runs.csv`. CI (`.ci/run`) passed on a clean checkout of commit
+29cdf8b with an empty HOME in 1,043 s.
 
-| Target | Limit | Measured (run P) | Source |
-|---|---|---|---|
-| `ingress_cycles_per_op` | at most 1.0 | 1.00 | bench `test=workload` |
-| broadcast time ratio | at most 1.0 | 6.00 / (12/2) = 1.00 | bench `test=workload` |
-| sustained unicast rate (plan figure) | 2 mesh cycles per operation | 1.75 at the request side | bench `test=workload`, `runs/unicast.rst` |
-| instances (plan, corrected after the first synthesis) | about 68,000 (requirements' estimate about 50,000) | 67,581 synthesized at NUM_TARGETS 12, 79,139 routed | `runs/sizing.rst`, `make check-final` |
-| setup, func and capture, SS | 0 | +71.6 ps func, +44.9 ps capture | sign-off |
-| setup, shift, SS | 0 | +100.9 ps | sign-off |
-| hold, every mode, FF | 0 | +3.0 ps | sign-off |
-| hold buffers | as few as the paths need | 4,220 (run N: 8,156) | `make hold-report`, `runs/hold-repair.rst` |
-| slew, capacitance | Liberty limits | pass in every mode | sign-off |
-| insertion delay, mesh / link | at most 350 ps | 220.1 / 148.5 ps at SS, func and capture | `make clock-report-final` |
-| skew, mesh / link / fabric | at most 80 ps | 39.3 / 18.1 / 2.8 ps at SS | `make clock-report-final` |
-| port registers against the domain mean | within 30 ps | 14.9 / 9.4 / 1.2 ps (mesh / link / fabric) at SS | sign-off |
-| outline | 1.4:1 at 54%, die 31,500 to 31,700 um2 | core 205.254 x 146.610 um, die 209.574 x 150.930 um (31,631 um2); 54.0% at the floorplan, 62.2% routed | sign-off goals, `make check-final` |
-| SLVT share | at most 32% | 6.1% (4,864 of 79,139 instances) | `make check-final` |
-| static IR drop | at most 3% per rail | 1.49% VDD, 1.43% VSS (estimate: 3 mW per SRAM, assumed bumps) | sign-off |
-| routing, LVS | clean | clean | sign-off |
-| DRC | no rule beyond a stock block's | 0 judged markers in the windows drawn | sign-off |
-| scan | 16 chains, domains apart | 16 chains, 17,089 flops shifted through on the final netlist | `tests/scan` |
-| clock controller pulses | two full pulses per pattern, none shorter than half a period | pass, each controller alone and through the top | `tests/occ` |
-| coverage | 90% lines and branches | 99.2% lines, 97.7% branches | sign-off, in CI |
-| mutants | 85% / 70% | 100% and 100% | sign-off, in CI |
+| Target | Limit | Run P (sign-off) | Run T (flow, own checks) | Source |
+|---|---|---|---|---|
+| `ingress_cycles_per_op` | at most 1.0 | 1.00 | 1.00 | bench `test=workload` |
+| broadcast time ratio | at most 1.0 | 6.00 / (12/2) = 1.00 | 1.00 | bench `test=workload` |
+| sustained unicast rate (plan figure) | 2 mesh cycles per operation | 1.75 at the request side | 1.75 | bench `test=workload`, `runs/unicast.rst` |
+| instances (plan, corrected after the first synthesis) | about 68,000 (requirements' estimate about 50,000) | 67,581 synthesized at NUM_TARGETS 12, 79,139 routed | 79,190 routed | `runs/sizing.rst`, `make check-final` |
+| setup, func and capture, SS | 0 | +71.6 ps func, +44.9 ps capture | +7.8 ps (mesh), +23.8 ps (link), flow | sign-off; flow ECO stage |
+| setup, shift, SS | 0 | +100.9 ps | +87.7 ps, flow | sign-off; flow ECO stage |
+| hold, every mode, FF | 0 | +3.0 ps | +5.3 ps, flow | sign-off; flow ECO stage |
+| hold buffers | as few as the paths need | 4,220 (run N: 8,156) | 4,365 | `make hold-report`, `runs/hold-repair.rst` |
+| slew, capacitance | Liberty limits | pass in every mode | not yet judged | sign-off |
+| insertion delay, mesh / link | at most 350 ps | 220.1 / 148.5 ps at SS, func and capture | 228.1 / 153.5 ps at SS, func | `make clock-report-final` |
+| skew, mesh / link / fabric | at most 80 ps | 39.3 / 18.1 / 2.8 ps at SS | 43.1 / 22.9 / 3.4 ps at SS, func | `make clock-report-final` |
+| port registers against the domain mean | within 30 ps | 14.9 / 9.4 / 1.2 ps (mesh / link / fabric) at SS | not yet judged | sign-off |
+| outline | 1.4:1 at 54%, die 31,500 to 31,700 um2 | core 205.254 x 146.610 um, die 209.574 x 150.930 um (31,631 um2); 54.0% at the floorplan, 62.2% routed | the same core and die; 62.3% routed | sign-off goals, `make check-final` |
+| SLVT share | at most 32% | 6.1% (4,864 of 79,139 instances) | 5.1% (4,047 of 79,190) | `make check-final` |
+| static IR drop | at most 3% per rail | 1.49% VDD, 1.43% VSS (estimate: 3 mW per SRAM, assumed bumps) | not yet judged | sign-off |
+| routing, LVS | clean | clean | 0 router markers; LVS not yet judged | sign-off |
+| DRC | no rule beyond a stock block's | 0 judged markers in the windows drawn, and in two further draws | not yet judged | sign-off |
+| scan | 16 chains, domains apart | 16 chains, 17,089 flops shifted through on the final netlist | the same, on run T's final netlist | `tests/scan` |
+| clock controller pulses | two full pulses per pattern, none shorter than half a period | pass, each controller alone and through the top | pass in CI on 29cdf8b | `tests/occ` |
+| coverage | 90% lines and branches | 99.2% lines, 97.7% branches | pass in CI on 29cdf8b | sign-off, in CI |
+| mutants | 85% / 70% | 100% and 100% | pass in CI on 29cdf8b | sign-off, in CI |
 
 ## What is closed and what is open
 
-The RTL is frozen at commit 094568d (`doc/plan.rst`, section RTL freeze),
-and the outline with it: the floorplan stage takes the core (205.254 x
-146.610 um) and die (209.574 x 150.930 um) as fixed figures, and the
-floorplan check holds the layout to them.
+The RTL was frozen at commit 094568d, and one fix followed at commit bcc1ccc
+(`doc/plan.rst`, section RTL freeze). The outline is frozen with it: the
+floorplan stage takes the core (205.254 x 146.610 um) and die (209.574 x
+150.930 um) as fixed figures, and the floorplan check holds the layout to
+them.
 
 Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table
   (`doc/design_review.rst`) and integration notes (`doc/integration.rst`);
   protocol models (`make model`, `doc/protocol_models.rst`).
 - Full RTL at NUM_TARGETS 12 and a self-checking testbench of twelve runs,
-  all passing, with mutants and coverage in CI.
+  all passing, with mutants and coverage in CI. The four unit testbenches
+  (`make unit`, outside CI) pass on the current RTL.
 - Synthesis, constraints for func, shift and capture, placement with scan
-  stitching, equivalence, the early sign-off run and the floorplan and scan
-  checks, all in CI.
+  stitching, equivalence, the early sign-off run and the floorplan, scan and
+  shift reset checks, all in CI.
 - Clock trees balanced in shift, per-mode repair, detailed routing, the ECO
-  stage, the GDS merge and the hand-off views, from run P's final database.
-  The hold buffers are accounted for by class (`make hold-report`), and run
-  P carries 4,220 of them against run N's 8,156 (`runs/hold-repair.rst`).
-- The whole `make signoff SIGNOFF_FLAGS=--record` run on run P: SIGNOFF PASS
-  in all three modes under the limits with the die area goal, and the
-  project's own checks. `runs/signoff.csv` holds its figures.
+  stage, the GDS merge and the hand-off views, for run P and for run T. Run
+  T's views are committed in `handoff/`.
+- On run P's layout (RTL with the replay fault): the whole `make signoff
+  SIGNOFF_FLAGS=--record` run (SIGNOFF PASS, `runs/signoff.csv`) and the
+  release run Q (SIGNOFF PASS under the release bars), each with the
+  project's own checks passing.
 - The planned size is corrected to the trial synthesis at 12 targets, about
   68,000 instances, from the requirements' estimate of about 50,000: no
   allowed NUM_TARGETS came near it (81,834, 95,970 and 123,198 instances at
@@ -89,22 +105,29 @@ Closed:
   out of the macros. Nothing was padded or cut (`runs/sizing.rst`).
 
 Open:
-- Release 1.0. The hand-off views of run P are committed in `handoff/`, and
-  `make check-views` passes on them, but the release run (`make signoff
-  SIGNOFF_FLAGS=--release` from a clean checkout) has not been made, so the
-  release is not signed off.
+- Release 1.0. Run T, the layout of the fixed RTL, has no sign-off verdict
+  yet. Its record run must pass and write `runs/signoff.csv`, `make
+  check-views` must pass on its views, and the release run (`make signoff
+  SIGNOFF_FLAGS=--release` from a clean checkout) must then pass, before
+  release 1.0 is declared. The documents give run T's pin places and
+  pictures, and run P's sign-off figures elsewhere.
+- Run T's flow timing leaves +7.8 ps of setup on a mesh path at SS, against
+  run P's +44.9 ps at sign-off.
 - Hold buffers that stay (`runs/hold-repair.rst`): scan inputs padded on
   global-route estimates that end 27 ps above zero, SRAM inputs that need
   about 19 ps more than one level of earlier clock gives, inputs held to the
   zero minimum delay of the budgets, and shift inputs into link registers,
   whose tree is balanced at SS and clocks after the mean at FF.
+- The unit testbenches are weak where `runs/replay-kind.rst` says, and run
+  outside CI.
 
 Limits of the figures:
 - Power and IR drop rest on 3 mW assumed for each SRAM, which sign-off adds
   to the SRAMs' own Liberty power, and on an assumed bump plan, and SRAM
   paths on typical-only timing views, so they are estimates.
 - The DRC deck runs on a draw of 68 of the die's 336 windows. A marker in a
-  window never drawn is not ruled out (run M left one, V0.M1.AUX.3).
+  window never drawn is not ruled out (run M left one, V0.M1.AUX.3). Two
+  further draws of run P's layout passed.
 - Insertion delay is reported on OpenROAD's extraction. The hand-off models,
   written on the layout tool's extraction, state longer trees (run P:
   `max_clock_tree_path` 283.1 ps on mesh_clk and 212.1 ps on link_clk at
@@ -113,14 +136,15 @@ Limits of the figures:
 
 ## Hand-off
 
-`handoff/` holds the text views of run P: the LEF (`dvmp.lef`), the Liberty
+`handoff/` holds the text views of run T: the LEF (`dvmp.lef`), the Liberty
 model of each mode at SS and FF (`dvmp_MODE_SS.lib`, `dvmp_MODE_FF.lib`), the
 SDC of each mode and the scan chain description (`dvmp.scan`). `make views`
 rebuilds them with the GDS, netlist and SPEF in `build/flow/views`, and `make
 handoff` writes the copies that sign-off holds equal to the committed ones.
 `make check-views` times each mode's model at SS and FF in a wrapper with the
 port budgets against flat timing of the routed block, port by port, and
-fails on a difference over 5 ps without a written reason. The models read
+fails on a difference over 5 ps without a written reason. It passed on run
+P's views and has not been run on run T's. The models read
 optimistic on the reset ports and test_occ_en, which the block bounds with a
 maximum delay that counts no clock latency, and the top must keep the same
 bounds (`doc/integration.rst`).
@@ -133,21 +157,24 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off command's lock, design, bench, mutants and coverage
 checks beside the flow through placement with its checks (synthesis, layout
-with scan, equivalence, the early sign-off run, the floorplan check and the
-scan shift test), then the clock controller simulation and the four-state
-reset check. It takes 12 to 20 minutes on 15 cores.
+with scan, equivalence, the early sign-off run, the floorplan check, the
+scan shift test and the shift reset check), then the clock controller
+simulation and the four-state reset check. It takes 14 to 20 minutes on 15
+cores.
 
 Other targets: `make synth`, `make place`, `make equivalence`, `make early`,
-`make check-floorplan`, `make check-scan`, `make cts`, `make route`, `make
-eco`, `make gds`, `make views` (the hand-off views), `make handoff`, `make
+`make check-floorplan`, `make check-scan`, `make check-shift-resets` (every
+path from a reset pin in shift ends at a scan flop's D pin), `make cts`,
+`make route`, `make eco`, `make gds`, `make views` (the hand-off views), `make handoff`, `make
 check-views`, `make hold-report` (the hold buffers of the final layout by
 class), `make clock-report-final`, `make check-final`, `make bumps` (rewrites
 `signoff/bumps.toml`, the feed points of the assumed bumps on the final M9
 straps), `make signoff` (the hand-off views, the project's own checks on the
 final layout and the whole sign-off run, which stops first if
 `signoff/bumps.toml` is out of date; `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`), `make picture-floorplan`, `make picture-routed`, and
-`make model` (protocol models, needs the `rumur` package, outside CI).
+`runs/signoff.csv`), `make picture-floorplan`, `make picture-routed`, `make
+unit` (the unit testbenches, outside CI) and `make model` (protocol models,
+needs the `rumur` package, outside CI).
 
 The project needs the installed `signoff` command (sign-off), OpenROAD,
 Verilator, Yosys, KLayout and the ASAP7 platform of OpenROAD-flow-scripts
