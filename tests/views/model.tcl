@@ -33,10 +33,10 @@ set reasons {
     "Each capture enable is bounded by set_max_delay -ignore_clock_latency, which counts no capture\
      clock latency, while the model's setup arc credits that latency. The model reads optimistic by\
      it, at most the insertion delay limit, and the top must keep the same bound."}
-  {* SS {scan_in\[0\]} * port_load 10
-    "The model lumps the long scan_in[0] wire (13 fF) into the pin capacitance, so the driving\
+  {* * {scan_in\[0\]} * port_load 10
+    "The model lumps the long scan_in[0] wire (14 fF) into the pin capacitance, so the driving\
      cell is about 6 ps slower into it than into the routed wire, whose resistance shields part\
-     of that load."}
+     of that load (7.7 ps at SS and 5.5 ps at FF in run T)."}
 }
 
 require_files $views/dvmp.v $sdc $model $out/flat_$case.txt $out/reference_$case.txt
