@@ -299,8 +299,9 @@ Each mode has a Liberty model at SS and FF in ``handoff/``, written from the
 routed block with the mode's constraints. ``make check-views`` times each
 model in a wrapper with the block's port budgets and compares every port's
 worst setup and hold slack with flat timing of the routed block. On run P's
-views every port agrees within 5 ps in every mode and corner, or differs
-for one of the reasons below, which the check holds in a table.
+views, and on run T's in ``handoff/``, every port agrees within 5 ps in every
+mode and corner, or differs for one of the reasons below, which the check
+holds in a table. Figures below are run P's unless run T is named.
 
 - Outputs. Flat timing credits an output path with the clock path that its
   register shares with the budget's reference register, which a
@@ -312,7 +313,8 @@ for one of the reasons below, which the check holds in a table.
   test_occ_en[0]), so the top must keep the block's own bounds on these
   ports: one period of the port's domain from the pin.
 - scan_in[0]. Its long wire is lumped into the pin capacitance of the model,
-  which makes the driver about 6 ps slower than into the routed wire.
+  which makes the driver about 6 ps slower than into the routed wire (run T:
+  7.7 ps at SS and 5.5 ps at FF).
 
 The handed-off SDC names registers inside the block as the reference pins of
 its port budgets, so it applies to the block's netlist, not to a model. With

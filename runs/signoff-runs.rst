@@ -477,5 +477,8 @@ limiter's permit flop, in func and capture alike. Its whole sign-off run
 (``make signoff SIGNOFF_FLAGS=--record``, in the clean checkout brought
 forward to commit 83642cf, which adds run T's hand-off views and changes no
 input of the layout) was started and had not finished when these records
-were written, so run T has no sign-off figure yet, and ``make
-check-views`` has not been run on its views.
+were written, so run T has no sign-off figure yet. ``make check-views``
+failed on its views at FF in func and capture, where the model of scan_in[0]
+reads 5.5 ps pessimistic for the lumped wire load whose written reason held
+only at SS. With that reason extended to FF (commit 3a2c834) it passes in every mode
+and corner, and still fails on the raised func model.

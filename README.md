@@ -106,10 +106,10 @@ Closed:
 
 Open:
 - Release 1.0. Run T, the layout of the fixed RTL, has no sign-off verdict
-  yet. Its record run must pass and write `runs/signoff.csv`, `make
-  check-views` must pass on its views, and the release run (`make signoff
-  SIGNOFF_FLAGS=--release` from a clean checkout) must then pass, before
-  release 1.0 is declared. The documents give run T's pin places and
+  yet. Its record run must pass and write `runs/signoff.csv`, and the
+  release run (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout)
+  must then pass, before release 1.0 is declared. `make check-views` passes
+  on its views. The documents give run T's pin places and
   pictures, and run P's sign-off figures elsewhere.
 - Run T's flow timing leaves +7.8 ps of setup on a mesh path at SS, against
   run P's +44.9 ps at sign-off.
@@ -143,8 +143,8 @@ rebuilds them with the GDS, netlist and SPEF in `build/flow/views`, and `make
 handoff` writes the copies that sign-off holds equal to the committed ones.
 `make check-views` times each mode's model at SS and FF in a wrapper with the
 port budgets against flat timing of the routed block, port by port, and
-fails on a difference over 5 ps without a written reason. It passed on run
-P's views and has not been run on run T's. The models read
+fails on a difference over 5 ps without a written reason. It passes on run
+P's views and on run T's. The models read
 optimistic on the reset ports and test_occ_en, which the block bounds with a
 maximum delay that counts no clock latency, and the top must keep the same
 bounds (`doc/integration.rst`).
