@@ -46,7 +46,8 @@ fault, and run Q repeated them exactly. Run T's figures are those of the
 flow and of the project's own scripts, since its sign-off had not finished.
 Bench figures of the fixed RTL come from CI on commit 29cdf8b. Every run is
 in `runs/runs.csv`. CI (`.ci/run`) passed on a clean checkout of commit
-29cdf8b with an empty HOME in 1,043 s.
+83642cf with an empty HOME in 1,073 s, and later commits change only
+documents and the view check's reasons.
 
 | Target | Limit | Run P (sign-off) | Run T (flow, own checks) | Source |
 |---|---|---|---|---|
