@@ -476,8 +476,22 @@ The mesh path at +7.8 ps runs from a link status crossing register into a
 limiter's permit flop, in func and capture alike. Its whole sign-off run
 (``make signoff SIGNOFF_FLAGS=--record``, in the clean checkout brought
 forward to commit 83642cf, which adds run T's hand-off views and changes no
-input of the layout) was started and had not finished when these records
-were written, so run T has no sign-off figure yet. ``make check-views``
+input of the layout) passed the project's own checks (scan shift through 16
+chains and 17,089 flops, clock report, controllers, four-state reset, final
+floorplan and the shift reset endpoints) and had not ended when these records
+were written. By then 17 checks had passed, and drc had failed:
+
+.. code-block:: text
+
+   PASS  rebuilt      11 of 11 items passed, 11 s
+   PASS  lvs          7 of 7 items passed, 1586 s
+   FAIL  drc          3 of 4 items passed, 2254 s
+           fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (157.15, 87.61) in dvmp, (162.62, 11.47) in dvmp; stock blocks have none
+
+It is the rule of run M's single marker, which the router's own check does
+not see. The two markers are listed in ``signoff/pending`` and were not yet
+analyzed. Timing, IR drop and the remaining checks had no verdict, so run T
+has no sign-off figure yet. ``make check-views``
 failed on its views at FF in func and capture, where the model of scan_in[0]
 reads 5.5 ps pessimistic for the lumped wire load whose written reason held
 only at SS. With that reason extended to FF (commit 3a2c834) it passes in every mode

@@ -33,10 +33,14 @@ transmit FIFOs 20 um from the middle, after run S failed the floorplan check
 (`runs/signoff-runs.rst`, runs R to T). Run T routed without a marker and
 meets setup and hold in every mode in the flow. Its whole sign-off run (`make
 signoff SIGNOFF_FLAGS=--record` in its clean checkout, brought forward to
-commit 83642cf, which adds its hand-off views) was still running when this
-was written, so no sign-off figure of run T is given here. The release run
-of run T's commit follows that record run. Nothing stands in
-`signoff/pending`, because no check of the current design has failed.
+commit 83642cf, which adds its hand-off views) had not ended when this was
+written. By then 17 checks had passed (among them lock, rebuilt, bench,
+gatesim, equiv, crossings, lvs, macros, power, coverage and mutants), and
+drc had failed on 2 markers of rule V0.M1.AUX.3, the router fault that run M
+also left once. That miss stands in `signoff/pending`. Timing, IR drop and
+the other checks of run T had no verdict yet, so no sign-off figure of run
+T is given here. An ECO of the two markers, run T's record run and then the
+release run come next.
 
 ## Targets and results
 
@@ -66,8 +70,8 @@ documents and the view check's reasons.
 | outline | 1.4:1 at 54%, die 31,500 to 31,700 um2 | core 205.254 x 146.610 um, die 209.574 x 150.930 um (31,631 um2); 54.0% at the floorplan, 62.2% routed | the same core and die; 62.3% routed | sign-off goals, `make check-final` |
 | SLVT share | at most 32% | 6.1% (4,864 of 79,139 instances) | 5.1% (4,047 of 79,190) | `make check-final` |
 | static IR drop | at most 3% per rail | 1.49% VDD, 1.43% VSS (estimate: 3 mW per SRAM, assumed bumps) | not yet judged | sign-off |
-| routing, LVS | clean | clean | 0 router markers; LVS not yet judged | sign-off |
-| DRC | no rule beyond a stock block's | 0 judged markers in the windows drawn, and in two further draws | not yet judged | sign-off |
+| routing, LVS | clean | clean | 0 router markers; LVS clean | sign-off |
+| DRC | no rule beyond a stock block's | 0 judged markers in the windows drawn, and in two further draws | 2 markers of V0.M1.AUX.3 (`signoff/pending`) | sign-off |
 | scan | 16 chains, domains apart | 16 chains, 17,089 flops shifted through on the final netlist | the same, on run T's final netlist | `tests/scan` |
 | clock controller pulses | two full pulses per pattern, none shorter than half a period | pass, each controller alone and through the top | pass in CI on 29cdf8b | `tests/occ` |
 | coverage | 90% lines and branches | 99.2% lines, 97.7% branches | pass in CI on 29cdf8b | sign-off, in CI |
@@ -107,7 +111,9 @@ Closed:
 
 Open:
 - Release 1.0. Run T, the layout of the fixed RTL, has no sign-off verdict
-  yet. Its record run must pass and write `runs/signoff.csv`, and the
+  yet, and its DRC fails on 2 markers of V0.M1.AUX.3 (`signoff/pending`),
+  which an ECO of the routed database must remove. Its record run must then
+  pass and write `runs/signoff.csv`, and the
   release run (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout)
   must then pass, before release 1.0 is declared. `make check-views` passes
   on its views. The documents give run T's pin places and
