@@ -30,7 +30,7 @@ Run T is the layout of the fixed RTL at commit 29cdf8b. It also takes the
 shift constraints that give the reset pins no hold check, after run R's shift
 hold repair padded the link reset until capture missed its bound, and the
 transmit FIFOs 20 um from the middle, after run S failed the floorplan check
-(`runs/signoff-runs.rst`, runs R to T). Run T routed without a marker and
+(`runs/signoff-runs.rst`, runs R to T). Run T routed without a router marker and
 meets setup and hold in every mode in the flow. Its whole sign-off run (`make
 signoff SIGNOFF_FLAGS=--record` in its clean checkout, brought forward to
 commit 83642cf, which adds its hand-off views) had not ended when this was
@@ -51,7 +51,7 @@ flow and of the project's own scripts, since its sign-off had not finished.
 Bench figures of the fixed RTL come from CI on commit 29cdf8b. Every run is
 in `runs/runs.csv`. CI (`.ci/run`) passed on a clean checkout of commit
 83642cf with an empty HOME in 1,073 s, and later commits change only
-documents and the view check's reasons.
+documents, the view check's reasons and `signoff/pending`.
 
 | Target | Limit | Run P (sign-off) | Run T (flow, own checks) | Source |
 |---|---|---|---|---|
