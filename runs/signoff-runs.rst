@@ -479,19 +479,23 @@ forward to commit 83642cf, which adds run T's hand-off views and changes no
 input of the layout) passed the project's own checks (scan shift through 16
 chains and 17,089 flops, clock report, controllers, four-state reset, final
 floorplan and the shift reset endpoints) and had not ended when these records
-were written. By then 17 checks had passed, and drc had failed:
+were written. By then 23 checks had passed, and drc had failed:
 
 .. code-block:: text
 
    PASS  rebuilt      11 of 11 items passed, 11 s
    PASS  lvs          7 of 7 items passed, 1586 s
+   PASS  ir           2 of 2 items passed, 2614 s
+   PASS  electrical   19 of 19 items passed, 2641 s
+   PASS  slack        54 of 54 items passed, 2651 s
    FAIL  drc          3 of 4 items passed, 2254 s
            fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (157.15, 87.61) in dvmp, (162.62, 11.47) in dvmp; stock blocks have none
 
 It is the rule of run M's single marker, which the router's own check does
 not see. The two markers are listed in ``signoff/pending`` and were not yet
-analyzed. Timing, IR drop and the remaining checks had no verdict, so run T
-has no sign-off figure yet. ``make check-views``
+analyzed. The clocks, sdc, constrained, exceptions, goals and record checks
+had no verdict, and the run's figures were not yet written, so run T has no
+sign-off figure yet. ``make check-views``
 failed on its views at FF in func and capture, where the model of scan_in[0]
 reads 5.5 ps pessimistic for the lumped wire load whose written reason held
 only at SS. With that reason extended to FF (commit 3a2c834) it passes in every mode

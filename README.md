@@ -34,13 +34,14 @@ transmit FIFOs 20 um from the middle, after run S failed the floorplan check
 meets setup and hold in every mode in the flow. Its whole sign-off run (`make
 signoff SIGNOFF_FLAGS=--record` in its clean checkout, brought forward to
 commit 83642cf, which adds its hand-off views) had not ended when this was
-written. By then 17 checks had passed (among them lock, rebuilt, bench,
-gatesim, equiv, crossings, lvs, macros, power, coverage and mutants), and
-drc had failed on 2 markers of rule V0.M1.AUX.3, the router fault that run M
-also left once. That miss stands in `signoff/pending`. Timing, IR drop and
-the other checks of run T had no verdict yet, so no sign-off figure of run
-T is given here. An ECO of the two markers, run T's record run and then the
-release run come next.
+written. By then 23 checks had passed, among them slack (setup and hold
+in every mode at SS and FF), electrical, ir, routing, lvs, rebuilt, bench,
+gatesim and mutants, and drc had failed on 2 markers of rule V0.M1.AUX.3,
+the router fault that run M also left once. That miss stands in
+`signoff/pending`. The clocks, sdc, constrained, exceptions, goals and
+record checks had no verdict yet, and the run's figures were not yet
+written, so no sign-off figure of run T is given here. An ECO of the two
+markers, run T's record run and then the release run come next.
 
 ## Targets and results
 
@@ -59,17 +60,17 @@ documents, the view check's reasons and `signoff/pending`.
 | broadcast time ratio | at most 1.0 | 6.00 / (12/2) = 1.00 | 1.00 | bench `test=workload` |
 | sustained unicast rate (plan figure) | 2 mesh cycles per operation | 1.75 at the request side | 1.75 | bench `test=workload`, `runs/unicast.rst` |
 | instances (plan, corrected after the first synthesis) | about 68,000 (requirements' estimate about 50,000) | 67,581 synthesized at NUM_TARGETS 12, 79,139 routed | 79,190 routed | `runs/sizing.rst`, `make check-final` |
-| setup, func and capture, SS | 0 | +71.6 ps func, +44.9 ps capture | +7.8 ps (mesh), +23.8 ps (link), flow | sign-off; flow ECO stage |
-| setup, shift, SS | 0 | +100.9 ps | +87.7 ps, flow | sign-off; flow ECO stage |
-| hold, every mode, FF | 0 | +3.0 ps | +5.3 ps, flow | sign-off; flow ECO stage |
+| setup, func and capture, SS | 0 | +71.6 ps func, +44.9 ps capture | +7.8 ps (mesh), +23.8 ps (link), flow; sign-off slack pass | sign-off; flow ECO stage |
+| setup, shift, SS | 0 | +100.9 ps | +87.7 ps, flow; sign-off slack pass | sign-off; flow ECO stage |
+| hold, every mode, FF | 0 | +3.0 ps | +5.3 ps, flow; sign-off slack pass | sign-off; flow ECO stage |
 | hold buffers | as few as the paths need | 4,220 (run N: 8,156) | 4,365 | `make hold-report`, `runs/hold-repair.rst` |
-| slew, capacitance | Liberty limits | pass in every mode | not yet judged | sign-off |
+| slew, capacitance | Liberty limits | pass in every mode | pass in every mode | sign-off |
 | insertion delay, mesh / link | at most 350 ps | 220.1 / 148.5 ps at SS, func and capture | 228.1 / 153.5 ps at SS, func | `make clock-report-final` |
 | skew, mesh / link / fabric | at most 80 ps | 39.3 / 18.1 / 2.8 ps at SS | 43.1 / 22.9 / 3.4 ps at SS, func | `make clock-report-final` |
 | port registers against the domain mean | within 30 ps | 14.9 / 9.4 / 1.2 ps (mesh / link / fabric) at SS | not yet judged | sign-off |
 | outline | 1.4:1 at 54%, die 31,500 to 31,700 um2 | core 205.254 x 146.610 um, die 209.574 x 150.930 um (31,631 um2); 54.0% at the floorplan, 62.2% routed | the same core and die; 62.3% routed | sign-off goals, `make check-final` |
 | SLVT share | at most 32% | 6.1% (4,864 of 79,139 instances) | 5.1% (4,047 of 79,190) | `make check-final` |
-| static IR drop | at most 3% per rail | 1.49% VDD, 1.43% VSS (estimate: 3 mW per SRAM, assumed bumps) | not yet judged | sign-off |
+| static IR drop | at most 3% per rail | 1.49% VDD, 1.43% VSS (estimate: 3 mW per SRAM, assumed bumps) | pass (figure not yet written) | sign-off |
 | routing, LVS | clean | clean | 0 router markers; LVS clean | sign-off |
 | DRC | no rule beyond a stock block's | 0 judged markers in the windows drawn, and in two further draws | 2 markers of V0.M1.AUX.3 (`signoff/pending`) | sign-off |
 | scan | 16 chains, domains apart | 16 chains, 17,089 flops shifted through on the final netlist | the same, on run T's final netlist | `tests/scan` |
