@@ -45,14 +45,15 @@ markers, run T's record run and then the release run come next.
 
 ## Targets and results
 
-Sign-off figures come from run P (`runs/signoff-runs.rst`,
-`runs/signoff-excerpt.txt`, `runs/hold-repair.rst`), whose RTL has the replay
-fault, and run Q repeated them exactly. Run T's figures are those of the
-flow and of the project's own scripts, since its sign-off had not finished.
-Bench figures of the fixed RTL come from CI on commit 29cdf8b. Every run is
-in `runs/runs.csv`. CI (`.ci/run`) passed on a clean checkout of commit
-83642cf with an empty HOME in 1,073 s, and later commits change only
-documents, the view check's reasons and `signoff/pending`.
+Sign-off figures come from run P, the layout of commit 7c5012b
+(`runs/signoff-runs.rst`, `runs/signoff-excerpt.txt`,
+`runs/hold-repair.rst`), whose RTL has the replay fault, and run Q repeated
+them exactly at commit c0ca3ae. Run T's figures, of the layout of commit
+29cdf8b, are those of the flow, of the project's own scripts and of the
+sign-off checks that had passed at landing. Bench figures of the fixed RTL
+come from CI on commit 29cdf8b. Every run is in `runs/runs.csv`. CI
+(`.ci/run`) passed on a clean checkout of commit d37a20c with an empty HOME
+in 978 s.
 
 | Target | Limit | Run P (sign-off) | Run T (flow, own checks) | Source |
 |---|---|---|---|---|
