@@ -1,8 +1,9 @@
 # repair loop of the layout tool on a routed design
 # Each round repairs on extracted wires, routes in detail and extracts again.
-# The variables come from the ECO stage that sources this file.
+# The variables come from the ECO stage that sources this file. Signal wires
+# start at M2, as in the detailed route stage.
 repair_routed_timing -rounds 2 \
   -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin {*}$eco_skip \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -design_args {-slew_margin 5 -cap_margin 5} \
-  -route_args [list -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $out/reports/${stage}_drc.rpt]
+  -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $out/reports/${stage}_drc.rpt]
