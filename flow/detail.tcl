@@ -54,7 +54,11 @@ if {[info exists ::env(ROUTE_MARKERS)]} {
 route_globally
 
 # detailed route
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+# Signal wires start at M2, as the platform's own flow routes. With M1 open,
+# the router joined two M2 pieces of a net by a short M1 stub between two
+# VIA12s across a cell pin's narrow M1 finger; over the cell's V0 that breaks
+# rule V0.M1.AUX.3 (one marker in runs F, L and M, two in run T).
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc $out/reports/route_drc.rpt
 check_antennas -report_file $out/reports/antenna.txt
 
