@@ -6,27 +6,23 @@ alone, in which an earlier version of the plan failed. The fix is now a rule
 of "DVM message proxy specification", and section names in the table refer
 to that document unless they name "DVM message proxy interface". The last
 column names the testbench run (by its ``test=`` setting), model or check that
-covers the case, and its result. The results are those of run N, the layout
-of commit 8b024b4 on the RTL frozen at 094568d, whose whole sign-off run at
-commit cd2b1e5 gave SIGNOFF PASS in func, shift and capture with 28 checks
-passed ("Routed sign-off runs", section Run N). That run repeats
-every testbench run on the RTL and on the synthesized and final netlists,
-times every mode at SS and FF on the routed layout, and runs the clock
-controller simulation and the floorplan check of the final layout beside it.
-Its timing figures are the worst of the block in each mode, so they cover a
-row's paths without naming them, and paths through an SRAM are estimates. The
-protocol models (``make model``) run outside sign-off, and their results are
-those of commit 834cef8 ("Protocol models"). Run P, the layout of commit
-7c5012b on the same RTL with the hold repair of "Hold repair at its causes",
-repeated the whole sign-off run with SIGNOFF PASS in every mode ("Routed
-sign-off runs", section Runs O and P). Its bench figures equal run N's, and
-its timing figures are in that record. The table is brought up to date
-as each run passes, and a later change of the architecture adds its own rows.
-The RTL of runs N and P sends a replayed SYNC as an operation, a fault of the
-implementation that no case below names and that the testbench missed until
-commit 28115c3 ("Replayed SYNC sent as an operation"). Run T is the layout of
-the fixed RTL and has no sign-off verdict yet. Its testbench runs, mutants
-and coverage pass in CI at commit 29cdf8b.
+covers the case, and its result. The results are those of run U, the
+release layout of commit 533b611 on the RTL of commit bcc1ccc, whose whole
+sign-off run gave SIGNOFF PASS in func, shift and capture ("Routed sign-off
+runs", section Run U). That run repeats every testbench run on the RTL and on
+the synthesized and final netlists, times every mode at SS and FF on the
+routed layout, and runs the clock controller simulation and the floorplan
+check of the final layout beside it. Its timing figures are the worst of the
+block in each mode, so they cover a row's paths without naming them, and
+paths through an SRAM are estimates. The protocol models (``make model``)
+run outside sign-off, and their results are those of commit 834cef8
+("Protocol models"). Runs N and P, on the RTL frozen at 094568d, had passed
+the same sign-off earlier with the same bench figures. That RTL sends a
+replayed SYNC as an operation, a fault of the implementation that no case
+below names and that the testbench missed until commit 28115c3 ("Replayed
+SYNC sent as an operation"); commit bcc1ccc fixes it. The table is brought
+up to date as each run passes, and a later change of the architecture adds
+its own rows.
 
 .. list-table::
    :header-rows: 1
@@ -48,12 +44,12 @@ and coverage pass in CI at commit 29cdf8b.
        sets the done bit. Pops use candidates prepared a cycle earlier
        (sections Sync lane and Collector).
      - ``test=sync`` with the sync retirement assertion in the mesh units:
-       pass in run N on the RTL and both netlists. A SYNC completes 13.3 ns
+       pass in run U on the RTL and both netlists. A SYNC completes 13.3 ns
        after its last acknowledgment at the pins, against 18 ns, and 15.0 ns
        against 17 ns when one target acknowledges an operation and the SYNC
-       in consecutive link cycles. Run N timing of the sync lane and
-       collector: setup +61.6 ps in func and +54.3 ps in capture at SS, hold
-       +8.7 ps at FF.
+       in consecutive link cycles. Run U timing of the sync lane and
+       collector: setup +26.6 ps in func and in capture at SS, hold +5.8 ps
+       at FF.
    * - Each unicast used the payload macro three times (allocation write,
        scheduler read, completion read), giving one unicast per three mesh
        cycles.
@@ -61,7 +57,7 @@ and coverage pass in CI at commit 29cdf8b.
      - Requester IDs live in the sent-mask word, written at allocation and
        read for the completion (section Memories).
      - ``test=workload``, sustained unicast rate: 1.75 mesh cycles per
-       unicast in run N, as from commit 094568d (2.09 before, "Sustained
+       unicast in run U, as from commit 094568d (2.09 before, "Sustained
        unicast rate"). The FIFO room feedback, the payload arbitration and
        the ack-mask clear, not the payload memory, had limited it.
    * - A FIFO entry carrying the full flit, tag, mask and kind needed 146
@@ -71,7 +67,7 @@ and coverage pass in CI at commit 29cdf8b.
        tag stays in the mesh domain because acknowledgments match by queue
        order.
      - FIFO entry width check at elaboration, which stops on an entry wider
-       than the three macros: passes at 12 targets in run N (synthesis and
+       than the three macros: passes at 12 targets in run U (synthesis and
        testbench). The entry is 112 bits at every NUM_TARGETS. The sizing
        trials synthesized the block at 16 and 24 targets ("Sizing:
        NUM_TARGETS from the first synthesis"), and no run elaborated the
@@ -83,10 +79,10 @@ and coverage pass in CI at commit 29cdf8b.
      - Not a fault. Port budgets count from the mean clock arrival at the
        port registers, and a link output keeps about 400 ps (section Clock
        trees and port budgets).
-     - Run N timing of the outputs in func and capture: the worst is
-       ``link1_tx_flit[30]`` with +94.6 ps of setup slack at SS in both
-       modes. The link port registers lie within 5.8 ps of the domain's mean
-       arrival at SS, and those of the mesh within 15.4 ps.
+     - Run U timing of the outputs in func and capture: the worst is
+       ``link1_tx_flit[125]`` with +183.8 ps of setup slack at SS in both
+       modes. The link port registers lie within 7.0 ps of the domain's mean
+       arrival at SS, and those of the mesh within 8.7 ps.
    * - With 256 flits unacknowledged and the oldest corrupted, a retry from
        its lseq names the next number to be sent. The replay range is empty
        and the link stops.
@@ -94,7 +90,7 @@ and coverage pass in CI at commit 29cdf8b.
      - At most 255 flits are unacknowledged ("DVM message proxy interface",
        section Link-level retry).
      - ``test=retry`` with 255 flits outstanding and a retry during replay,
-       with the replay start assertion in link tx: pass in run N on the RTL
+       with the replay start assertion in link tx: pass in run U on the RTL
        and both netlists. Over 6 retries the replay starts at most 5 link
        cycles after the request on each port. Since commit 28115c3 every
        replayed range holds SYNCs too (31 and 6 SYNC flits replayed on ports
@@ -106,8 +102,8 @@ and coverage pass in CI at commit 29cdf8b.
      - A south band about 40 um tall holds the link logic, and the replay
        buffers stand at the south ends of the west and east edges (section
        Floorplan).
-     - Floorplan check on the final layout of run N (outline, utilization,
-       keep-outs, SRAM pin sides, pin sides, layers, chains): pass, and run N
+     - Floorplan check on the final layout of run U (outline, utilization,
+       keep-outs, SRAM pin sides, pin sides, layers, chains): pass, and run U
        routed with no router marker. No check measures the fill of each
        half. The link band is not fenced, and mesh logic fills the rest of
        it.
@@ -118,7 +114,7 @@ and coverage pass in CI at commit 29cdf8b.
      - Every crossing has a reset handshake, and a domain stays in reset until
        each partner has cleared its side (section Reset of one domain).
      - ``test=reset_mesh``, ``test=reset_link``, ``test=reset_fab``: pass
-       in run N on the RTL and both netlists. The crossing check of run N
+       in run U on the RTL and both netlists. The crossing check of run U
        finds every reset flag and acknowledgment behind a two-flop
        synchronizer. ``make model`` at 834cef8: pass.
    * - A link reset with three broadcasts and a SYNC outstanding. A target
@@ -129,7 +125,7 @@ and coverage pass in CI at commit 29cdf8b.
      - seq is the queue position mod 64 and survives a link reset. Only the
        expected number counts, and an epoch bit toggled by a mesh reset drops
        older acknowledgments.
-     - ``test=late_acks``: pass in run N on the RTL and both netlists.
+     - ``test=late_acks``: pass in run U on the RTL and both netlists.
        ``make model`` at 834cef8: pass.
    * - Target 9 is disabled while a TLB invalidation waits in its queue. The
        next SYNC goes to the 15 enabled targets and retires before the
@@ -137,7 +133,7 @@ and coverage pass in CI at commit 29cdf8b.
      - serious
      - A SYNC's set includes every target whose queue is not empty, and only
        a flush abandons a queue.
-     - ``test=flush`` and ``test=sync``: pass in run N on the RTL and both
+     - ``test=flush`` and ``test=sync``: pass in run U on the RTL and both
        netlists.
    * - With only the mesh controller enabled, the fabric clock ran free during
        capture and gave 5 to 10 unrepeatable fabric captures per pattern.
@@ -145,13 +141,13 @@ and coverage pass in CI at commit 29cdf8b.
      - The fabric domain has its own controller, enabled by test_occ_en[2],
        and each pattern pulses one controller (section Clocks and modes).
      - Simulation of each clock controller (``tests/occ``) in the sign-off
-       call of run N: passes for all three, alone and inside the top. In the
+       call of run U: passes for all three, alone and inside the top. In the
        top, 36 capture patterns with one controller enabled (12 mesh, 8 link,
        16 fabric) give two full-period pulses at that controller's output and
        at a flop of its domain and none in the other domains, and the
-       shortest phases are 0.500, 0.454 and 2.000 ns. Run N timing in
-       capture: setup +54.3 ps at SS, hold +8.7 ps at FF, minimum pulse
-       width met by 377 ps. No check covers the data captured across domains
+       shortest phases are 0.500, 0.454 and 2.000 ns. Run U timing in
+       capture: setup +20.4 ps at SS, hold +4.8 ps at FF, minimum pulse
+       width met by 373 ps. No check covers the data captured across domains
        in a pattern that enables two controllers, which the test controller
        must not apply ("Integration notes", section Test).
    * - Target 3 in warning with a 40-cycle gap, behind 300 link cycles
@@ -159,20 +155,20 @@ and coverage pass in CI at commit 29cdf8b.
        leave the pin 0.9 ns apart.
      - serious
      - A scheduler pushes only while at most two entries wait in its FIFO.
-     - ``test=throttle``: pass in run N on the RTL and both netlists.
+     - ``test=throttle``: pass in run U on the RTL and both netlists.
    * - A TLB invalidation before any target is enabled, or an
        instruction-cache invalidation with no compute target enabled, starts
        with a pending count of zero that nothing tests, and never completes.
      - serious
      - Fanout hands an entry with an empty set to retire select.
-     - ``test=empty_sets``: pass in run N on the RTL and both netlists.
+     - ``test=empty_sets``: pass in run U on the RTL and both netlists.
    * - A burst of 128 TLB invalidations into an idle proxy is taken at one
        per cycle for 16 operations and then at one per 6.5 cycles, because
        ingress waited for queue room.
      - serious
      - Ingress waits only for credits and free entries, and a 256-deep
        allocation-order list feeds fanout.
-     - ``test=workload``, ``ingress_cycles_per_op``: 1.00 in run N, which
+     - ``test=workload``, ``ingress_cycles_per_op``: 1.00 in run U, which
        the sign-off goal holds to at most 1.
    * - With 16 places per queue, full broadcast rate needs a round trip of at
        most 116 ns. A second-socket target at 200 ns gives 14.6 link cycles
@@ -180,7 +176,7 @@ and coverage pass in CI at commit 29cdf8b.
      - serious
      - QUEUE_DEPTH is 32, for full rate up to a 233 ns round trip, and the
        rate above it falls in proportion (section Sizing).
-     - ``test=workload`` in run N: 6.00 link cycles per broadcast at 12
+     - ``test=workload`` in run U: 6.00 link cycles per broadcast at 12
        targets with round trips up to the bound less 64 link cycles, 6.00
        with the slowest target in the middle of port 1, and 11.55 at twice
        the bound. The plan now leaves room in the bound for the proxy's own
@@ -192,7 +188,7 @@ and coverage pass in CI at commit 29cdf8b.
      - An entry returns to the free list only when its completion has been
        sent and every queue has released it (section Entry life).
      - ``test=random,seed=1`` and ``test=sync`` (completion credits
-       withheld), with the tracker's release assertions: pass in run N on the
+       withheld), with the tracker's release assertions: pass in run U on the
        RTL and both netlists. ``make model`` at 834cef8: pass.
    * - A SYNC whose set and positions are taken at ingress, while an older
        TLB invalidation still waits for fanout, misses that invalidation and
@@ -202,7 +198,7 @@ and coverage pass in CI at commit 29cdf8b.
      - Fanout takes a SYNC's set, pending count and queue positions when it
        queues the SYNC, after all older operations. SYNCs with an empty set
        pass through fanout too.
-     - ``test=sync`` and ``test=empty_sets``: pass in run N on the RTL and
+     - ``test=sync`` and ``test=empty_sets``: pass in run U on the RTL and
        both netlists. ``make model`` at 834cef8: pass.
    * - A flush that only counts the queue as acknowledged leaves link rx's
        expected number behind. Late acknowledgments of flushed operations
@@ -212,7 +208,7 @@ and coverage pass in CI at commit 29cdf8b.
      - A flush marker travels in order through the transmit FIFO and sets
        the target's next and expected numbers to the flush position
        (section Flush).
-     - ``test=flush``: pass in run N on the RTL and both netlists. ``make
+     - ``test=flush``: pass in run U on the RTL and both netlists. ``make
        model`` at 834cef8: pass.
    * - With sync slots taken at allocation, a fifth SYNC behind four
        outstanding ones stalls ingress, and a slot's queue positions are not
@@ -220,7 +216,7 @@ and coverage pass in CI at commit 29cdf8b.
      - serious
      - Fanout takes the slot, and a SYNC waits at the head of the fanout list
        until one is free.
-     - ``test=sync`` with five SYNCs outstanding: pass in run N on the RTL
+     - ``test=sync`` with five SYNCs outstanding: pass in run U on the RTL
        and both netlists.
    * - A limiter timed from scheduler pushes lets two flits of a throttled
        target, pushed 40 cycles apart, wait through a credit stall and leave
@@ -229,6 +225,7 @@ and coverage pass in CI at commit 29cdf8b.
      - Gap and window rules are timed from sent events returned through the
        crossing, and flits between the scheduler and the pin count inside
        every active gap and window (section Rate limiters).
-     - ``test=throttle``: pass in run N on the RTL and both netlists. The
-       limiter's unit test has no script in the flow, and no recorded run
-       covers it.
+     - ``test=throttle``: pass in run U on the RTL and both netlists. The
+       limiter's unit test (``make unit``, outside CI and sign-off) passes
+       seeds 1 to 3 on the RTL of commit bcc1ccc and fails on a halved gap
+       ("Replayed SYNC sent as an operation").

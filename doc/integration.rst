@@ -7,12 +7,9 @@ section Hand-off views. It is built at NUM_TARGETS 12, so CONFIG reads
 0xFF04200C, and targets 0 to 5 are served by link port 0 and 6 to 11 by port
 1. Ports, flits and registers are given in "DVM message proxy interface".
 Figures that come from a layout name their run. The views in ``handoff/``
-are those of run T, the layout of commit 29cdf8b, whose RTL sends a replayed
-SYNC with its kind. Run T has no sign-off verdict yet, so the clock, drop and
-port figures below are those of run P (commit 7c5012b), the last layout
-signed off, whose RTL sent a replayed SYNC as an operation. Run T's pin places
-differ from run P's and are given below. Its supply grid equals run P's
-except over the transmit FIFOs, which stand 4 um farther from the middle.
+and every figure below are those of run U, the layout of commit 533b611,
+whose RTL sends a replayed SYNC with its kind. Run U is run T's placement,
+clock tree and pins, routed again with signal wires from M2 up.
 
 Pins
 ----
@@ -20,7 +17,7 @@ Pins
 Signal pins lie on the die edge, on M5 at the north and south edges (0.024 by
 0.084 um) and on M4 at the west edge (0.084 by 0.024 um). The east edge has no
 pin. Coordinates below are in the die frame, with its origin at the lower left
-corner, and are those of run T. The pin placer keeps each group on its edge
+corner, and are those of run U (the same as run T's). The pin placer keeps each group on its edge
 and orders the pins by wire length, so the bits of a bus are not in index
 order and can move along the edge with a new layout. Only the two fast clocks
 are held to the middle of their edges. The LEF in ``handoff/`` gives each
@@ -84,9 +81,9 @@ feed points    five on each strap under the pad, 3 um apart along it, 180
                for each rail
 =============  ===========================================================
 
-With these bumps run P reads a worst static drop of 10.5 mV (1.49%) on VDD at
-the link 1 transmit FIFO macro ``g_ram[2]`` (151.7, 32.3 um) and 10.0 mV
-(1.43%) on VSS at the link 0 transmit FIFO macro ``g_ram[1]`` (71.3, 31.5 um),
+With these bumps run U reads a worst static drop of 10.3 mV (1.48%) on VDD at
+the link 1 transmit FIFO macro ``g_ram[1]`` (141.7, 32.3 um) and 9.7 mV
+(1.38%) on VSS at the link 0 transmit FIFO macro ``g_ram[0]`` (81.7, 31.5 um),
 against the block's limit of 3% of 0.70 V. The block is flat, and that limit
 belongs wholly to its own grid, so the drop of the top grid, the bumps and the
 package comes on top of it.
@@ -118,28 +115,28 @@ trees only in shift.
 ========  =======  ======  =============  =========  ===========  =========
 Clock     Mode     Corner  Earliest (ps)  Mean (ps)  Latest (ps)  Skew (ps)
 ========  =======  ======  =============  =========  ===========  =========
-mesh_clk  func     SS      180.8          200.2      220.1        39.3
-mesh_clk  func     FF      108.1          118.9      129.0        20.9
-mesh_clk  capture  SS      180.8          200.2      220.1        39.3
-mesh_clk  capture  FF      108.1          118.9      129.0        20.9
-link_clk  func     SS      130.3          146.3      148.5        18.1
-link_clk  func     FF      76.7           88.6       89.9         13.2
-link_clk  capture  SS      130.3          146.3      148.5        18.1
-link_clk  capture  FF      76.7           88.6       89.9         13.2
-fab_clk   func     SS      96.7           98.7       99.5         2.8
-fab_clk   func     FF      56.6           57.7       58.3         1.7
-fab_clk   capture  SS      96.7           98.7       99.5         2.8
-fab_clk   capture  FF      56.6           57.7       58.3         1.7
+mesh_clk  func     SS      185.0          211.2      228.1        43.1
+mesh_clk  func     FF      111.9          126.3      134.8        22.8
+mesh_clk  capture  SS      185.0          211.2      228.1        43.1
+mesh_clk  capture  FF      111.9          126.3      134.8        22.8
+link_clk  func     SS      130.6          147.2      153.5        22.9
+link_clk  func     FF      76.9           89.2       93.6         16.7
+link_clk  capture  SS      130.6          147.2      153.5        22.9
+link_clk  capture  FF      76.9           89.2       93.6         16.7
+fab_clk   func     SS      109.1          111.9      112.5        3.4
+fab_clk   func     FF      65.7           67.4       67.7         2.0
+fab_clk   capture  SS      109.1          111.9      112.5        3.4
+fab_clk   capture  FF      65.7           67.4       67.7         2.0
 ========  =======  ======  =============  =========  ===========  =========
 
-The figures are the clock reports of the routed layout of run P (``make
+The figures are the clock reports of the routed layout of run U (``make
 clock-report-final``), on wires extracted by OpenROAD. The timing models of
-run P were written against the hand-off SPEF, which comes from the layout
+run U were written against the hand-off SPEF, which comes from the layout
 tool's own extraction, and they state longer fast trees. Their
-``max_clock_tree_path`` at zero input slew is 283.1 ps on mesh_clk, 212.1 ps
-on link_clk and 99.8 ps on fab_clk in the SS models, and 184.3, 149.4 and
-60.8 ps in the FF models. An integrator that budgets on the models budgets
-on these figures.
+``max_clock_tree_path`` at zero input slew (rising) is 273.2 ps on mesh_clk,
+218.5 ps on link_clk and 116.3 ps on fab_clk in the SS models, and 176.4,
+156.7 and 74.5 ps in the FF models. An integrator that budgets on the models
+budgets on these figures.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -152,7 +149,7 @@ therefore hold when the registers outside that face a port are clocked at
 the block's mean arrival, which means that the top's tree must reach the
 block's clock pin one mean insertion delay (the table above) ahead of those
 registers. The port registers are clocked within 30 ps of the mean, and in
-run P's sign-off they lay within 14.9 ps (mesh), 9.4 ps (link) and 1.2 ps
+run U's sign-off they lay within 8.7 ps (mesh), 7.0 ps (link) and 1.4 ps
 (fabric) of it at SS.
 
 ===================  ==============  ===================================
@@ -168,8 +165,8 @@ test ports (shift)   4 ns            about 5.7 ns
 
 The time left inside is the period less the outside budget, the setup
 uncertainty and the 30 ps register offset. The minimum input and output
-delays are zero. In run P the tightest output is ``link0_tx_flit[115]``, with
-203.1 ps of setup slack at SS in func. In capture, test_occ_en is
+delays are zero. In run U the tightest output is ``link1_tx_flit[125]``, with
+183.8 ps of setup slack at SS in func and capture. In capture, test_occ_en is
 bounded by one period of its domain into each controller's synchronizer and
 has no port budget.
 
@@ -270,14 +267,14 @@ die. A pattern with no bit set pulses nothing.
 =================  ======  ==========  ========  ===
 Chains             Domain  Length      Inverted  Run
 =================  ======  ==========  ========  ===
-0 to 4, 6 to 10    mesh    1,219 each  yes       N
-5 and 11           mesh    1,220 each  no        N
-12 to 14           link    789 each    yes       N
-15                 fabric  92          no        N
+0 to 4, 6 to 10    mesh    1,219 each  yes       U
+5 and 11           mesh    1,220 each  no        U
+12 to 14           link    789 each    yes       U
+15                 fabric  92          no        U
 =================  ======  ==========  ========  ===
 
 Chain k runs from scan_in[k] to scan_out[k]. An inverted chain returns the
-complement of the bit applied at its input. Run P's chains hold 17,089 flops,
+complement of the bit applied at its input. Run U's chains hold 17,089 flops,
 and the 27 flops of the controllers are on none. The order and lengths change
 with every placement, so the chain description (``dvmp.scan``) of the release
 run is the reference, and its format is given in "Scan chains", section Chain
@@ -287,8 +284,8 @@ Abstract
 --------
 
 The LEF abstract blocks every layer from M1 to M9, and the threshold-voltage
-layers, over the whole outline. Signal wiring fills M1 to M7 and the supply
-grid fills M8 and M9, so a top can route nothing over the block and must
+layers, over the whole outline. The cells fill M1, signal wiring M2 to M7
+and the supply grid M8 and M9, so a top can route nothing over the block and must
 reach its pins at the edges. The M9 obstruction covers the supply pins too,
 since the bumps, not top routing, feed them.
 
@@ -298,23 +295,25 @@ Timing models
 Each mode has a Liberty model at SS and FF in ``handoff/``, written from the
 routed block with the mode's constraints. ``make check-views`` times each
 model in a wrapper with the block's port budgets and compares every port's
-worst setup and hold slack with flat timing of the routed block. On run P's
-views, and on run T's in ``handoff/``, every port agrees within 5 ps in every
-mode and corner, or differs for one of the reasons below, which the check
-holds in a table. Figures below are run P's unless run T is named.
+worst setup and hold slack with flat timing of the routed block. On run U's
+views in ``handoff/`` every port agrees within 5 ps in every mode and
+corner, or differs for one of the reasons below, which the check holds in a
+table. The figures are run U's.
 
 - Outputs. Flat timing credits an output path with the clock path that its
   register shares with the budget's reference register, which a
   clock-to-output arc cannot carry. The models read pessimistic by that
-  credit, at most 52.3 ps (shift at SS).
+  credit, at most 39.8 ps (shift at SS).
 - Resets and test_occ_en. These are bounded by a maximum delay that counts
   no clock latency, while a model's setup arc credits the capture clock's
-  insertion delay. The models read optimistic by up to 241 ps at SS (capture,
-  test_occ_en[0]), so the top must keep the block's own bounds on these
-  ports: one period of the port's domain from the pin.
-- scan_in[0]. Its long wire is lumped into the pin capacitance of the model,
-  which makes the driver about 6 ps slower than into the routed wire (run T:
-  7.7 ps at SS and 5.5 ps at FF).
+  insertion delay. The models read optimistic by up to 344 ps at SS (shift,
+  link_rst_n, bounded at 4 ns there) and 248 ps in capture (test_occ_en[0]),
+  so the top must keep the block's own bounds on these ports: one period of
+  the port's domain from the pin in func and capture, 4 ns in shift.
+- scan_in[0]. Its long wire is lumped into the pin capacitance of the model.
+  The check holds a reason for it, since on run T's views the driver read
+  5.5 to 7.7 ps slower than into the routed wire; on run U's it agrees
+  within 5 ps.
 
 The handed-off SDC names registers inside the block as the reference pins of
 its port budgets, so it applies to the block's netlist, not to a model. With
@@ -328,7 +327,7 @@ The following figures rest on estimates:
 
 - SRAM power. The limits assume 3 mW for each of the 14 SRAMs. The sign-off
   power analysis adds that figure to the internal power that each SRAM's
-  Liberty view gives for the workload, so run P's 133.9 mW at TT holds 110.6 mW
+  Liberty view gives for the workload, so run U's 134.5 mW at TT holds 110.6 mW
   in the SRAMs (5.8 to 8.8 mW each), and the IR drop rests on the same
   figures.
 - The bump plan above, which the requirements do not give.
@@ -337,12 +336,13 @@ The following figures rest on estimates:
   instead of 5%. The timing models inherit these estimates.
 
 The following were not checked, or only in part ("Routed sign-off runs",
-sections Run N and Runs O and P):
+sections Run N, Runs O and P, and Run U):
 
-- DRC ran on a drawn sample of 68 of the die's 336 windows. Two further draws
-  of run N's layout passed as well, and none was taken of run P's. Windows
-  that no draw took were not checked, and run M showed that the router can leave a fault of a rule
-  beyond a stock block's.
+- DRC ran on a drawn sample of 68 of the die's 336 windows. Three further
+  draws of run U's layout (seeds 1 to 3) passed as well. Windows that no draw
+  took were not checked. Runs F, L, M and T showed that the router could leave
+  a fault of a rule beyond a stock block's (V0.M1.AUX.3) while it could route
+  on M1; run U routes signals from M2 up.
 - Equivalence with the RTL was proved with scan_en at 0 only, and scan_out is
   not compared. The scan path is covered instead by the shift simulation
   through every chain of the final netlist.

@@ -42,8 +42,9 @@ the storage that the plan keeps in flops rather than in macros, about 10,000
 flops at 12 targets for the tracker state, pending counts, allocation-order
 and free lists and the 32-deep queue of every target, each with its write
 logic. The planned size is therefore corrected to the trial synthesis at 12
-targets, about 68,000 instances. The frozen netlist has 67,581. Nothing was
-padded or cut to approach either figure.
+targets, about 68,000 instances. The frozen netlist has 67,581, and the
+netlist after the one change of commit bcc1ccc has 67,434 (synthesis
+reports). Nothing was padded or cut to approach either figure.
 
 The figures below are derived planning figures, given at the 12 targets
 that the first synthesis set.
@@ -168,7 +169,7 @@ leaf buffer. The SRAMs are therefore clocked about one buffer delay ahead of
 the registers around them, which eases their 50 ps input hold and costs
 their input paths setup time that they have (over 400 ps at SS). scan_clk
 reaches only the controllers' scan flops in func and capture, and gets a
-buffer where the tree builder leaves none. The clock nets use M1 to M7 only.
+buffer where the tree builder leaves none. The clock nets use M2 to M7 only.
 
 In shift every tree hangs off scan_clk through the scan gate of its
 controller, so the trees of different domains clock one another's paths.
@@ -581,7 +582,12 @@ ports fill 93 to 110 um of the north edge above ingress and response. The west e
 holds 131 pins over the 59 um above the replay buffer. The integration notes
 give the places.
 
-Signals are routed on M1 to M7. The supply grid may also use M8 and M9.
+Signals are routed on M2 to M7, and M1 holds only the cells' own pins and
+the landings of the vias onto them. Up to run T the router could also use M1,
+and it then joined two M2 pieces of a net by a short M1 stub across a pin's
+narrow M1 finger, over the cell's V0, which breaks rule V0.M1.AUX.3 (one
+marker in runs F, L and M, two in run T). Run U, routed from M2 up, has none
+in three draws of the deck's windows. The supply grid may also use M8 and M9.
 
 Power and cells
 ---------------
@@ -652,7 +658,7 @@ routed block, and fails on a difference of more than 5 ps that has no
 written reason.
 
 The abstract blocks every layer from M1 to M9 over the whole outline. The
-signal wiring fills M1 to M7 and the supply grid fills M8 and M9, so a top has
+cells fill M1, the signal wiring M2 to M7 and the supply grid M8 and M9, so a top has
 no room to route over the block. The signal pins lie on M4 and M5 at the
 edges, and VDD and VSS are the M9 straps, where the package feeds the block.
 
@@ -714,14 +720,14 @@ and an estimate rests on the typical-only SRAM views or on assumed activity.
 ============================  =============  =====================  ================================================
 Figure                        Limit          Planning figure        Measured
 ============================  =============  =====================  ================================================
-instances                     about 68,000   about 50,000           67,581 synthesized, 79,139 routed (run P)
-core outline                  1.4:1 at 54%   about 200 x 143 um     205.254 x 146.610 um, fixed (run P)
-insertion delay, fast clocks  350 ps                                mesh 220.1 ps, link 148.5 ps (run P, SS)
-skew within a domain          80 ps                                 mesh 39.3, link 18.1, fabric 2.8 ps (run P, SS)
-port register offset          30 ps                                 within 14.9, 9.4 and 1.2 ps at SS, sign-off clocks check (run P)
-``ingress_cycles_per_op``     1.0            1.0                    1.00 (bench, commit 094568d)
-``broadcast_link_cycles``     NUM_TARGETS/2  6                      6.00 (bench, commit 094568d)
-sustained unicast rate                       one per 2 mesh cycles  1.75 mesh cycles (bench, commit 094568d)
-static IR drop                3% per rail                           1.49% VDD, 1.43% VSS, estimate (run P)
-SLVT share                    32%                                   6.1% of routed instances (run P)
+instances                     about 68,000   about 50,000           67,420 synthesized (sign-off count), 79,197 routed (run U)
+core outline                  1.4:1 at 54%   about 200 x 143 um     205.254 x 146.610 um, fixed (run U)
+insertion delay, fast clocks  350 ps                                mesh 228.1 ps, link 153.5 ps (run U, SS)
+skew within a domain          80 ps                                 mesh 43.1, link 22.9, fabric 3.4 ps (run U, SS)
+port register offset          30 ps                                 within 8.7, 7.0 and 1.4 ps at SS, sign-off clocks check (run U)
+``ingress_cycles_per_op``     1.0            1.0                    1.00 (bench, run U)
+``broadcast_link_cycles``     NUM_TARGETS/2  6                      6.00 (bench, run U)
+sustained unicast rate                       one per 2 mesh cycles  1.75 mesh cycles (bench, run U)
+static IR drop                3% per rail                           1.48% VDD, 1.38% VSS, estimate (run U)
+SLVT share                    32%                                   5.1% of routed instances (run U)
 ============================  =============  =====================  ================================================

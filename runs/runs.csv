@@ -18,3 +18,4 @@ Q,c0ca3ae,GDS and release sign-off (pass; RTL with the replay fault),44.9,74.7,0
 R,bcc1ccc,GDS (not signed off; capture missed the link reset bound in the flow),,-321.9,-60214,5.0,0,0,18802,signoff-runs.rst; replay-kind.rst
 S,33ca164,global route (stopped; its placement failed the floorplan check),,11.8,0,-4.4,0,,,signoff-runs.rst
 T,29cdf8b,GDS and sign-off (unfinished at landing; drc failed on 2 V0.M1.AUX.3 markers; flow figures),7.8,23.8,0,5.3,0,2,18741,signoff-runs.rst
+U,533b611,GDS and sign-off (recorded; routed from M2 up),20.4,23.3,0,4.8,0,0,18741,signoff-runs.rst

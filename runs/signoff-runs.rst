@@ -500,3 +500,108 @@ failed on its views at FF in func and capture, where the model of scan_in[0]
 reads 5.5 ps pessimistic for the lumped wire load whose written reason held
 only at SS. With that reason extended to FF (commit 3a2c834) it passes in every mode
 and corner, and still fails on the raised func model.
+
+Run U
+-----
+
+Run U is run T's layout routed again from M2 up (commit 533b611). Run T's
+two V0.M1.AUX.3 markers lay where the router had joined two M2 pieces of a
+net (``_020741_`` at an OR2x2 pin B, ``_030458_`` at an AO21x1 pin A1) by an
+M1 stub of 18 nm between two VIA12s, straight across the pin's 18 nm wide
+horizontal M1 finger. Each marker is the box of the cell's V0 under that
+finger: the rule wants the V0 as wide as its M1 across the M1's length, and
+the stub and the vias' M1 made the M1 there wider than the V0 on both sides.
+The router could use M1 because the detailed route stage and the routed
+repair loop named M1 as their lowest layer, which the platform's own flow
+does not; run T had 714 um of M1 signal wire. Both now start at M2. Run U
+restarts from run T's global route (``7_shift_global``, commit 29cdf8b,
+whose stages up to there have the same inputs), so placement, tree and
+pins are run T's, and ``make gds views`` in its checkout rebuilt the rest.
+Detailed routing ended with no marker after its first pass, with no M1 signal
+wire, 561,813 um of wire against run T's 561,459, and 863,000 vias. The ECO
+stage's func round added 8 hold buffers. The flow's figures at SS after the
+ECO stage, before sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow)
+     - Run T
+     - Run U
+   * - setup WNS, func and capture (ps)
+     - +7.8
+     - +9.4 (func), +9.5 (capture)
+   * - setup WNS, shift (ps)
+     - +87.7
+     - +87.7
+   * - hold WNS at FF, worst mode (ps)
+     - +5.3
+     - +5.0
+   * - hold buffers
+     - 4,365
+     - 4,373
+   * - M1 signal wire (um)
+     - 714
+     - 0
+   * - router markers
+     - 0
+     - 0
+
+Three DRC draws of run U's layout (``signoff run signoff/dvmp.toml --only
+drc``, with no seed and with ``--seed 1`` and ``--seed 2``, each with its own
+``--out``) found no V0.M1.AUX.3 marker and no marker of any judged rule. The
+first of them failed only because the pending row of run T's two markers
+then had nothing under it, and the row was removed (commit f2bdc64). The
+three draws counted 77,130, 82,353 and 75,461 markers of the rules that
+stock blocks break too, which sign-off does not judge; a fourth (``--seed
+3``) passed too, with 74,805. Whether the draws overlap was not worked out,
+and windows that no draw took were not checked. ``make check-views`` passes
+on run U's views in every mode at SS and FF, and fails on the raised func
+model as it must.
+
+Its whole sign-off run (``make signoff SIGNOFF_FLAGS=--record`` in run U's
+checkout, brought forward to commit f2bdc64, which adds the hand-off views
+of run U and removes the pending row, and changes no input of the layout)
+passed the project's own checks (scan shift through 16 chains and 17,089
+flops, clock report, controllers, four-state reset, final floorplan and the
+shift reset endpoints) and gave SIGNOFF PASS with 29 checks passed and
+``runs/signoff.csv`` written (``runs/signoff-excerpt.txt``; 5,535 s for the
+sign-off call). Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Run P
+     - Run U
+   * - setup slack at SS, func / capture / shift (ps)
+     - +71.6 / +44.9 / +100.9
+     - +20.4 / +20.4 / +90.6 (func and capture: mesh +20.4, link +23.3)
+   * - hold slack at FF, func / capture / shift (ps)
+     - +6.4 / +6.4 / +3.0
+     - +4.8 / +4.8 / +4.8
+   * - port registers against the domain mean at SS, mesh / link / fabric (ps)
+     - 14.9 / 9.4 / 1.2
+     - 8.7 / 7.0 / 1.4
+   * - static IR drop, VDD / VSS
+     - 1.49% / 1.43%
+     - 1.48% / 1.38%
+   * - power at TT on the workload (mW)
+     - 133.9
+     - 134.5
+   * - instances routed, SLVT share
+     - 79,139, 6.1%
+     - 79,197, 5.1%
+   * - wire length (um), M1 signal wire (um)
+     - 534,501, 732
+     - 561,831, 0
+   * - judged DRC markers in the standard draw
+     - 0
+     - 0
+
+The setup path at +20.4 ps runs from a link status crossing register
+(``u_link0.u_link_cross.status_warning[2]``) into a limiter's permit flop,
+the path of run T's +7.8 ps in the flow. The clean checkout of the release
+run, built from commit ac3b2a3 by ``make gds views``, gave a final database
+and DEF and 16 views (LEF, netlist, SPEF, scan description, SDC and models)
+byte for byte equal to run U's; its GDS differs in the header's time stamp.
