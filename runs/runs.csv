@@ -19,3 +19,4 @@ R,bcc1ccc,GDS (not signed off; capture missed the link reset bound in the flow),
 S,33ca164,global route (stopped; its placement failed the floorplan check),,11.8,0,-4.4,0,,,signoff-runs.rst
 T,29cdf8b,GDS and sign-off (unfinished at landing; drc failed on 2 V0.M1.AUX.3 markers; flow figures),7.8,23.8,0,5.3,0,2,18741,signoff-runs.rst
 U,533b611,GDS and sign-off (recorded; routed from M2 up),20.4,23.3,0,4.8,0,0,18741,signoff-runs.rst
+V,533b611,release sign-off of run U (pass; release 1.0),20.4,23.3,0,4.8,0,0,18741,signoff-runs.rst; release-excerpt.txt

@@ -518,8 +518,9 @@ restarts from run T's global route (``7_shift_global``, commit 29cdf8b,
 whose stages up to there have the same inputs), so placement, tree and
 pins are run T's, and ``make gds views`` in its checkout rebuilt the rest.
 Detailed routing ended with no marker after its first pass, with no M1 signal
-wire, 561,813 um of wire against run T's 561,459, and 863,000 vias. The ECO
-stage's func round added 8 hold buffers. The flow's figures at SS after the
+wire, 561,813 um of wire against run T's 561,459, and 863,000 vias. In the
+ECO stage the limits round added 10 buffers on 8 nets and the func round 8
+hold buffers; capture and shift had nothing to repair. The flow's figures at SS after the
 ECO stage, before sign-off:
 
 .. list-table::
@@ -605,3 +606,21 @@ the path of run T's +7.8 ps in the flow. The clean checkout of the release
 run, built from commit ac3b2a3 by ``make gds views``, gave a final database
 and DEF and 16 views (LEF, netlist, SPEF, scan description, SDC and models)
 byte for byte equal to run U's; its GDS differs in the header's time stamp.
+
+Run V
+-----
+
+Run V is the release run of run U's layout. A clean checkout of commit
+ac3b2a3 (run U's flow and hand-off views) was built by ``make gds views``:
+its final database and DEF and its 16 views equal run U's byte for byte, and
+its GDS differs only in the header's time stamp. The checkout was then
+brought forward to commit b41190d, which adds run U's recorded figures
+(``runs/signoff.csv``) and changes no input of the layout, so ``make`` rebuilt
+nothing, and ``make signoff SIGNOFF_FLAGS=--release`` ran there. The
+project's own checks passed (scan shift through 16 chains and 17,089 flops,
+clock report, controllers, four-state reset, final floorplan and the shift
+reset endpoints), and sign-off gave SIGNOFF PASS with 30 checks passed under
+the release bars, the record check (22 of 22 figures within its bars of
+``runs/signoff.csv``) among them, in 5,081 s (``runs/release-excerpt.txt``).
+Its 139 figures equal run U's, except the RTL simulation's time (17.6 s
+against 20.4 s). Run V is release 1.0.

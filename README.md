@@ -17,16 +17,18 @@ are in `doc/`, its runs in `runs/`, and the tools behind each step in
 
 ![Floorplan of run U: the 14 SRAMs, the standard cells by unit and the pins by edge](runs/floorplan.png)
 
-Release 1.0 is not yet declared. Run U, the layout of commit 533b611 (the
-RTL with the replay fix of commit bcc1ccc, routed from M2 up), passed its
-whole sign-off run with `--record` (SIGNOFF PASS, 29 checks) and the
-project's own checks. Its release run, `make signoff
-SIGNOFF_FLAGS=--release` in a clean checkout built at commit ac3b2a3, whose
-database, DEF and views equal run U's byte for byte, and brought forward to commit
-b41190d, which adds only the recorded figures, had no verdict when this was
-written. Run Q, the release run of run P's layout, passed the release bars,
-but that RTL sends a replayed SYNC as an operation (`runs/replay-kind.rst`),
-so it is not the release.
+**Release 1.0** is run U, the layout of commit 533b611: the RTL with the
+replay fix of commit bcc1ccc, with signal wiring from M2 up. Its release run
+V, `make signoff SIGNOFF_FLAGS=--release` in a clean checkout that was built
+at commit ac3b2a3 by `make gds views` and brought forward to commit b41190d,
+which adds only the recorded figures, gave SIGNOFF PASS with 30 checks passed
+under the release bars, the record check among them, with the project's own
+checks passing (`runs/release-excerpt.txt`). That checkout's database, DEF
+and views equal run U's byte for byte. `make views` rebuilds the hand-off
+views of `handoff/` from that layout, and sign-off holds them equal. Run Q,
+the earlier release run of run P's layout, also passed, but that RTL sends a
+replayed SYNC as an operation (`runs/replay-kind.rst`), so it is not the
+release.
 
 ## Targets and results
 
@@ -85,8 +87,10 @@ Closed:
 - Clock trees balanced in shift, per-mode repair, detailed routing from M2
   up, the ECO stage, the GDS merge and the hand-off views of run U, committed
   in `handoff/`, whose own check (`make check-views`) passes.
-- Run U's whole sign-off run with `--record` (SIGNOFF PASS, 29 checks,
-  `runs/signoff.csv`), with the project's own checks passing. Run T's two
+- Release 1.0: run U's whole sign-off run with `--record` (SIGNOFF PASS, 29
+  checks, `runs/signoff.csv`) and release run V from a clean checkout
+  (SIGNOFF PASS under the release bars, 30 checks), each with the project's
+  own checks passing. Run T's two
   V0.M1.AUX.3 markers came from M1 stubs that the router could draw while
   M1 was open to it; run U routes signals from M2 up and has no judged DRC
   marker in four draws of windows, and `signoff/pending` is empty.
@@ -98,8 +102,6 @@ Closed:
   out of the macros. Nothing was padded or cut (`runs/sizing.rst`).
 
 Open:
-- Release 1.0: the release run of run U's layout must give SIGNOFF PASS
-  under the release bars, with the project's own checks passing.
 - Run U's setup margin at SS is +20.4 ps on a mesh path (a link status
   crossing register into a limiter's permit flop), against run P's +44.9 ps.
 - Hold buffers that stay (`runs/hold-repair.rst`): scan inputs padded on
