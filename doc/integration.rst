@@ -7,9 +7,10 @@ section Hand-off views. It is built at NUM_TARGETS 12, so CONFIG reads
 0xFF04200C, and targets 0 to 5 are served by link port 0 and 6 to 11 by port
 1. Ports, flits and registers are given in "DVM message proxy interface".
 Figures that come from a layout name their run. The views in ``handoff/``
-and every figure below are those of run U, the layout of commit 533b611,
-whose RTL sends a replayed SYNC with its kind. Run U is run T's placement,
-clock tree and pins, routed again with signal wires from M2 up.
+and every figure below are those of run U, the layout of release 1.0
+(commit 533b611), whose RTL sends a replayed SYNC with its kind. Run U is
+run T's placement, clock tree and pins, routed again with signal wires from
+M2 up.
 
 Pins
 ----
