@@ -37,8 +37,7 @@ bcc1ccc), and its whole sign-off run (`make signoff SIGNOFF_FLAGS=--record`,
 SIGNOFF PASS with 29 checks; `runs/signoff-runs.rst`, section Run U;
 `runs/signoff-excerpt.txt`; `runs/signoff.csv`), unless a row names another
 source. Every run is in `runs/runs.csv`. CI (`.ci/run`) passed on a clean
-checkout of commit ce6c7ea with an empty HOME in 775 s; later commits change
-only documents and run records.
+checkout of commit 0840512 with an empty HOME in 722 s.
 
 | Target | Limit | Run U | Source |
 |---|---|---|---|
