@@ -1,8 +1,13 @@
-# dvmp: synthesis, layout to GDS, and its checks
+# dvmp and dvmp16: synthesis, layout to GDS, and their checks
 # The programs behind each step are named in tools/tools.mk.
 
-FLOW := build/flow
-RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# DESIGN=dvmp16 builds the derivative at 16 target slots in its own folder.
+DESIGN ?= dvmp
+DESIGN_JSON := designs/$(DESIGN).json
+FLOW := build/$(DESIGN)/flow
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+DEFINES := $(shell python3 -c "import json; print(' '.join(k + '=' + v for k, v in json.load(open('$(DESIGN_JSON)')).get('defines', {}).items()))")
+export DESIGN
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 SRAMS := fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46 fakeram_256x128
 export FLOW_HOME ?= /opt/orfs/flow
@@ -127,24 +132,24 @@ clock-report-final: $(FLOW)/final/dvmp.odb
 # and the target fails after them if any did. Bumps that no longer lie on the M9 straps stop it
 # before the first check.
 signoff: $(FLOW)/final/dvmp.gds views
-	python3 flow/bumps.py $(FLOW)/final/dvmp.def | cmp -s - signoff/bumps.toml \
-	  || { echo "signoff/bumps.toml does not match the M9 straps of the final layout: make bumps"; exit 1; }
+	python3 flow/bumps.py $(FLOW)/final/dvmp.def | cmp -s - signoff/$(DESIGN).bumps.toml \
+	  || { echo "signoff/$(DESIGN).bumps.toml does not match the M9 straps of the final layout: make bumps"; exit 1; }
 	$(MAKE) handoff
 	status=0; \
 	sh tests/scan/run.sh $(FLOW)/final/dvmp.v $(FLOW)/reports/scan_chains.txt || status=1; \
 	$(MAKE) -k clock-report-final occ xcheck check-final check-shift-resets-final || status=1; \
-	signoff run signoff/dvmp.toml --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(DESIGN).toml --out build/$(DESIGN)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # feed points of the assumed bumps on the final M9 straps, committed
 bumps: $(FLOW)/final/dvmp.odb
-	python3 flow/bumps.py $(FLOW)/final/dvmp.def > signoff/bumps.toml.new && mv signoff/bumps.toml.new signoff/bumps.toml
+	python3 flow/bumps.py $(FLOW)/final/dvmp.def > signoff/$(DESIGN).bumps.toml.new && mv signoff/$(DESIGN).bumps.toml.new signoff/$(DESIGN).bumps.toml
 
 equivalence: $(FLOW)/equivalence/pass
 
 # constraints and taps of the placed design, in every mode
 early: $(FLOW)/placed.odb
-	signoff run signoff/dvmp.toml --early $(FLOW)/placed.def
+	signoff run signoff/$(DESIGN).toml --early $(FLOW)/placed.def --out build/$(DESIGN)/signoff/early
 
 check-floorplan: $(FLOW)/placed.odb
 	FLOW_DIR=$(FLOW) openroad -no_init -exit tests/floorplan/check.tcl
@@ -169,7 +174,7 @@ picture-routed: $(FLOW)/final/dvmp.odb
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl
 
 ci-flow:
-	sh .ci/flow.sh
+	sh .ci/flow.sh $(DESIGN)
 
 # every hold buffer of the final layout, by the mode whose repair inserted it
 # and the kind of path it pads, timed at FF on the last extraction of the flow;
@@ -187,7 +192,7 @@ hold-report:
 
 # lock, design, the twelve testbench runs, their mutants and coverage
 bench:
-	signoff run signoff/dvmp.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/$(DESIGN)/signoff/bench
 
 # clock controller pulses, and control outputs after reset in four states
 occ:
@@ -205,10 +210,19 @@ unit:
 model:
 	$(MAKE) -C model/murphi BUILD=$(CURDIR)/build/model
 
-# The bench checks and the flow run side by side, each on its own cores.
+# The bench checks and the flows of both designs run side by side.
+DESIGNS := dvmp dvmp16
 ci:
-	$(MAKE) -j 2 --output-sync=target bench ci-flow
-	$(MAKE) occ xcheck
+	$(MAKE) -j 4 --output-sync=target $(addprefix ci-bench-,$(DESIGNS)) $(addprefix ci-flow-,$(DESIGNS))
+	$(MAKE) occ
+	$(MAKE) DESIGN=dvmp xcheck
+	$(MAKE) DESIGN=dvmp16 xcheck
+
+ci-bench-%:
+	$(MAKE) DESIGN=$* bench
+
+ci-flow-%:
+	$(MAKE) DESIGN=$* ci-flow
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -1,10 +1,13 @@
 #!/bin/sh
+# usage: .ci/flow.sh [DESIGN]
 set -eu
 cd "$(dirname "$0")/.."
+DESIGN=${1:-dvmp}
+export DESIGN
 
 started=$(date +%s)
 step() {
-  echo "== $1"
+  echo "== $DESIGN $1"
   shift
   "$@"
   echo "   $(( $(date +%s) - started )) s so far"
@@ -17,4 +20,4 @@ step constraints make early
 step floorplan make check-floorplan
 step scan make check-scan
 step "shift resets" make check-shift-resets
-echo "flow passed in $(( $(date +%s) - started )) s"
+echo "$DESIGN flow passed in $(( $(date +%s) - started )) s"

@@ -1,5 +1,10 @@
+// target slots, 12 unless the build defines NUM_TARGETS
+`ifndef NUM_TARGETS
+`define NUM_TARGETS 12
+`endif
+
 module dvmp #(
-  parameter int NUM_TARGETS = 12
+  parameter int NUM_TARGETS = `NUM_TARGETS
 ) (
   // clocks and resets
   input  logic         mesh_clk,

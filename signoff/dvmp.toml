@@ -1,9 +1,9 @@
-include = ["signoff/dvmp.limits.toml", "signoff/bumps.toml"]
-design = "design.json"
+include = ["signoff/dvmp.limits.toml", "signoff/dvmp.bumps.toml"]
+design = "designs/dvmp.json"
 
 # The layout folder can be moved with -D flow=FOLDER, for a run built apart.
 [vars]
-flow = "build/flow"
+flow = "build/dvmp/flow"
 
 [files]
 synth = "$flow/synth/dvmp.v"
@@ -14,7 +14,7 @@ gds = "$flow/final/dvmp.gds"
 # 25 um and every 50 um after, VSS columns 25 um to their right, and rows at
 # 25, 75 and 125 um. Each bump is a 16 um pad over the M9 straps of its rail,
 # and feeds each strap under it at five points along the pad. The points are
-# in signoff/bumps.toml, written from the routed DEF by flow/bumps.py. The
+# in signoff/dvmp.bumps.toml, written from the routed DEF by flow/bumps.py. The
 # block's pins cover every M9 strap over its whole length, which would show
 # far less drop than the bumps give.
 
@@ -157,20 +157,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; scan_out is tied low in the RTL"
 
-# hand-off views of the release, committed in handoff/ and rebuilt by make
+# hand-off views of the release, committed in handoff/dvmp/ and rebuilt by make
 # views and make handoff from the final layout
 [[rebuilt]]
-committed = "handoff/*.lib"
+committed = "handoff/dvmp/*.lib"
 built = "$flow/handoff/*.lib"
 
 [[rebuilt]]
-committed = "handoff/*.lef"
+committed = "handoff/dvmp/*.lef"
 built = "$flow/handoff/*.lef"
 
 [[rebuilt]]
-committed = "handoff/*.sdc"
+committed = "handoff/dvmp/*.sdc"
 built = "$flow/handoff/*.sdc"
 
 [[rebuilt]]
-committed = "handoff/*.scan"
+committed = "handoff/dvmp/*.scan"
 built = "$flow/handoff/*.scan"

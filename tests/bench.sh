@@ -1,9 +1,11 @@
 #!/bin/bash
 # Build the testbench with Verilator and run every run of the bench.
 # RTL=<file list> replaces the RTL sources (for example a port-list stub).
+# DESIGN=dvmp16 builds the RTL with the defines of designs/dvmp16.json.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/tb
+design=${DESIGN:-dvmp}
+build=$root/build/$design/tb
 mkdir -p "$build"
 
 runs=(
@@ -24,7 +26,7 @@ runs=(
 if [ -n "${RTL:-}" ]; then
   rtl=($RTL)
 else
-  rtl=($(cd "$root" && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+  rtl=($(cd "$root" && python3 -c "import json; print(' '.join(json.load(open('designs/$design.json'))['files']))") \
        $(ls "$root"/model/macros/*.sv))
 fi
 
@@ -40,9 +42,11 @@ for model in asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v 
   libraries+=(-v "$cells/$model")
 done
 
+defines=($(cd "$root" && python3 -c "import json; print(' '.join('+define+%s=%s' % item for item in json.load(open('designs/$design.json')).get('defines', {}).items()))"))
+
 cd "$root"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-  --top-module dvmp_tb -Mdir "$build/obj" -o dvmp_tb \
+  --top-module dvmp_tb -Mdir "$build/obj" -o dvmp_tb "${defines[@]}" \
   -Itb model/dvmp_model.sv tb/dvmp_link_partner.sv "${rtl[@]}" tb/dvmp_tb.sv "${libraries[@]}" \
   > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then

@@ -1,5 +1,5 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
-set flow [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set flow [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/dvmp/flow"}]
 set def [expr {[info exists ::env(SCAN_DEF)] ? $::env(SCAN_DEF) : "$flow/placed.def"}]
 set view [expr {[info exists ::env(SCAN_VIEW)] ? $::env(SCAN_VIEW) : "$flow/views/dvmp.scan"}]
 

@@ -1,5 +1,5 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
-set flow [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set flow [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/dvmp/flow"}]
 set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$flow/placed.def"}]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
@@ -26,8 +26,10 @@ proc box {object} {
 }
 
 # outline and utilization
-# The core and die are fixed at the figures of the frozen netlist. The
-# utilization that the current netlist gives in that core is reported.
+# A frozen design keeps the core and die of its frozen netlist. Before the
+# freeze the core follows the netlist, at 54% utilization and 1.4:1.
+source flow/outline.tcl
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "dvmp"}]
 set core [$block getCoreArea]
 lassign [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] core_left core_bottom core_right core_top
 set width [expr {$core_right - $core_left}]
@@ -35,13 +37,21 @@ set height [expr {$core_top - $core_bottom}]
 set die [$block getDieArea]
 set die_width [um [expr {[$die xMax] - [$die xMin]}]]
 set die_height [um [expr {[$die yMax] - [$die yMin]}]]
-judge outline [expr {abs($width - 205.254) < 0.001 && abs($height - 146.610) < 0.001 && abs($width / $height - 1.4) < 0.01}] \
-  [format "core %.3f x %.3f um, ratio %.3f" $width $height [expr {$width / $height}]]
-judge die [expr {abs($die_width - 209.574) < 0.001 && abs($die_height - 150.930) < 0.001}] \
-  [format "die %.3f x %.3f um, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
-
 set synthesized [dict create {*}[read [open $flow/reports/floorplan.txt]]]
 set planned [expr {([dict get $synthesized cell_area_um2] + [dict get $synthesized sram_area_um2]) / ($width * $height)}]
+set outline_text [format "core %.3f x %.3f um, ratio %.3f" $width $height [expr {$width / $height}]]
+set die_text [format "die %.3f x %.3f um, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+if {[dict exists $fixed_cores $design]} {
+  lassign [dict get $fixed_cores $design] fixed_width fixed_height
+  judge outline [expr {abs($width - $fixed_width) < 0.001 && abs($height - $fixed_height) < 0.001 && abs($width / $height - 1.4) < 0.01}] \
+    "$outline_text, fixed"
+} else {
+  judge outline [expr {abs($width / $height - 1.4) < 0.01 && abs($planned - 0.54) < 0.01}] \
+    "$outline_text, derived from this netlist, not yet fixed"
+}
+judge die [expr {abs($die_width - $width - 2 * $core_margin) < 0.001 && abs($die_height - $height - 2 * $core_margin) < 0.001}] \
+  "$die_text, core $core_margin um in"
+
 set placed 0.0
 set cells 0
 set slvt 0
@@ -55,7 +65,7 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 }
-puts [format "INFO utilization            synthesized cells and SRAMs %.1f%% of the fixed core, placed design %.1f%%" \
+puts [format "INFO utilization            synthesized cells and SRAMs %.1f%% of the core, placed design %.1f%%" \
   [expr {100 * $planned}] [expr {100 * $placed / ($width * $height)}]]
 
 # threshold mix

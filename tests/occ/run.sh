@@ -11,9 +11,9 @@ mkdir -p "$work"
 result=0
 
 # the top must elaborate from every design file and macro model
-design_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+design_files=$(python3 -c "import json; print(' '.join(json.load(open('designs/dvmp.json'))['files']))")
 if [ -z "$design_files" ]; then
-  echo "occ top: FAIL  no design files read from design.json"
+  echo "occ top: FAIL  no design files read from designs/dvmp.json"
   result=1
 fi
 for file in $design_files model/macros/*.sv; do

@@ -3,9 +3,9 @@
 # Shifts a pattern through every scan chain of the netlist and checks what comes out.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-netlist=${1:-$root/build/flow/placed.v}
+netlist=${1:-$root/build/${DESIGN:-dvmp}/flow/placed.v}
 report=${2:-$(dirname "$netlist")/reports/scan_chains.txt}
-build=$(realpath -m "${SCAN_BUILD:-$root/build/scan}")
+build=$(realpath -m "${SCAN_BUILD:-$root/build/${DESIGN:-dvmp}/scan}")
 started=$(date +%s)
 
 if [ ! -f "$netlist" ]; then
