@@ -1,5 +1,5 @@
-# gatesyn tools/synth.tcl OUT SOURCES SDC
-lassign $argv out sources sdc
+# gatesyn tools/synth.tcl OUT SOURCES SDC [NAME=VALUE ..]
+set defines [lassign $argv out sources sdc]
 file mkdir $out
 set platform $env(FLOW_HOME)/platforms/asap7
 set_thread_count 8
@@ -33,7 +33,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHL* DLL* SDF* ICG*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # design
-read_rtl -top dvmp {*}[split [string trim [read [open $sources]]]]
+set define_options {}
+foreach define $defines {
+  lappend define_options -define $define
+}
+read_rtl -top dvmp {*}$define_options {*}[split [string trim [read [open $sources]]]]
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity

@@ -14,18 +14,18 @@ space := $(empty) $(empty)
 LIBERTY_LIST = $(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBERTY),'$(lib)'))
 
 # synthesis, with the stages that guide the equivalence check
-$(FLOW)/synth/dvmp.v: $(RTL) tools/synth.tcl $(CONSTRAINTS) design.json
+$(FLOW)/synth/dvmp.v: $(RTL) tools/synth.tcl $(CONSTRAINTS) $(DESIGN_JSON)
 	mkdir -p $(FLOW)/synth
-	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $(FLOW)/synth/sources.f
+	python3 -c "import json; print('\n'.join(json.load(open('$(DESIGN_JSON)'))['files']))" > $(FLOW)/synth/sources.f
 	rm -rf $(FLOW)/synth/stages $(FLOW)/synth/hints
-	$(SYNTHESIS) tools/synth.tcl $(FLOW)/synth $(FLOW)/synth/sources.f constraints/func.sdc > $(FLOW)/synth/synth.log 2>&1 \
+	$(SYNTHESIS) tools/synth.tcl $(FLOW)/synth $(FLOW)/synth/sources.f constraints/func.sdc $(DEFINES) > $(FLOW)/synth/synth.log 2>&1 \
 	  || { tail -20 $(FLOW)/synth/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(FLOW)/synth/synth.log
 
 # one layout stage: $(call layout,SCRIPT,STAGE)
 # The ECO stage reaches the layout tool's own repair loop through a hook.
 LAYOUT_HOOKS := tools/hooks/routed_repair.tcl
-layout = FLOW_DIR=$(FLOW) NETLIST=$(FLOW)/synth/dvmp.v ROUTED_REPAIR=tools/hooks/routed_repair.tcl \
+layout = FLOW_DIR=$(FLOW) DESIGN=$(DESIGN) NETLIST=$(FLOW)/synth/dvmp.v ROUTED_REPAIR=tools/hooks/routed_repair.tcl \
   $(LAYOUT) -exit $(1) > $(FLOW)/$(2).log 2>&1 \
   || { tail -20 $(FLOW)/$(2).log; exit 1; }
 
@@ -35,7 +35,7 @@ layout = FLOW_DIR=$(FLOW) NETLIST=$(FLOW)/synth/dvmp.v ROUTED_REPAIR=tools/hooks
 $(FLOW)/equivalence/pass: $(FLOW)/placed.odb tools/equivalence.yaml
 	rm -rf $(FLOW)/equivalence
 	mkdir -p $(FLOW)/equivalence/reference $(FLOW)/equivalence/netlist
-	$(SYNTHESIS) ref --top dvmp $(addprefix --lib ,$(SLOW_LIBERTY)) --remove-port scan_out \
+	$(SYNTHESIS) ref --top dvmp $(addprefix -D ,$(DEFINES)) $(addprefix --lib ,$(SLOW_LIBERTY)) --remove-port scan_out \
 	  -o $(FLOW)/equivalence/reference/dvmp.v --findings $(FLOW)/equivalence/reference/findings.txt \
 	  $$(cat $(FLOW)/synth/sources.f) > $(FLOW)/equivalence/reference.log 2>&1 \
 	  || { tail -20 $(FLOW)/equivalence/reference.log; exit 1; }

@@ -1,11 +1,14 @@
 #!/bin/sh
 # usage: tools/xcheck.sh [RTL_DIR]
 # Four-state simulation of the top from unknown state through each reset.
+# DESIGN=dvmp16 builds the RTL with the defines of designs/dvmp16.json.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=${1:-$root/rtl}
-build=${XCHECK_BUILD:-$root/build/xcheck}
+design=${DESIGN:-dvmp}
+build=${XCHECK_BUILD:-$root/build/$design/xcheck}
+defines=$(python3 -c "import json; print(' '.join('+define+%s=%s' % item for item in json.load(open('$root/designs/$design.json')).get('defines', {}).items()))")
 mkdir -p "$build"
 
 if ! command -v poppy >/dev/null 2>&1; then
@@ -36,7 +39,8 @@ for source in $sources "$root/tests/xcheck/dvmp_xcheck_tb.sv"; do
 done
 
 log=$build/xcheck.log
-poppy sim -f "$list" -nospecify --timescale 1ns/1ps --threads 1 --build-threads 2 \
+# shellcheck disable=SC2086
+poppy sim -f "$list" $defines -nospecify --timescale 1ns/1ps --threads 1 --build-threads 2 \
   --top dvmp_xcheck_tb --seed 1 > "$log" 2>&1
 status=$?
 grep -E "XCHECK|rror" "$log" | head -30
