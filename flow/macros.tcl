@@ -10,6 +10,20 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 set middle [expr {($core_left + $core_right) / 2}]
 set link_band 40.0
 
+# SRAM sizes, from their masters
+proc master_size {name} {
+  global dbu
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "no master $name"
+  }
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+lassign [master_size fakeram_256x128] replay_width replay_height
+lassign [master_size fakeregfile_32x46] fifo_width fifo_height
+lassign [master_size fakeram_256x64] payload_width payload_height
+lassign [master_size fakeregfile_128x64] mask_width mask_height
+
 proc srams {master {port ""}} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -37,7 +51,7 @@ proc place_sram {inst x y orientation} {
 set replay0 [srams fakeram_256x128 0]
 set replay1 [srams fakeram_256x128 1]
 place_sram $replay0 $core_left $core_bottom MY
-place_sram $replay1 [expr {$core_right - 16.72}] $core_bottom R0
+place_sram $replay1 [expr {$core_right - $replay_width}] $core_bottom R0
 
 # transmit FIFOs, three a port on the north side of the link band, both groups
 # facing the middle, where the schedulers that write them and the link logic
@@ -45,12 +59,12 @@ place_sram $replay1 [expr {$core_right - 16.72}] $core_bottom R0
 # The first FIFO of a port stands 20 um from the middle. At 16 um the write
 # registers of port 1's first FIFO were placed behind it, between it and the
 # second one, and its pins faced away from its drivers.
-set fifo_y [expr {$core_bottom + $link_band - 16.8}]
+set fifo_y [expr {$core_bottom + $link_band - $fifo_height}]
 set fifo_gap 20.0
-set pitch 14.04
+set pitch [expr {$fifo_width + 7.96}]
 set offset 0
 foreach fifo [srams fakeregfile_32x46 0] {
-  place_sram $fifo [expr {$middle - $fifo_gap - 6.08 - $offset}] $fifo_y MY
+  place_sram $fifo [expr {$middle - $fifo_gap - $fifo_width - $offset}] $fifo_y MY
   set offset [expr {$offset + $pitch}]
 }
 set offset 0
@@ -61,8 +75,8 @@ foreach fifo [srams fakeregfile_32x46 1] {
 
 # payload, at the north edge on both sides of the ingress
 lassign [srams fakeram_256x64] payload0 payload1
-place_sram $payload0 [expr {$middle - 30.0 - 16.72}] [expr {$core_top - 42.0}] MY
-place_sram $payload1 [expr {$middle + 30.0}] [expr {$core_top - 42.0}] R0
+place_sram $payload0 [expr {$middle - 30.0 - $payload_width}] [expr {$core_top - $payload_height}] MY
+place_sram $payload1 [expr {$middle + 30.0}] [expr {$core_top - $payload_height}] R0
 
 # sent and acknowledge masks, two on each side of the collector in the middle
 # The two masks of a side stand 12 um apart. Stacked closer, they made a wall
@@ -71,10 +85,10 @@ place_sram $payload1 [expr {$middle + 30.0}] [expr {$core_top - 42.0}] R0
 set mask_middle [expr {($core_bottom + $link_band + $core_top) / 2}]
 set mask_gap 12.0
 lassign [srams fakeregfile_128x64] mask0 mask1 mask2 mask3
-place_sram $mask0 [expr {$middle - 20.0 - 8.36}] [expr {$mask_middle + $mask_gap / 2}] MY
-place_sram $mask1 [expr {$middle - 20.0 - 8.36}] [expr {$mask_middle - $mask_gap / 2 - 33.6}] MY
+place_sram $mask0 [expr {$middle - 20.0 - $mask_width}] [expr {$mask_middle + $mask_gap / 2}] MY
+place_sram $mask1 [expr {$middle - 20.0 - $mask_width}] [expr {$mask_middle - $mask_gap / 2 - $mask_height}] MY
 place_sram $mask2 [expr {$middle + 20.0}] [expr {$mask_middle + $mask_gap / 2}] R0
-place_sram $mask3 [expr {$middle + 20.0}] [expr {$mask_middle - $mask_gap / 2 - 33.6}] R0
+place_sram $mask3 [expr {$middle + 20.0}] [expr {$mask_middle - $mask_gap / 2 - $mask_height}] R0
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && ![$inst isPlaced]} {

@@ -5,7 +5,7 @@
 # edges, next to their controllers.
 set die [$block getDieArea]
 set die_top [expr {[$die yMax] / double($dbu)}]
-set west_bottom [expr {$core_bottom + 84.0 + 4.0}]
+set west_bottom [expr {$core_bottom + $replay_height + 4.0}]
 
 proc ports {pattern} {
   set found {}
