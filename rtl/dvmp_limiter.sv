@@ -29,6 +29,8 @@ module dvmp_limiter (
   logic link_reset_held;
   logic link_reset_end;
   logic [5:0] in_flight;
+  logic [5:0] in_flight_idle;
+  logic [5:0] in_flight_push;
   logic [HISTORY-1:0][9:0] send_age;
   logic [HISTORY-1:0][9:0] send_age_older;
 
@@ -51,6 +53,11 @@ module dvmp_limiter (
   assign seen_new = link_in_reset ? (in_flight != 6'd0) : (sent_count != seen_count);
   assign link_reset_end = link_reset_held && !link_in_reset;
 
+  // The push is decided late in the cycle, across every limiter of the port,
+  // so the count is formed for both outcomes and the push only selects one.
+  assign in_flight_idle = in_flight - 6'(seen_new);
+  assign in_flight_push = in_flight + 6'(!seen_new);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       link_reset_held <= 1'b0;
@@ -59,7 +66,13 @@ module dvmp_limiter (
     end else begin
       link_reset_held <= link_in_reset;
       seen_count <= link_in_reset ? sent_count : seen_count + 6'(seen_new);
-      in_flight <= link_reset_end ? 6'(push) : in_flight + 6'(push) - 6'(seen_new);
+      if (link_reset_end) begin
+        in_flight <= 6'(push);
+      end else if (push) begin
+        in_flight <= in_flight_push;
+      end else begin
+        in_flight <= in_flight_idle;
+      end
     end
   end
 
