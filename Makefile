@@ -14,7 +14,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
-.PHONY: hold-report bumps check-scan check-final views synth floorplan place cts global-route route eco gds clock-report clock-report-final signoff equivalence early check-floorplan check-shift-resets check-shift-resets-final picture picture-routed ci ci-flow clean-flow bench occ xcheck model unit
+.PHONY: hold-report hold-estimates bumps check-scan check-final views synth floorplan place cts global-route route eco gds clock-report clock-report-final signoff equivalence early check-floorplan check-shift-resets check-shift-resets-final picture picture-routed ci ci-flow clean-flow bench occ xcheck model unit
 
 synth: $(FLOW)/synth/dvmp.v
 
@@ -166,11 +166,16 @@ check-shift-resets: $(FLOW)/placed.odb
 check-shift-resets-final: $(FLOW)/final/dvmp.odb
 	CHECK_DEF=$(FLOW)/final/dvmp.def openroad -no_init -exit tests/shift/reset_ends.tcl
 
+# pictures of dvmp in runs/, of the derivative in runs/DESIGN/
+PICTURES := $(if $(filter dvmp,$(DESIGN)),runs,runs/$(DESIGN))
+
 picture: $(FLOW)/placed.odb
-	FLOW_DIR=$(FLOW) QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl
+	mkdir -p $(PICTURES)
+	FLOW_DIR=$(FLOW) PICTURE=$(PICTURES)/placed.png QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl
 
 picture-routed: $(FLOW)/final/dvmp.odb
-	FLOW_DIR=$(FLOW) PICTURE_DEF=$(FLOW)/final/dvmp.def PICTURE=runs/routed.png \
+	mkdir -p $(PICTURES)
+	FLOW_DIR=$(FLOW) PICTURE_DEF=$(FLOW)/final/dvmp.def PICTURE=$(PICTURES)/routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl
 
 ci-flow:
@@ -189,6 +194,22 @@ hold-report:
 	python3 tests/hold/classes.py lists $(FLOW) $(HOLD)
 	$(call hold_paths,func) && $(call hold_paths,shift) && $(call hold_paths,capture)
 	python3 tests/hold/classes.py table $(FLOW) $(HOLD)
+
+# hold slack of every endpoint at FF, on the last global routes and on the
+# extracted routes, and the global-route hold margin that they give (an ECO
+# reach of 10 ps, about one buffer at FF); it reads the layout as it stands
+# and builds nothing
+ESTIMATES := $(FLOW)/hold-estimates
+hold_estimate = HOLD_MODE=$(1) HOLD_WIRES=$(2) HOLD_ODB=$(FLOW)/$(3).odb HOLD_SPEF=$(FLOW)/7_route.spef \
+  HOLD_LIST=$(ESTIMATES)/$(1)_buffers.txt HOLD_OUT=$(ESTIMATES)/$(1)_$(2).tsv \
+  $(call layout,tests/hold/estimates.tcl,hold-estimates/$(1)_$(2))
+
+hold-estimates:
+	mkdir -p $(ESTIMATES)
+	python3 -B tests/hold/estimates.py lists $(FLOW) $(ESTIMATES)
+	$(foreach mode,func shift capture,$(call hold_estimate,$(mode),global,7_shift_global) \
+	  && $(call hold_estimate,$(mode),extracted,7_route) &&) true
+	python3 -B tests/hold/estimates.py table $(ESTIMATES) --eco-reach 10
 
 # lock, design, the twelve testbench runs, their mutants and coverage
 bench:

@@ -6,4 +6,5 @@ PYTHON_EXE ?= python3
 
 .PHONY: picture-floorplan
 picture-floorplan: $(FLOW)/final/dvmp.def flow/floorplan_picture.py
-	$(PYTHON_EXE) flow/floorplan_picture.py $(FLOW)/final/dvmp.def runs/floorplan.png "$(PICTURE_RUN)"
+	mkdir -p $(PICTURES)
+	$(PYTHON_EXE) flow/floorplan_picture.py $(FLOW)/final/dvmp.def $(PICTURES)/floorplan.png "$(PICTURE_RUN)"
