@@ -26,8 +26,10 @@ if {[info exists ::env(ON_GLOBAL_ROUTES)]} {
 if {[worst_slack max] < 0} {
   repair_timing -setup -setup_margin 0 -skip_size_down
 }
+# On global routes the margin is that of the func stage on them (flow/route.tcl).
+set hold_margin [expr {[info exists ::env(ON_GLOBAL_ROUTES)] ? 3 : 5}]
 if {[worst_slack min] < 0} {
-  repair_timing -hold -hold_margin 5 -hold_missed_only
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 }
 detailed_placement
 global_connect

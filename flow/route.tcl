@@ -20,9 +20,14 @@ check_antennas -report_file $out/reports/antenna_global.txt
 # func repair on global routes
 # Capture and shift are checked and repaired on these routes in stages of
 # their own.
+# Hold is repaired only where it misses 3 ps. Per endpoint at FF, the
+# global-route estimate came within a median 1.1 ps (95th percentile 3.0 ps)
+# of the extracted routes on the ends that this stage padded in run W, but
+# the repair also padded ends that met its margin: 1,423 buffers for 14 ends
+# under 5 ps, which ended 26 ps above zero on the extracted wires.
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 3 -hold_missed_only
 detailed_placement
 global_connect
 global_route -end_incremental
