@@ -564,6 +564,63 @@ and decode (3 mesh cycles), the two-cycle sync retirement, the completion pick
 register, with one mesh cycle for the phase of the two clocks. Each completion
 that leaves ahead of it adds one mesh cycle.
 
+Throughput
+----------
+
+A broadcast to all T targets takes H link cycles at full rate, because each
+link port sends one flit per link cycle to the targets of its half.
+
+A queue place is held from fanout until the target's acknowledgment has been
+collected. That time is the round trip at the pins plus the proxy's own time.
+The round trip at the pins is counted from the link cycle in which a flit is
+on the transmit pins to the link cycle in which its acknowledgment is on the
+receive pins. The own time covers fanout to the transmit pins and the receive
+pins to the queue release. Broadcasts keep full rate while the slowest
+target's round trip at the pins is at most QUEUE_DEPTH x H link cycles less
+the own time. Above that bound a broadcast takes (round trip + own time) /
+QUEUE_DEPTH link cycles.
+
+The own time depends on the collector. Acknowledgments of one operation that
+arrive apart are taken one at a time, one take per bank and mesh cycle, and
+the bank is chosen by bit 0 of the entry, so the own time rises when the
+entries of a stream fall into one bank. The figures below were measured
+with the other targets' round trips 4 link cycles apart below the slowest
+one, which is the last target of link port 1 unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T = 12
+     - T = 16
+   * - own time, link cycles
+     - 79
+     - 62
+   * - round-trip bound at the pins, link cycles
+     - 113 (103 ns)
+     - 194 (176 ns)
+   * - broadcast at the bound, link cycles
+     - 6.00
+     - 8.00
+   * - broadcast at the bound, slowest target in the middle of link port 1
+     - 6.00
+     - 8.00
+   * - broadcast with every target at twice the bound, link cycles
+     - 8.03
+     - 13.19
+   * - (2 x bound + own time) / QUEUE_DEPTH, link cycles
+     - 9.53
+     - 14.06
+
+The figures come from the workload run of the testbench, built at 12 target
+slots and at 16 with NUM_TARGETS defined as 16. The run measures the own time
+as the longest gap at the pins between an acknowledgment of the slowest target
+and its flit one queue turn later, with that target at QUEUE_DEPTH x H. A
+broadcast at the bound must take at most 1.02 x H link cycles. At twice the
+bound it must take at most 1.02 times (2 x bound + own time) / QUEUE_DEPTH,
+and at least 2 x bound / QUEUE_DEPTH, since no place is released before its
+round trip.
+
 Where requests meet
 -------------------
 

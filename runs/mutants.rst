@@ -38,6 +38,87 @@ window, mutant 33), the reduced rules of a high target made to matter at the
 pins and every limiter register read back (mutant 101), and four SYNCs that
 each wait for one last target (sync position limit, mutant 9).
 
+Runs at 12 and 16 target slots
+------------------------------
+
+The mutant runs of the bench at 12 and at 16 slots were made on the working
+sources after the limiter's in-flight count was split into its push and idle
+outcomes, with ``--only lock,design,bench,mutants,coverage`` on the
+configurations ``dvmp`` and ``dvmp16``. Both passed every check they ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - 12 slots
+     - 16 slots
+   * - mutants, all
+     - 26 of 30
+     - 30 of 30 (3 proved equivalent, 1 set aside)
+     - 29 of 30 (2 proved equivalent, 1 set aside)
+   * - mutants, control
+     - 14 of 20
+     - 20 of 20
+     - 20 of 20
+   * - coverage, lines
+     - 90%
+     - 99.251% (1192 of 1201)
+     - 99.251% (1192 of 1201)
+   * - coverage, branches
+     - 90%
+     - 97.713% (470 of 481)
+     - 97.713% (470 of 481)
+
+No mutant of either draw lies in the limiter's new in-flight lines. The
+limiter's unit testbench passes with seeds 1 to 6.
+
+The one survivor at 16 slots was mutant 8::
+
+    survivor 8 (all): rtl/dvmp_mask_ram.sv:34: u_mesh.u_sent_mask_odd.write_data_q[14] stuck at 1
+
+The sent mask's target bits are read only by the ENTRY_SENT capture, and the
+ahb run read it for one TLBI sent to every target, which a bit stuck at one
+cannot change. At 12 slots bit 14 lies outside the target field and is never
+written. The ahb run now also sends four TLBIs with completions withheld, two
+to the even targets and then two to the odd ones, and reads each entry's
+ENTRY_SENT. The entries follow the held one, so each bank holds both sets. On
+the mutated netlist with only mutant 8 switched on, the ahb run fails with::
+
+    BENCH FAIL ahb: ENTRY_SENT 0000eaaa of entry 3, expected 0000aaaa
+
+and it passes with no mutant switched on. The mutant runs have not been
+repeated with this check.
+
+Coverage misses at 16 slots are the same eleven points as at 12, as the run
+lists them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Branch
+   * - ``dvmp_ahb_bridge.sv:108``
+     - else of ``if (!ack_synced)``
+   * - ``dvmp_ahb_bridge.sv:114``
+     - ``if (mesh_in_reset_f)``
+   * - ``dvmp_limiter.sv:123``
+     - limit clamped to 8 (``limit_raw > 8``)
+   * - ``dvmp_link_rx.sv:87``
+     - status value 3 taken as busy
+   * - ``dvmp_link_rx.sv:266``
+     - status crossing from 11 to 10
+   * - ``dvmp_link_rx.sv:269``
+     - status crossing from 10 to 11
+   * - ``dvmp_link_rx.sv:274``
+     - status crossing at 01
+   * - ``dvmp_occ.sv:46``
+     - both arms of ``if (!occ_pulse_count[1])``
+   * - ``dvmp_regs.sv:207``
+     - register case default
+   * - ``dvmp_scheduler.sv:268``
+     - else of ``if (!flushing[i])``
+
 Survivors of 2f0b8f6
 --------------------
 

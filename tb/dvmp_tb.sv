@@ -341,6 +341,18 @@ module dvmp_tb;
   int port0_first_cycle[int];
   int port_first_cycle[2][int];
 
+  // link cycles of each flit and acknowledgment at the pins, per target
+  bit pin_record = 0;
+  int unsigned flit_cycles[MAX_TARGETS][$];
+  int unsigned ack_cycles[MAX_TARGETS][$];
+
+  function automatic void clear_pin_record();
+    for (int t = 0; t < MAX_TARGETS; t++) begin
+      flit_cycles[t].delete();
+      ack_cycles[t].delete();
+    end
+  endfunction
+
   function automatic void check_limits(int t, real now);
     int status;
     bit settled;
@@ -397,8 +409,20 @@ module dvmp_tb;
       check_limits(t, $realtime);
       if (!port_first_cycle[p].exists(tag))
         port_first_cycle[p][tag] = link_cycle;
+      if (pin_record && t < targets)
+        flit_cycles[t].push_back(link_cycle);
     end
     partner[p].step(valid, tx_flit, rx_valid, rx_flit, credit);
+
+    // The receive flit is driven at this falling edge and taken at the next
+    // rising one, so its cycle counts from the flit's cycle just as the
+    // partner's round trip does.
+    if (pin_record && rx_valid) begin
+      if (rx_flit[0])
+        ack_cycles[rx_flit[5:1]].push_back(link_cycle);
+      if (rx_flit[13])
+        ack_cycles[rx_flit[18:14]].push_back(link_cycle);
+    end
   endtask
 
   always @(negedge link_clk) begin

@@ -1,15 +1,37 @@
+  // the slowest target at the given round trip, each other one 4 link cycles
+  // below the one before it
+  function automatic void stagger_round_trips(int slowest, int cycles);
+    int rank = 1;
+    set_round_trip(slowest, cycles);
+    for (int t = targets - 1; t >= 0; t--)
+      if (t != slowest) begin
+        set_round_trip(t, cycles - 4 * rank);
+        rank++;
+      end
+  endfunction
+
+  function automatic int shortest_pin_round_trip(int t);
+    int shortest = 1 << 30;
+    for (int k = 0; k < flit_cycles[t].size() && k < ack_cycles[t].size(); k++)
+      if (ack_cycles[t][k] - flit_cycles[t][k] < shortest)
+        shortest = ack_cycles[t][k] - flit_cycles[t][k];
+    return shortest;
+  endfunction
+
   // sustained workload and throughput figures
   task automatic test_workload();
     int tags[$];
     int first;
     int bound;
+    int own;
+    int pin_trip;
+    real slow_expected;
     real ingress;
     real broadcast;
     real broadcast_slow;
     real broadcast_moved;
     real unicast;
     int slowest;
-    int rank;
     bit [31:0] data;
     bit polling;
 
@@ -29,12 +51,32 @@
     $display("FIGURE ingress_cycles_per_op %0.2f", ingress);
     drain();
 
-    // A queue place is held from fanout to the queue release, so the proxy's own
-    // latency adds to the partner's round trip. The slowest target stays 64 link
-    // cycles under QUEUE_DEPTH x NUM_TARGETS/2 to leave room for that latency.
-    bound = QUEUE_DEPTH * half;
-    for (int t = 0; t < targets; t++)
-      set_round_trip(t, bound - 64 - 4 * (targets - 1 - t));
+    // A queue place is held from fanout until the acknowledgment is collected,
+    // so the proxy's own time adds to the round trip at the pins. With the
+    // slowest target at QUEUE_DEPTH x NUM_TARGETS/2 its queue stays full, and
+    // each of its flits leaves one queue turn after an acknowledgment. The
+    // largest such gap at the pins is the own time, and the round-trip bound
+    // is what it leaves of QUEUE_DEPTH x NUM_TARGETS/2.
+    slowest = targets - 1;
+    stagger_round_trips(slowest, QUEUE_DEPTH * half);
+    clear_pin_record();
+    pin_record = 1;
+    send(OP_TLBI, 3 * QUEUE_DEPTH);
+    drain();
+    pin_record = 0;
+    if (flit_cycles[slowest].size() != 3 * QUEUE_DEPTH || ack_cycles[slowest].size() != 3 * QUEUE_DEPTH)
+      bench_fail($sformatf("target %0d saw %0d flits and %0d acknowledgments of %0d operations", slowest,
+                           flit_cycles[slowest].size(), ack_cycles[slowest].size(), 3 * QUEUE_DEPTH));
+    own = 0;
+    for (int k = 0; k < 2 * QUEUE_DEPTH; k++)
+      if (flit_cycles[slowest][k + QUEUE_DEPTH] - ack_cycles[slowest][k] > own)
+        own = flit_cycles[slowest][k + QUEUE_DEPTH] - ack_cycles[slowest][k];
+    bound = QUEUE_DEPTH * half - own;
+    $display("FIGURE proxy_own_link_cycles %0d", own);
+    $display("FIGURE round_trip_bound_link_cycles %0d", bound);
+    if (bound <= 0)
+      bench_fail($sformatf("the proxy holds a queue place %0d link cycles by itself", own));
+
     polling = 1;
     fork
       while (polling) begin
@@ -49,6 +91,11 @@
         reg_read(REG_TARGET_STATUS0, data);
       end
     join_none
+
+    // at the bound, the other targets 4 link cycles apart below it
+    stagger_round_trips(slowest, bound);
+    clear_pin_record();
+    pin_record = 1;
     tags.delete();
     for (int i = 0; i < 220; i++)
       tags.push_back(request(OP_TLBI));
@@ -58,20 +105,19 @@
     partner[0].report_status(2, STATUS_READY);
     partner[1].report_status(half + 4, STATUS_READY);
     drain();
+    pin_record = 0;
     broadcast = real'(port_first_cycle[0][tags[200]] - port_first_cycle[0][tags[60]]) / 140.0;
     $display("FIGURE broadcast_link_cycles %0.2f", broadcast);
+    pin_trip = shortest_pin_round_trip(slowest);
+    if (pin_trip != bound)
+      bench_fail($sformatf("target %0d acknowledged %0d link cycles after its flit at the pins, not %0d", slowest,
+                           pin_trip, bound));
 
     // The same stream with the slowest target in the middle of port 1. Its
     // acknowledgment is then the last of each operation, so the collector must
     // take that target alone while the bank serves newer entries.
     slowest = half + half / 2;
-    set_round_trip(slowest, bound - 64);
-    rank = 1;
-    for (int t = targets - 1; t >= 0; t--)
-      if (t != slowest) begin
-        set_round_trip(t, bound - 64 - 4 * rank);
-        rank++;
-      end
+    stagger_round_trips(slowest, bound);
     tags.delete();
     for (int i = 0; i < 220; i++)
       tags.push_back(request(OP_TLBI));
@@ -79,14 +125,17 @@
     broadcast_moved = real'(port_first_cycle[1][tags[200]] - port_first_cycle[1][tags[60]]) / 140.0;
     $display("FIGURE broadcast_link_cycles_middle_slowest %0.2f", broadcast_moved);
 
-    // twice the bound: the rate falls in proportion
+    // twice the bound, over two whole queue turns
     all_round_trips(2 * bound);
     tags.delete();
-    for (int i = 0; i < 90; i++)
+    for (int i = 0; i < 2 * QUEUE_DEPTH + 20; i++)
       tags.push_back(request(OP_TLBI));
     drain();
-    broadcast_slow = real'(port_first_cycle[0][tags[80]] - port_first_cycle[0][tags[40]]) / 40.0;
+    broadcast_slow = real'(port_first_cycle[0][tags[16 + 2 * QUEUE_DEPTH]] - port_first_cycle[0][tags[16]])
+                     / (2.0 * QUEUE_DEPTH);
+    slow_expected = (2.0 * bound + own) / QUEUE_DEPTH;
     $display("FIGURE broadcast_link_cycles_slow %0.2f", broadcast_slow);
+    $display("FIGURE broadcast_link_cycles_slow_expected %0.2f", slow_expected);
 
     // unicasts: only target 5 is a compute target
     polling = 0;
@@ -107,8 +156,16 @@
     if (broadcast_moved > half * 1.02)
       bench_fail($sformatf("broadcast takes %0.2f link cycles at full rate with target %0d slowest", broadcast_moved,
                            slowest));
-    if (broadcast_slow > 1.25 * 2.0 * bound / QUEUE_DEPTH)
-      bench_fail($sformatf("broadcast rate collapsed to %0.2f link cycles at twice the bound", broadcast_slow));
+    // Every place is held for the round trip plus the own time, and no place
+    // can be released before its round trip. The window spans whole turns of
+    // the queue, so one part in fifty only has to cover an own time in this
+    // stream above the one measured with staggered round trips.
+    if (broadcast_slow > slow_expected * 1.02)
+      bench_fail($sformatf("broadcast takes %0.2f link cycles at twice the bound, expected %0.2f", broadcast_slow,
+                           slow_expected));
+    if (broadcast_slow < 2.0 * bound / QUEUE_DEPTH)
+      bench_fail($sformatf("broadcast takes %0.2f link cycles at twice the bound, faster than its queues allow",
+                           broadcast_slow));
     if (unicast > 2.0 * 1.02)
       bench_fail($sformatf("unicast takes %0.2f mesh cycles per operation", unicast));
   endtask
@@ -1263,6 +1320,38 @@
     reg_read(REG_ENTRY_IDS, data);
     if (data[22:0] != {op.src_id, op.txn_id})
       bench_fail($sformatf("ENTRY_IDS %08h, expected %06h", data, {op.src_id, op.txn_id}));
+
+    // sent masks of partial sets in both banks
+    // Four TLBIs, two to the even targets and then two to the odd ones, take
+    // the entries after the held one, so each bank holds both sets and every
+    // sent bit must read once as zero and once as one.
+    for (int k = 0; k < 4; k++) begin
+      target_mask_t set = all_targets() & (k < 2 ? target_mask_t'(32'h5555_5555) : target_mask_t'(32'hAAAA_AAAA));
+      int found = -1;
+      set_enable(set);
+      tag = request(OP_TLBI);
+      while (op_of(tag) == null || op_of(tag).acked != set)
+        @(negedge mesh_clk);
+      mesh_wait(40);
+      op = op_of(tag);
+      for (int e = entry + 1; e <= entry + 16 && found < 0; e++) begin
+        reg_write(REG_ENTRY_SELECT, e & 8'hFF);
+        reg_read(REG_ENTRY_STATE, data);
+        if (data[1:0] != 2)
+          continue;
+        reg_read(REG_ENTRY_IDS, data);
+        if (data[22:0] == {op.src_id, op.txn_id})
+          found = e & 8'hFF;
+      end
+      if (found < 0) begin
+        bench_fail($sformatf("TLBI %0d to targets %08h is in none of the 16 entries after %0d", k, set, entry));
+        return;
+      end
+      reg_read(REG_ENTRY_SENT, data);
+      if (data != 32'(set))
+        bench_fail($sformatf("ENTRY_SENT %08h of entry %0d, expected %08h", data, found, set));
+    end
+    set_enable(all_targets());
     response_hold = 0;
     drain();
   endtask
