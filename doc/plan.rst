@@ -46,6 +46,20 @@ targets, about 68,000 instances. The frozen netlist has 67,581, and the
 netlist after the one change of commit bcc1ccc has 67,434 (synthesis
 reports). Nothing was padded or cut to approach either figure.
 
+The derivative at 16 target slots (section Derivative at 16 target slots)
+is synthesized from the same sources. Its row stands beside the trial
+synthesis at 16 targets and the 12-slot netlist of the same RTL (synthesis
+reports, the tool's own counts with the 14 macros).
+
+==================================  ===========  =========  =========  ===================
+Netlist                             NUM_TARGETS  Instances  Registers  Cell area with
+                                                                       macros (um2)
+==================================  ===========  =========  =========  ===================
+trial, commit e7f549b               16           80,165     20,229     17,914
+dvmp, commit 8686c4b                12           67,742     17,116     16,036
+dvmp16, commit 8686c4b              16           80,055     19,720     17,841
+==================================  ===========  =========  =========  ===================
+
 The figures below are derived planning figures, given at the 12 targets
 that the first synthesis set.
 
@@ -547,6 +561,18 @@ dropped the kind bit of a SYNC, which the link port unit testbench found
 path, and the core and die stay as they are. Layouts from run R on are of
 that RTL.
 
+A second change, at commit 8686c4b, serves the derivative at 16 target
+slots. Its trial placement missed the mesh period by 22.8 ps on a path of 18
+cells (placement record, run C): a limiter's permit makes its target
+eligible, the port's push choice and the payload grant across both ports
+follow, and the push then entered the carry chain of the in-flight count of
+every limiter of the port. Each limiter now forms the count for both outcomes
+ahead of the push, which only selects one, so the function is unchanged and no
+limiter decides on an older count. The 12-slot netlist moves by it (67,742
+instances in place of 67,434), so release 1.0 stays the layout of commit
+533b611, and the 12-slot block is signed off again before a layout of this
+RTL is released.
+
 The link logic needs only about 900 um2. It is placed in a band about 40 um
 tall along the south edge, and mesh logic takes the rest of the core.
 
@@ -631,7 +657,7 @@ Hand-off views
 --------------
 
 The block is handed to chip integration as the files below. ``make views``
-writes them into ``build/flow/views`` from the routed database of the ECO
+writes them into ``build/DESIGN/flow/views`` from the routed database of the ECO
 stage (``final/dvmp.odb``, with its DEF and netlist) and from the merged GDS.
 Every file written by the layout tool has a session of its own, and a session
 that fails or leaves an empty file leaves no view behind.
@@ -649,7 +675,7 @@ File                        Content                              Made by
 ==========================  ===================================  ==============================================
 
 The release's text views (the LEF, the scan chains, each mode's SDC and each
-mode's model at SS and FF) are committed in ``handoff/``. ``make handoff``
+mode's model at SS and FF) are committed in ``handoff/DESIGN/``. ``make handoff``
 writes them from the built views with a first line that names ``make
 views``, the run that built the layout and the commit of its layout scripts,
 and sign-off holds the committed files equal to them. ``make check-views``
@@ -731,3 +757,72 @@ sustained unicast rate                       one per 2 mesh cycles  1.75 mesh cy
 static IR drop                3% per rail                           1.48% VDD, 1.38% VSS, estimate (run U)
 SLVT share                    32%                                   5.1% of routed instances (run U)
 ============================  =============  =====================  ================================================
+
+Derivative at 16 target slots
+-----------------------------
+
+The derivative ``dvmp16`` serves packages whose broadcasts reach up to 16
+remote targets. It is built from the same sources with the define
+``NUM_TARGETS=16`` (``designs/dvmp16.json``), for synthesis, the RTL checks
+and the testbench alike, and without the define the top builds at 12. The top
+module and cell are ``dvmp`` in both. Clocks, modes, controllers, port names
+and budgets, resets, the scan rules and the 14 macros are those of ``dvmp``.
+A broadcast takes 8 link cycles across both ports, and full rate holds while
+a target's round trip at the pins stays within about 210 link cycles, 32
+queue places of 8 link cycles less the proxy's own time ("DVM message proxy
+interface", section on throughput, gives the measured rates).
+
+Each design builds in a folder of its own (``make DESIGN=dvmp16``, under
+``build/dvmp16/``). Files that follow one layout are kept apart: the bump
+feed points (``signoff/dvmp16.bumps.toml``), the sign-off configuration with
+its unread inputs (``ahb_hwdata`` bits 15:12 are read at 16 slots, where the
+target masks fill bits 15:0), the pending rows under the key ``dvmp16``, the
+recorded figures and the hand-off views (``handoff/dvmp16/``). The two
+hand-offs are alternatives for one die and never share a library.
+
+The floorplan is that of ``dvmp``: payload and ingress north, the masks
+beside the collector, and the link band south with the transmit FIFOs and the
+replay buffers. The SRAM places are computed from the core edges and middle
+and the masters' sizes, so the same script serves both cores, and the placer
+spreads the larger queue and limiter sets from the data flow. Scan keeps 16
+chains on ``scan_in[15:0]``, domains apart, balanced by flop count (12 mesh
+chains of 1,420 or 1,421 flops, 3 link chains of 851 or 852, one fabric chain
+of 96).
+
+The RTL of ``dvmp16`` was frozen at commit 8686c4b, the sources of ``dvmp``
+with the limiter change of that commit (section RTL freeze). Its core and die
+were derived once from the synthesized cell area of that netlist, as for
+``dvmp``, and the floorplan stage and its check take them as fixed figures.
+
+=======================  ==================  ===============================
+Item                     Planning figure     Frozen netlist (commit 8686c4b)
+=======================  ==================  ===============================
+macros                   5,950 um2           5,949.9 um2
+standard cells                               12,117.6 um2
+core at 54% utilization  about 33,100 um2    33,509 um2
+core at 1.4:1            about 215 x 154 um  216.594 x 154.710 um
+die                                          220.914 x 159.030 um
+die area                 about 34,800 um2    35,132 um2
+=======================  ==================  ===============================
+
+The core is 4,011 sites wide and 573 rows tall. The round-trip bound that the
+RTL reaches at the pins (194 link cycles at 16 slots) is below the planning
+figure of about 210 link cycles, because the entries of a stream fall into
+one collector bank. That is a rate figure and leaves the netlist and outline
+as they are. A change to the bank choice after the freeze would need its
+reason in its commit, as any RTL change after a freeze does.
+
+=====================================  ================  ====================
+Placed timing at SS (run W)            Slack             Limit at this stage
+=====================================  ================  ====================
+mesh_clk, worst endpoint               -22.1 ps          within 5% (-50 ps)
+link_clk, worst endpoint               +51.5 ps          within 5% (-45 ps)
+worst path into a limiter count        +28.0 ps
+worst path into a limiter permit       +29.0 ps
+=====================================  ================  ====================
+
+The placed timing includes the scan flops, the clock gates, 5% on-chip
+variation and the setup uncertainty, with ideal clocks. The worst mesh path
+at placement is the collector's round-robin pick over the 16 targets (from a
+queue's acknowledgment position to ``u_collector.g_bank[0].priority_q``),
+which the tree-stage repair closes (+44.7 ps in func after the trees).

@@ -5,6 +5,7 @@
 # 1.4:1, on the site width and the row height.
 set fixed_cores {
   dvmp {205.254 146.610}
+  dvmp16 {216.594 154.710}
 }
 set core_margin 2.16
 set target_utilization 0.54
