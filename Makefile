@@ -18,7 +18,7 @@ include tools/tools.mk
 
 synth: $(FLOW)/synth/dvmp.v
 
-$(FLOW)/1_floorplan.odb: $(FLOW)/synth/dvmp.v flow/platform.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(CONSTRAINTS)
+$(FLOW)/1_floorplan.odb: $(FLOW)/synth/dvmp.v flow/platform.tcl flow/floorplan.tcl flow/outline.tcl flow/macros.tcl flow/pins.tcl $(CONSTRAINTS)
 	$(call layout,flow/floorplan.tcl,1_floorplan)
 
 $(FLOW)/2_power.odb: $(FLOW)/1_floorplan.odb flow/power.tcl

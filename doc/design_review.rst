@@ -229,3 +229,62 @@ its own rows.
        limiter's unit test (``make unit``, outside CI and sign-off) passes
        seeds 1 to 3 on the RTL of commit bcc1ccc and fails on a halved gap
        ("Replayed SYNC sent as an operation").
+
+Derivative at 16 target slots
+-----------------------------
+
+The rows below are the cases in which the derivative's plan (section
+Derivative at 16 target slots) failed when it was worked through from the
+requirements, that section, both sets of limits and the records of the
+12-slot block. Results are those of run W, the first full
+pass of ``dvmp16`` on the RTL frozen at commit 8686c4b, and its whole
+sign-off run ("Derivative at 16 target slots: runs W and X").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 9 33 20
+
+   * - At 16 targets the trial placement missed the mesh period by 22.8 ps
+       on the limiter path: a limiter's permit selects the port's targets for
+       a push, which fed the in-flight count of every limiter of the port
+       through an adder chain 18 cells deep. The plan had named the link
+       status crossing, which drives one limiter only.
+     - serious
+     - Each limiter forms its in-flight count for both outcomes of the push,
+       which only selects (commit 8686c4b, section RTL freeze). Nothing
+       changes at the ports and no count is a cycle old.
+     - Run W placed at SS: worst path into a limiter count +28.0 ps, mesh
+       worst -22.1 ps (within 5%), routed +10.9 ps. The bench passes at 12
+       and 16 slots. The 12-slot build places at +16.6 ps; its new sign-off
+       is still to come.
+   * - The RTL could not be built at 16 slots under sign-off: its default
+       is 12, the bench may not override parameters, and the RTL checks
+       would compare a 16-slot netlist with 12-slot RTL.
+     - serious
+     - ``designs/dvmp16.json`` defines NUM_TARGETS as 16 for synthesis, the
+       RTL checks and the bench. Without the define the RTL builds at 12.
+     - CI runs the design and bench checks of both configurations, and the
+       bench prints 16 target slots at 16. Run W's sign-off passed bench,
+       gatesim, equiv and rtl.
+   * - A size ceiling of 160,000 cells gave a bar three times the trial
+       count.
+     - serious
+     - cells is 100,000, as for ``dvmp``.
+     - Run W's sign-off size check: pass (80,055 synthesized instances).
+   * - The full-rate bound on the round trip at the pins was stated about 42
+       ns too high (233 ns without the proxy's own time).
+     - moderate
+     - The plan states the bound at the pins, about 210 link cycles (191 ns),
+       for chip integration to confirm the second socket's round trip.
+     - The workload run measures the own time and the bound: 194 link cycles
+       (176 ns) at 16 slots, 8.00 link cycles per broadcast there and 13.19
+       at twice it ("DVM message proxy interface", section Throughput). The
+       measured bound is below the plan's figure, because the entries of a
+       stream fall into one collector bank. Open.
+   * - Files that follow one layout (bumps, unread inputs, pending rows,
+       hand-off views) cannot be shared, and both cells are named ``dvmp``.
+     - minor
+     - Kept per design, and the hand-offs stand in separate folders.
+     - Lock check of both configurations in CI: pass. The rebuilt check of
+       ``dvmp16`` fails until its hand-off views are committed
+       (``signoff/pending``).

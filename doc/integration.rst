@@ -6,11 +6,19 @@ The proxy (``dvmp``) is handed over as a flat ASAP7 block, 209.574 by
 section Hand-off views. It is built at NUM_TARGETS 12, so CONFIG reads
 0xFF04200C, and targets 0 to 5 are served by link port 0 and 6 to 11 by port
 1. Ports, flits and registers are given in "DVM message proxy interface".
-Figures that come from a layout name their run. The views in ``handoff/``
+Figures that come from a layout name their run. The views in ``handoff/dvmp/``
 and every figure below are those of run U, the layout of release 1.0
 (commit 533b611), whose RTL sends a replayed SYNC with its kind. Run U is
 run T's placement, clock tree and pins, routed again with signal wires from
 M2 up.
+
+The derivative at 16 target slots (``dvmp16``, 220.914 by 159.030 um, CONFIG
+0xFF042010) is an alternative for the same die, with the same ports and
+budgets. Its views are not handed off yet. Full broadcast rate holds while
+the second socket's round trip at the pins stays within 194 link cycles
+(176 ns) at 16 slots and 113 link cycles (103 ns) at 12, the bounds that the
+testbench measures ("DVM message proxy interface", section Throughput), and
+chip integration confirms the round trip against them.
 
 Pins
 ----
@@ -21,7 +29,7 @@ pin. Coordinates below are in the die frame, with its origin at the lower left
 corner, and are those of run U (the same as run T's). The pin placer keeps each group on its edge
 and orders the pins by wire length, so the bits of a bus are not in index
 order and can move along the edge with a new layout. Only the two fast clocks
-are held to the middle of their edges. The LEF in ``handoff/`` gives each
+are held to the middle of their edges. The LEF in ``handoff/dvmp/`` gives each
 pin's place.
 
 =====  =====  ===============================================  ====  =================
@@ -293,11 +301,11 @@ since the bumps, not top routing, feed them.
 Timing models
 -------------
 
-Each mode has a Liberty model at SS and FF in ``handoff/``, written from the
+Each mode has a Liberty model at SS and FF in ``handoff/dvmp/``, written from the
 routed block with the mode's constraints. ``make check-views`` times each
 model in a wrapper with the block's port budgets and compares every port's
 worst setup and hold slack with flat timing of the routed block. On run U's
-views in ``handoff/`` every port agrees within 5 ps in every mode and
+views in ``handoff/dvmp/`` every port agrees within 5 ps in every mode and
 corner, or differs for one of the reasons below, which the check holds in a
 table. The figures are run U's.
 

@@ -99,7 +99,7 @@ Shift test
 ----------
 
 ``tests/scan/run.sh`` shifts a pattern through every chain of the placed
-netlist (``build/flow/placed.v`` by default, or the netlist given as its first
+netlist (``build/dvmp/flow/placed.v`` by default, or the netlist given as its first
 argument). It simulates the netlist at zero delay with the ASAP7 cell models
 and the SRAM models in ``model/macros``. The simulator command is in
 ``tools/``.

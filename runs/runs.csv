@@ -20,3 +20,4 @@ S,33ca164,global route (stopped; its placement failed the floorplan check),,11.8
 T,29cdf8b,GDS and sign-off (unfinished at landing; drc failed on 2 V0.M1.AUX.3 markers; flow figures),7.8,23.8,0,5.3,0,2,18741,signoff-runs.rst
 U,533b611,GDS and sign-off (recorded; routed from M2 up),20.4,23.3,0,4.8,0,0,18741,signoff-runs.rst
 V,533b611,release sign-off of run U (pass; release 1.0),20.4,23.3,0,4.8,0,0,18741,signoff-runs.rst; release-excerpt.txt
+W,8686c4b,GDS and sign-off of dvmp16 (first pass; fails rebuilt and record only),25.7,,0,5.2,2,0,20923,dvmp16.rst
