@@ -272,3 +272,22 @@ Not checked: the accounting takes the worst path through each buffer on the
 flow's last extraction before the shift ECO (``8_capture.spef``), so a buffer
 of that ECO is timed without its own wire. The class of a buffer that pads
 several paths is that of the worst one.
+
+Global-route margin from a per-endpoint comparison (runs W and X)
+-----------------------------------------------------------------
+
+The scan inputs that ended 27 ps above zero in release 1.0 were padded on
+global-route estimates. ``make hold-estimates`` compares, endpoint by
+endpoint, the hold slack at FF on the last global-route database with that on
+the extracted routes. On run W, the first pass of the derivative at 16 target
+slots, the ends that the global-route stages padded came within a median 1.1
+ps of their extracted slack, so the estimate was not the cause. The func
+repair on global routes padded ends that met its margin: 1,423 buffers for 14
+ends under 5 ps, which then stood 25 ps above zero on the global routes
+themselves. The global-route stages now repair to 3 ps, the 95th percentile
+of the difference on the padded ends, and only at the ends that miss it, and
+the routed repair pads only ends that miss. Run X, run W again from the
+global-route stage with these settings, has 2,682 hold buffers against run
+W's 4,334 ("Derivative at 16 target slots: runs W and X"). The tree-stage
+repair still pads ends that meet its 5 ps on placement estimates, which no
+comparison has measured yet.

@@ -87,8 +87,9 @@ the mutated netlist with only mutant 8 switched on, the ahb run fails with::
 
     BENCH FAIL ahb: ENTRY_SENT 0000eaaa of entry 3, expected 0000aaaa
 
-and it passes with no mutant switched on. The mutant runs have not been
-repeated with this check.
+and it passes with no mutant switched on. With this check, the mutant runs
+of CI at commit 04706e1 (``.ci/run`` on a clean checkout) left no survivor
+at either size.
 
 Coverage misses at 16 slots are the same eleven points as at 12, as the run
 lists them:

@@ -14,6 +14,13 @@ in functional, scan shift and capture modes. Its plan, interface and review
 are in `doc/`, its runs in `runs/`, and the tools behind each step in
 `tools/README.rst`.
 
+The same sources also build `dvmp16`, the derivative at 16 target slots for
+packages whose broadcasts reach up to 16 remote targets (`make DESIGN=dvmp16`,
+`signoff/dvmp16.toml`, `designs/dvmp16.json` with NUM_TARGETS defined as 16).
+Without the define the RTL builds at 12. Its RTL is frozen at commit 8686c4b
+with a core of 216.594 x 154.710 um, and its first full pass (run W) is
+routed and signed off in every mode, but not closed: see below.
+
 
 ![Floorplan of run U: the 14 SRAMs, the standard cells by unit and the pins by edge](runs/floorplan.png)
 
@@ -24,8 +31,12 @@ at commit ac3b2a3 by `make gds views` and brought forward to commit b41190d,
 which adds only the recorded figures, gave SIGNOFF PASS with 30 checks passed
 under the release bars, the record check among them, with the project's own
 checks passing (`runs/release-excerpt.txt`). That checkout's database, DEF
-and views equal run U's byte for byte. `make views` rebuilds the hand-off
-views of `handoff/` from that layout, and sign-off holds them equal. Run Q,
+and views equal run U's byte for byte. At that commit `make views` rebuilds
+the hand-off views, now kept in `handoff/dvmp/`, from that layout, and
+sign-off holds them equal. Main's 12-slot RTL differs from release 1.0 by the limiter change
+of commit 8686c4b, and main's flow by the hold repair settings of commits
+b914707 and ac02565, so a layout of main is not release 1.0, which stays the
+layout of commit 533b611 until the 12-slot block is signed off again. Run Q,
 the earlier release run of run P's layout, also passed, but that RTL sends a
 replayed SYNC as an operation (`runs/replay-kind.rst`), so it is not the
 release.
@@ -36,8 +47,9 @@ Figures come from run U, the layout of commit 533b611 (RTL of commit
 bcc1ccc), and its whole sign-off run (`make signoff SIGNOFF_FLAGS=--record`,
 SIGNOFF PASS with 29 checks; `runs/signoff-runs.rst`, section Run U;
 `runs/signoff-excerpt.txt`; `runs/signoff.csv`), unless a row names another
-source. Every run is in `runs/runs.csv`. CI (`.ci/run`) passed on a clean
-checkout of commit 0840512 with an empty HOME in 722 s.
+source. Every run is in `runs/runs.csv`. CI (`.ci/run`), which now runs both
+designs, passed on a clean checkout of commit 04706e1 with an empty HOME in
+1,254 s.
 
 | Target | Limit | Run U | Source |
 |---|---|---|---|
@@ -64,6 +76,36 @@ checkout of commit 0840512 with an empty HOME in 722 s.
 | coverage | 90% lines and branches | 99.2% lines, 97.7% branches | sign-off coverage |
 | mutants | 85% / 70% | 100% and 100% | sign-off mutants |
 
+### Derivative dvmp16, first pass
+
+Figures come from run W, the first full pass of `dvmp16` (RTL and flow of
+commit 8686c4b), and its whole sign-off run (`make DESIGN=dvmp16 signoff`:
+SIGNOFF FAIL, 28 checks passed, rebuilt and record failed for want of
+committed views and recorded figures; `runs/dvmp16.rst`,
+`runs/dvmp16/signoff-excerpt.txt`), unless a row names another source.
+
+| Target | Limit | Run W | Source |
+|---|---|---|---|
+| `ingress_cycles_per_op` | at most 1.0 | 1.00 | sign-off bench, `test=workload` |
+| broadcast time ratio | at most 1.0 | 8.00 / (16/2) = 1.00 | sign-off bench, `test=workload` |
+| `target_slots` | 16 | 16 | sign-off bench, `test=workload` |
+| round-trip bound at the pins (plan figure) | about 210 link cycles | 194 link cycles (176 ns); 13.19 link cycles per broadcast at twice it | bench, `doc/interface.rst`, section Throughput |
+| instances | about 80,000 (limits: cells 100,000) | 80,041 synthesized, 92,928 routed | sign-off size, final DEF |
+| placed timing at SS, frozen netlist | within 5% of the period | -22.1 ps mesh, +51.5 ps link | `runs/dvmp16.rst` |
+| setup, func and capture, SS | 0 | +25.7 ps | sign-off slack |
+| setup, shift, SS | 0 | +89.1 ps | sign-off slack |
+| hold, every mode, FF | 0 | +5.2 ps | sign-off slack |
+| hold buffers | as few as the paths need | 4,334 (run X: 2,682) | final DEF, `runs/dvmp16.rst` |
+| insertion delay, mesh / link | at most 350 ps | 222.3 / 157.8 ps at SS; hand-off models 272.7 / 212.9 ps | `make clock-report-final`, `max_clock_tree_path` |
+| skew, mesh / link / fabric | at most 80 ps | 48.6 / 19.3 / 1.0 ps at SS | `make clock-report-final` |
+| port registers against the domain mean | within 30 ps | 9.3 / 18.4 / 1.0 ps at SS | sign-off clocks |
+| outline | 1.4:1 at 54%, fixed at the RTL freeze | core 216.594 x 154.710 um, die 220.914 x 159.030 um (35,132 um2) | `make check-final` |
+| SLVT share | at most 32% | 4.0% | `make check-final` |
+| static IR drop | at most 3% per rail | 1.56% VDD, 1.43% VSS (estimate) | sign-off ir |
+| power (no limit) | | 138.0 mW at TT, 110.6 mW in the SRAMs (estimate) | sign-off power |
+| routing, DRC, LVS | clean | 0 router markers, 0 judged DRC markers, LVS clean | sign-off routing, drc, lvs |
+| mutants, coverage | 85% / 70%, 90% | 29 of 30 and 20 of 20; 99.3% lines, 97.7% branches | sign-off mutants, coverage |
+
 ## What is closed and what is open
 
 The RTL was frozen at commit 094568d, and one fix followed at commit bcc1ccc
@@ -85,7 +127,7 @@ Closed:
   shift reset checks, all in CI.
 - Clock trees balanced in shift, per-mode repair, detailed routing from M2
   up, the ECO stage, the GDS merge and the hand-off views of run U, committed
-  in `handoff/`, whose own check (`make check-views`) passes.
+  in `handoff/dvmp/`, whose own check (`make check-views`) passes.
 - Release 1.0: run U's whole sign-off run with `--record` (SIGNOFF PASS, 29
   checks, `runs/signoff.csv`) and release run V from a clean checkout
   (SIGNOFF PASS under the release bars, 30 checks), each with the project's
@@ -100,7 +142,45 @@ Closed:
   because the plan keeps the tracker and queue storage, about 10,000 flops,
   out of the macros. Nothing was padded or cut (`runs/sizing.rst`).
 
-Open:
+Closed for the derivative `dvmp16`:
+- Its configuration (`signoff/dvmp16.toml` with the locked limits,
+  `designs/dvmp16.json`), its own build folder, bumps, unread-input list and
+  pending rows, and CI's lock, design, bench, mutants and coverage checks
+  and flow through placement with its checks for it beside `dvmp`.
+- The limiter path that missed the mesh period at 16 slots, fixed in the
+  shared RTL (commit 8686c4b, `doc/plan.rst`, section RTL freeze): the
+  in-flight count is formed for both outcomes of the push, so no count is
+  old and nothing changes at the ports. The bench passes at 12 and 16 slots.
+- RTL freeze at commit 8686c4b, with the core and die derived once from that
+  netlist and fixed in the floorplan stage and its check.
+- Run W, the first full pass to GDS, and its whole sign-off run in func,
+  shift and capture, every timing, layout and function check passing.
+- The hold margin on global routes set from a per-endpoint comparison with
+  the extracted routes (`make hold-estimates`), and hold repaired only where
+  it misses on global routes and in the routed repair (run X: 1,652 hold
+  buffers fewer than run W).
+
+Open for the derivative:
+- The round-trip bound at the pins is 194 link cycles (176 ns) at 16 slots,
+  below the plan's about 210 (191 ns): the entries of a stream fall into one
+  collector bank, so the acknowledgments of one operation are taken one at a
+  time. Between the bound and about 220 link cycles the rate is not a smooth
+  function of the round trip (8.0 to 8.4 link cycles per broadcast in single
+  runs of the workload outside the bench).
+- Hand-off views (the rebuilt check) and recorded figures (the record check)
+  come with its closure; both stand in `signoff/pending`.
+- Run X, with the new hold settings, was timed by sign-off's slack and
+  electrical checks only (both pass: setup +24.7 ps at SS, hold +3.1 ps at
+  FF), not by the whole sign-off.
+- The bench ran in 42 s at 16 slots and 45 s at 12 on a loaded machine
+  (`tests/bench.sh`), against the 40 s that the design description allows.
+
+Open for `dvmp`:
+- Main's 12-slot RTL (the limiter change) and flow (the hold settings) have
+  not been laid out to GDS or signed off. Its bench figures moved with the
+  workload's new rate measurement, so its record check fails until a new
+  sign-off records them, and its rebuilt check fails until new views are
+  committed. Release 1.0 stays the layout of commit 533b611.
 - Run U's setup margin at SS is +20.4 ps on a mesh path (a link status
   crossing register into a limiter's permit flop), against run P's +44.9 ps.
 - Hold buffers that stay (`runs/hold-repair.rst`): scan inputs padded on
@@ -126,10 +206,10 @@ Limits of the figures:
 
 ## Hand-off
 
-`handoff/` holds the text views of run U: the LEF (`dvmp.lef`), the Liberty
+`handoff/dvmp/` holds the text views of run U: the LEF (`dvmp.lef`), the Liberty
 model of each mode at SS and FF (`dvmp_MODE_SS.lib`, `dvmp_MODE_FF.lib`), the
 SDC of each mode and the scan chain description (`dvmp.scan`). `make views`
-rebuilds them with the GDS, netlist and SPEF in `build/flow/views`, each
+rebuilds them with the GDS, netlist and SPEF in `build/dvmp/flow/views`, each
 model in a session of its own for its mode and corner, and `make handoff`
 writes the copies that sign-off holds equal to the committed ones. `make
 check-views` times each mode's model at SS and FF in a wrapper with the port
@@ -145,23 +225,33 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutants and coverage
-checks beside the flow through placement with its checks (synthesis, layout
-with scan, equivalence, the early sign-off run, the floorplan check, the
-scan shift test and the shift reset check), then the clock controller
-simulation and the four-state reset check. It takes 14 to 20 minutes on 15
-cores.
+For each of `dvmp` and `dvmp16` it runs the sign-off command's lock,
+design, bench, mutants and coverage checks and the flow through placement
+with its checks (synthesis, layout with scan, equivalence, the early sign-off
+run, the floorplan check, the scan shift test and the shift reset check), all
+four side by side, then the clock controller simulation and the four-state
+reset check of each design. It took 1,254 s (21 minutes) on 15 cores at
+commit 04706e1, with a layout and a sign-off run of the derivative beside
+it, a minute over the 20 minutes that CI aims at. It was not timed on an
+idle machine. Each design's early sign-off run takes about 14 of those
+minutes.
+
+Every target takes `DESIGN=dvmp16` for the derivative (`dvmp` by default)
+and builds under `build/DESIGN/`; `make DESIGN=dvmp16 signoff` signs off
+the derivative.
 
 Other targets: `make synth`, `make place`, `make equivalence`, `make early`,
 `make check-floorplan`, `make check-scan`, `make check-shift-resets` (every
 path from a reset pin in shift ends at a scan flop's D pin), `make cts`,
 `make route`, `make eco`, `make gds`, `make views` (the hand-off views), `make handoff`, `make
 check-views`, `make hold-report` (the hold buffers of the final layout by
-class), `make clock-report-final`, `make check-final`, `make bumps` (rewrites
-`signoff/bumps.toml`, the feed points of the assumed bumps on the final M9
-straps), `make signoff` (the hand-off views, the project's own checks on the
-final layout and the whole sign-off run, which stops first if
-`signoff/bumps.toml` is out of date; `SIGNOFF_FLAGS=--record` renews
+class), `make hold-estimates` (hold of every endpoint on global and on
+extracted routes, and the global-route margin they give), `make
+clock-report-final`, `make check-final`, `make bumps` (rewrites
+`signoff/DESIGN.bumps.toml`, the feed points of the assumed bumps on the final
+M9 straps), `make signoff` (the hand-off views, the project's own checks on
+the final layout and the whole sign-off run, which stops first if
+`signoff/DESIGN.bumps.toml` is out of date; `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`), `make picture-floorplan`, `make picture-routed`, `make
 unit` (the unit testbenches, outside CI) and `make model` (protocol models,
 needs the `rumur` package, outside CI).
