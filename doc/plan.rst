@@ -767,10 +767,11 @@ remote targets. It is built from the same sources with the define
 and the testbench alike, and without the define the top builds at 12. The top
 module and cell are ``dvmp`` in both. Clocks, modes, controllers, port names
 and budgets, resets, the scan rules and the 14 macros are those of ``dvmp``.
-A broadcast takes 8 link cycles across both ports, and full rate holds while
-a target's round trip at the pins stays within about 210 link cycles, 32
-queue places of 8 link cycles less the proxy's own time ("DVM message proxy
-interface", section on throughput, gives the measured rates).
+A broadcast takes 8 link cycles across both ports. Full rate holds while a
+target's round trip at the pins stays within 32 queue places of 8 link cycles
+less the proxy's own time. The planning figure for that bound was about 210
+link cycles, and the testbench measures 194 link cycles (176 ns), as "DVM
+message proxy interface", section Throughput, gives with the rates.
 
 Each design builds in a folder of its own (``make DESIGN=dvmp16``, under
 ``build/dvmp16/``). Files that follow one layout are kept apart: the bump
