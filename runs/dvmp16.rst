@@ -132,10 +132,9 @@ capacity.
 Run X, with both changes, has 1,652 hold buffers fewer than run W and ends
 at +0.3 ps of hold in the flow's own timing, where run W kept +5.5 ps. The
 shift stage on global routes left one end at -4.5 ps, which the routed
-repair mended with one buffer. Sign-off's slack and electrical checks
-passed on run X (``signoff run signoff/dvmp16.toml -D
-flow=build/dvmp16-x/flow --only slack,clocks,electrical``, whose clocks
-check had not ended when this record was written), with setup +24.7 ps at SS in
+repair mended with one buffer. Sign-off's slack, clocks and electrical
+checks passed on run X (``signoff run signoff/dvmp16.toml -D
+flow=build/dvmp16-x/flow --only slack,clocks,electrical``), with setup +24.7 ps at SS in
 func and capture, +89.0 ps in shift, and hold +3.1 ps at FF (run W: +25.7,
 +89.1 and +5.2 ps). The routed ECO stage repairs to 0 ps, and the flow and
 sign-off have differed by up to 1.2 ps on hold, so the ECO margin is a
@@ -202,7 +201,7 @@ Open
   time ("DVM message proxy interface", section Throughput).
 - The hand-off views of ``dvmp16`` are built but not committed, so the
   rebuilt check fails (``signoff/pending``).
-- Run X was timed by sign-off's slack and electrical checks only, not by the
-  whole sign-off.
+- Run X was timed by sign-off's slack, clocks and electrical checks only,
+  not by the whole sign-off.
 - The 12-slot block has not been laid out or signed off on main's RTL and
   flow.

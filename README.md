@@ -169,9 +169,9 @@ Open for the derivative:
   runs of the workload outside the bench).
 - Hand-off views (the rebuilt check) and recorded figures (the record check)
   come with its closure; both stand in `signoff/pending`.
-- Run X, with the new hold settings, was timed by sign-off's slack and
-  electrical checks only (both pass: setup +24.7 ps at SS, hold +3.1 ps at
-  FF), not by the whole sign-off.
+- Run X, with the new hold settings, passed sign-off's slack, clocks and
+  electrical checks (setup +24.7 ps at SS, hold +3.1 ps at FF), but has not
+  had the whole sign-off.
 - The bench ran in 42 s at 16 slots and 45 s at 12 on a loaded machine
   (`tests/bench.sh`), against the 40 s that the design description allows.
 
