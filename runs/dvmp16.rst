@@ -192,6 +192,36 @@ passed in func, shift and capture:
    * - mutants at 16 slots
      - 29 of 30 and 20 of 20 (survivor 8, which the ahb run now catches)
 
+The 12-slot block on main (run Y)
+---------------------------------
+
+Run Y is ``make DESIGN=dvmp gds`` at commit 04706e1: the 12-slot build of
+the same RTL, with the limiter change and the new hold settings, in the
+fixed core of ``dvmp``. It reached GDS in 35 minutes with no router marker,
+78,181 instances and 2,875 hold buffers (run U, release 1.0: 79,197 and
+4,373). Sign-off's slack and electrical checks (``--only
+slack,electrical``) passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Run U (release 1.0)
+     - Run Y
+   * - setup at SS, func and capture
+     - +20.4 ps
+     - +16.5 ps
+   * - setup at SS, shift
+     - +90.6 ps
+     - +51.7 ps
+   * - hold at FF, every mode
+     - +4.8 ps
+     - +0.7 ps
+
+Run Y was not signed off as a whole, and the drop in shift setup was not
+traced. Its hold of +0.7 ps at FF is the routed repair working to 0 ps on
+the ends that miss, so the ECO margin needs the same look as in run X.
+
 Open
 ----
 
@@ -203,5 +233,5 @@ Open
   rebuilt check fails (``signoff/pending``).
 - Run X was timed by sign-off's slack, clocks and electrical checks only,
   not by the whole sign-off.
-- The 12-slot block has not been laid out or signed off on main's RTL and
-  flow.
+- The 12-slot block on main's RTL and flow (run Y) has passed sign-off's
+  slack and electrical checks only.

@@ -22,3 +22,4 @@ U,533b611,GDS and sign-off (recorded; routed from M2 up),20.4,23.3,0,4.8,0,0,187
 V,533b611,release sign-off of run U (pass; release 1.0),20.4,23.3,0,4.8,0,0,18741,signoff-runs.rst; release-excerpt.txt
 W,8686c4b,GDS and sign-off of dvmp16 (first pass; fails rebuilt and record only),25.7,,0,5.2,2,0,20923,dvmp16.rst
 X,ac02565,GDS of dvmp16 from the global-route stage with the new hold settings (sign-off slack; clocks; electrical only),24.7,,0,3.1,3,0,20781,dvmp16.rst
+Y,04706e1,GDS of dvmp on main (limiter change and hold settings; sign-off slack; electrical only),16.5,,0,0.7,62,0,18644,dvmp16.rst

@@ -176,11 +176,15 @@ Open for the derivative:
   (`tests/bench.sh`), against the 40 s that the design description allows.
 
 Open for `dvmp`:
-- Main's 12-slot RTL (the limiter change) and flow (the hold settings) have
-  not been laid out to GDS or signed off. Its bench figures moved with the
-  workload's new rate measurement, so its record check fails until a new
-  sign-off records them, and its rebuilt check fails until new views are
-  committed. Release 1.0 stays the layout of commit 533b611.
+- Main's 12-slot RTL (the limiter change) and flow (the hold settings) are
+  laid out to GDS in run Y (`runs/dvmp16.rst`), which passed sign-off's
+  slack and electrical checks (setup +16.5 ps at SS, shift +51.7 ps, hold
+  +0.7 ps at FF, 2,875 hold buffers) but has not had the whole sign-off. Its
+  bench figures moved with the workload's new rate measurement
+  (`broadcast_link_cycles_slow` 11.55 recorded, 8.03 now), so its record
+  check will fail until a new sign-off records them, and its rebuilt check
+  until new views are committed. Release 1.0 stays the layout of commit
+  533b611.
 - Run U's setup margin at SS is +20.4 ps on a mesh path (a link status
   crossing register into a limiter's permit flop), against run P's +44.9 ps.
 - Hold buffers that stay (`runs/hold-repair.rst`): scan inputs padded on
