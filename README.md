@@ -48,8 +48,8 @@ bcc1ccc), and its whole sign-off run (`make signoff SIGNOFF_FLAGS=--record`,
 SIGNOFF PASS with 29 checks; `runs/signoff-runs.rst`, section Run U;
 `runs/signoff-excerpt.txt`; `runs/signoff.csv`), unless a row names another
 source. Every run is in `runs/runs.csv`. CI (`.ci/run`), which now runs both
-designs, passed on a clean checkout of commit 04706e1 with an empty HOME in
-1,254 s.
+designs, passed on a clean checkout of commit c8903ea with an empty HOME in
+1,128 s.
 
 | Target | Limit | Run U | Source |
 |---|---|---|---|
@@ -234,11 +234,10 @@ design, bench, mutants and coverage checks and the flow through placement
 with its checks (synthesis, layout with scan, equivalence, the early sign-off
 run, the floorplan check, the scan shift test and the shift reset check), all
 four side by side, then the clock controller simulation and the four-state
-reset check of each design. It took 1,254 s (21 minutes) on 15 cores at
-commit 04706e1, with a layout and a sign-off run of the derivative beside
-it, a minute over the 20 minutes that CI aims at. It was not timed on an
-idle machine. Each design's early sign-off run takes about 14 of those
-minutes.
+reset check of each design. It took 1,128 s (19 minutes) on 15 cores at
+commit c8903ea on an otherwise idle machine, and 1,254 s at commit 04706e1
+with a layout and a sign-off run beside it. Each design's early sign-off
+run takes about 14 of those minutes.
 
 Every target takes `DESIGN=dvmp16` for the derivative (`dvmp` by default)
 and builds under `build/DESIGN/`; `make DESIGN=dvmp16 signoff` signs off
