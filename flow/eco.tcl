@@ -47,7 +47,9 @@ if {!$misses} {
 # again, and puts back the cells of any round whose routing leaves markers.
 # A plain incremental route of such a repair left 6,500 spacing markers.
 set eco_setup_margin [expr {$mode eq "limits" ? -1000 : 0}]
-set eco_hold_margin 0
+# Hold is repaired to 2 ps, since a repair to 0 ps left one layout at
+# +0.7 ps in sign-off.
+set eco_hold_margin 2
 set eco_skip [expr {$mode eq "limits" ? "-skip_hold" : ""}]
 remove_fillers
 source $::env(ROUTED_REPAIR)
