@@ -155,7 +155,14 @@ its own rows.
        leave the pin 0.9 ns apart.
      - serious
      - A scheduler pushes only while at most two entries wait in its FIFO.
-     - ``test=throttle``: pass in run U on the RTL and both netlists.
+       With the two entries in the scheduler and the three in link tx's
+       prefetch, up to eight entries stand between a busy status or a flush
+       and the pin, so a target can still receive up to eight flits (section
+       Units and data flow). The limiter counts the flits in flight, so its
+       gap and window rules hold at the pin.
+     - ``test=throttle``: pass in run U on the RTL and both netlists. The
+       run allows six flits to a target after its busy status has stood for
+       40 mesh cycles, and no run checks the bound of eight.
    * - A TLB invalidation before any target is enabled, or an
        instruction-cache invalidation with no compute target enabled, starts
        with a pending count of zero that nothing tests, and never completes.

@@ -361,7 +361,7 @@ The counted acknowledgments of a target reach the mesh domain as a count, so
 an acknowledgment is seen by the collector a few mesh cycles after it arrives.
 Status updates take effect in the mesh domain in the same way: warning selects
 the target's reduced rule set and busy stops new flits to it. Flits already
-pushed toward the link are still sent.
+pushed toward the link, at most eight for each target, are still sent.
 
 Link-level retry
 ----------------
@@ -661,7 +661,8 @@ A flush counts every operation in the target's queue as acknowledged. It is
 the only way to complete operations of a target that no longer answers. The
 mesh side stops scheduling the target, takes the queue's enqueue position P as
 the flush position, and sends a flush marker through the port's transmit FIFO
-in order with the flits. When link tx reaches the marker it numbers the
+in order with the flits. Flits of the target already pushed toward the link,
+at most eight, are still sent ahead of the marker. When link tx reaches the marker it numbers the
 target's next flit P, and link rx sets the target's expected number to P, so
 acknowledgments of flushed operations, late or repeated, are behind the
 window and dropped. The target's count then moves to P, the collector

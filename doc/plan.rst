@@ -299,8 +299,18 @@ The scheduler adds the other eligible targets of the port whose unsent tag is
 the same, reads the payload once, pushes one FIFO entry for all of them,
 writes their bits into the sent mask and advances their send positions. It
 pushes only while at most two entries wait in the FIFO, as seen through the
-synchronized read pointer. A limiter's decision and a busy status therefore
-reach the pin within two entries' expansion plus the crossing.
+synchronized read pointer. That pointer moves when link tx prefetches an
+entry into its three-slot ring, so up to eight entries can be committed ahead
+of the pin: two in the scheduler, three in the transmit FIFO and three in link
+tx's prefetch.
+
+A busy status reaches the scheduler at most 3 link cycles and 5 mesh cycles
+after the link cycle in which its receive flit is on the pins. Link rx's pin
+register, status register and crossing code take the 3 link cycles. The
+synchronizer, the status register and the limiter's permit register take 4
+mesh cycles, and the phase of the two clocks up to one more. After a busy
+status or a FLUSH write reaches the scheduler, a target can still receive up
+to eight flits, the last within eight entries' expansion.
 
 Link tx expands each entry into one flit per target of its mask, lowest target
 first, one flit per link cycle and without an idle cycle between entries. A
