@@ -454,7 +454,7 @@ zero and ignore writes. Unused bits read zero.
      - IRQ_ENABLE
      - RW
      - 0
-     - same bits; ahb_irq is the OR of IRQ_STATUS and IRQ_ENABLE
+     - same bits; ahb_irq is high while a bit is set in both IRQ_STATUS and IRQ_ENABLE
    * - 0x0028
      - TARGET_STATUS0
      - RO

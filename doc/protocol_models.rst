@@ -362,8 +362,8 @@ the ``IRQ_STATUS`` bits given below.
      - ``TARGET_ENABLE`` = target 0 only. Two TLBIs on ``mesh_req_flit``. The far end takes both flits (seq 0 and 1) on ``link0_tx_flit`` and holds their acknowledgments. ``link_rst_n`` is pulsed. After the reset the far end returns the acknowledgment of seq 1, then of seq 0, before the replayed flits leave, and later acknowledges the replayed flits.
      - The replayed flits carry seq 0 and 1. ``ACK_AHEAD`` stays 0. ``QUEUE_STATUS(0)`` never shows the acknowledge position ahead of the send position. Each TLBI completes once, after its replayed flit is acknowledged or after its late acknowledgment with d = 0.
    * - two mesh resets with an acknowledgment in flight (2)
-     - One TLBI to target 0; the far end holds its acknowledgment. ``mesh_rst_n`` is pulsed twice in quick succession. The held acknowledgment (seq 0, old epoch) is returned, then a new TLBI is sent.
-     - The second reset's handshake, and so the first ``mesh_req_lcrdv`` after it, waits for the drain. The held acknowledgment is dropped, ``ACK_AHEAD`` stays 0 and the new TLBI completes only after its own acknowledgment.
+     - One TLBI to target 0, and the far end holds its acknowledgment. ``mesh_rst_n`` is pulsed, the held acknowledgment (seq 0, old epoch) is returned, and a second pulse follows once the traffic of the first has drained. A new TLBI is then sent.
+     - The held acknowledgment is dropped, ``ACK_AHEAD`` stays 0 and the new TLBI completes only after its own acknowledgment. Two pulses before the drain, as in the finding, are a forbidden input ("DVM message proxy interface", section Reset of one domain) and are not run.
    * - flush with a late acknowledgment (3)
      - One TLBI to target 1, acknowledgment held. ``FLUSH`` bit 1 is written and polled until it reads 0. The held acknowledgment is then returned.
      - The flush completes the TLBI without an acknowledgment. The late acknowledgment is dropped, ``ACK_AHEAD`` stays 0 and the count in ``QUEUE_STATUS(1)`` does not move. A second flush is started only after the drain, as stated in finding 3.
