@@ -199,27 +199,29 @@ traffic sent before the first has drained, one longest round trip, because
 the epoch has one bit. The testbench holds a reset low for at least four
 cycles of its clock, and shorter pulses are not tested.
 
-===========  ============================================  ================================================
-Reset        Outcome when applied alone                    First access after it
-===========  ============================================  ================================================
-mesh_rst_n   Tracker, queues, limiters and registers       Request flits only on new credits. The first is
-             return to their reset values. The link side   granted in the second mesh cycle after the
-             empties its FIFO side, restarts each          handshake completes. The cross-point must grant
-             target's sequence numbers and counts and      completion credits again. An AHB-Lite access
-             toggles the epoch. Link sequence numbers and  before the handshake completes gets an error
-             the replay buffer are kept.                   response. Registers must be written again.
-link_rst_n   Link sequence numbers restart at 0, and the   The adapter must grant transmit credits again
-             replay buffer, transmit credits and target    and restart its own link sequence at 0. Receive
-             status restart. Target sequence and expected  flits that arrive before the handshake completes
-             numbers are kept. The mesh side rewinds each  are not taken. Unacknowledged operations are
-             queue of both ports and sends the             sent again with their original numbers, so an
-             unacknowledged operations again.              acknowledgment lost this way is repeated.
-fab_rst_n    An AHB-Lite access in flight is dropped       While fab_rst_n is low, hreadyout is high and no
-             without a response, and a register write      transfer is taken. An access whose address phase
-             already started may or may not take effect.   comes after the port rises is held with wait
-             Registers keep their values.                  states until the handshake completes, and then
-                                                           carried out.
-===========  ============================================  ================================================
+===========  ==============================================  ==================================================
+Reset        Outcome when applied alone                      First access after it
+===========  ==============================================  ==================================================
+mesh_rst_n   Tracker, queues, limiters and registers other   Request flits only on new credits. The first is
+             than TARGET_STATUS return to their reset        granted in the second mesh cycle after the
+             values, and TARGET_STATUS keeps the last        handshake completes. The cross-point must grant
+             report. The link side empties its FIFO side,    completion credits again. An AHB-Lite access
+             restarts each target's sequence numbers and     before the handshake completes gets an error
+             counts and toggles the epoch, also when a link  response. Registers must be written again.
+             reset overlaps it. Link sequence numbers and
+             the replay buffer are kept.
+link_rst_n   Link sequence numbers restart at 0, and the     The adapter must grant transmit credits again and
+             replay buffer, transmit credits and target      restart its own link sequence at 0. Receive flits
+             status restart. Target sequence and expected    that arrive before the handshake completes are not
+             numbers and the epoch are kept. The mesh side   taken. Unacknowledged operations are sent again
+             rewinds each queue of both ports and sends the  with their original numbers, so an acknowledgment
+             unacknowledged operations again.                lost this way is repeated.
+fab_rst_n    An AHB-Lite access in flight is dropped         While fab_rst_n is low, hreadyout is high and no
+             without a response, and a register write        transfer is taken. An access whose address phase
+             already started may or may not take effect.     comes after the port rises is held with wait
+             Registers keep their values.                    states until the handshake completes, and then
+                                                             carried out.
+===========  ==============================================  ==================================================
 
 In test mode each reset acts straight from its pin, without the synchronizer,
 and the tester must hold it constant through each pattern. The shift

@@ -141,10 +141,11 @@ granted by a one-cycle pulse of the channel's ``lcrdv``.
 The proxy grants request credits. It keeps at most 15 request credits
 outstanding, and never more than the number of free tracker entries that are
 not already promised to an outstanding credit, so every flit sent on a credit
-is accepted. After mesh reset the proxy holds no credits of the requester and
-grants the first ones from the second mesh cycle after its reset handshake
-completes. A request flit that arrives without a credit is dropped and sets
-``IRQ_STATUS.REQ_OVERRUN``.
+is accepted. With at least 16 tracker entries free, the proxy grants until 15
+credits are outstanding. After mesh reset the proxy holds no credits of the
+requester and grants the first ones from the second mesh cycle after its reset
+handshake completes. A request flit that arrives without a credit is dropped
+and sets ``IRQ_STATUS.REQ_OVERRUN``.
 
 The proxy receives completion credits and transmit credits. It counts them up
 to 15. A grant beyond 15 is ignored and sets ``IRQ_STATUS.CREDIT_OVERRUN``. A
@@ -352,7 +353,7 @@ d = (seq - expected) mod 64.
      - dropped, ``IRQ_STATUS.ACK_AHEAD`` set (protocol error)
    * - 32 <= d <= 63
      - dropped (a repeated or late acknowledgment)
-   * - target not served by this port
+   * - target not served by this port, whatever its epoch
      - dropped, ``IRQ_STATUS.ACK_AHEAD`` set
    * - both acknowledgments of one flit name one target
      - the second is dropped, ``IRQ_STATUS.ACK_AHEAD`` set
@@ -361,7 +362,9 @@ The counted acknowledgments of a target reach the mesh domain as a count, so
 an acknowledgment is seen by the collector a few mesh cycles after it arrives.
 Status updates take effect in the mesh domain in the same way: warning selects
 the target's reduced rule set and busy stops new flits to it. Flits already
-pushed toward the link, at most eight for each target, are still sent.
+pushed toward the link, at most eight for each target, are still sent. A
+status update that names a target not served by the port, or one at or beyond
+T, is ignored.
 
 Link-level retry
 ----------------
@@ -409,8 +412,8 @@ Registers
 Registers are reached over AHB-Lite with 32-bit accesses to word addresses.
 Each access is carried to the mesh domain and back, so it inserts wait
 states. An access with ``hsize`` other than word, or any access while the mesh
-domain is in reset, gets a two-cycle error response. Reserved addresses read
-zero and ignore writes. Unused bits read zero.
+domain is in reset, gets a two-cycle error response and has no effect.
+Reserved addresses read zero and ignore writes. Unused bits read zero.
 
 .. list-table::
    :header-rows: 1
@@ -458,12 +461,12 @@ zero and ignore writes. Unused bits read zero.
    * - 0x0028
      - TARGET_STATUS0
      - RO
-     - 0
-     - two bits per target 0 to 15 as last reported (0 ready, 1 warning, 2 busy)
+     - 0, kept through a mesh reset
+     - two bits per target 0 to 15 as last reported (0 ready, 1 warning, 2 busy), a report of 3 reads 2
    * - 0x002C
      - TARGET_STATUS1
      - RO
-     - 0
+     - 0, kept through a mesh reset
      - the same for targets 16 to 23
    * - 0x0030
      - OPS_ACCEPTED
@@ -478,7 +481,7 @@ zero and ignore writes. Unused bits read zero.
    * - 0x0038
      - TRACKER_STATUS
      - RO
-     - 
+     - 0x00010100 (256 free, list empty)
      - [8:0] free entries, [16] fanout list empty
    * - 0x0040
      - ENTRY_SELECT
@@ -503,7 +506,7 @@ zero and ignore writes. Unused bits read zero.
    * - 0x0050
      - ENTRY_STATE
      - RO
-     - 
+     - 0 (every entry free)
      - [1:0] 0 free, 1 queued, 2 done, 3 waiting to free; [8:4] pending count; [12] SYNC
    * - 0x0100 + 0x20 t
      - LIMIT_GAP(t)
@@ -526,7 +529,8 @@ zero and ignore writes. Unused bits read zero.
      - 0
      - [5:0] enqueue position, [13:8] send position, [21:16] acknowledge position, [29:24] acknowledgment count seen
 
-N is at most 8 in every rule. A value above 8 is taken as 8.
+N is at most 8 in every rule. A value above 8 is taken as 8 and reads back as
+written.
 
 The four ENTRY registers read one capture of the selected entry. A read of
 any of them that finds no capture, or finds one that it has already returned,
@@ -650,7 +654,7 @@ Where requests meet
    * - a completion ready with no completion credit
      - waits; the entry stays allocated, so no credit is granted for it
    * - an acknowledgment of an operation sent before a link reset arrives after the reset
-     - counted if its number is the expected one, because the target did receive the operation; the operation may still be sent again after the rewind, and the second acknowledgment is dropped as a repeat. A queue place is released only once its operation has been sent since the last rewind
+     - counted if its number is the expected one, because the target did receive the operation; the operation may still be sent again after the rewind, and the second acknowledgment is dropped as a repeat. A queue place is released only once the scheduler has pushed its operation again since the last rewind. The flit may still wait in the transmit FIFO for a credit, with its own copy of the DVM bits, so the entry can be freed and reused before the resend leaves
    * - two targets of one bank pop in one cycle, and that bank's ack-mask port is taken by an allocation in the next
      - the collector's candidate for the next cycle is prepared again from the heads after the pop, so an entry already released is never written or released twice
 
@@ -701,6 +705,6 @@ in reset until every acknowledgment has arrived. The table gives what survives.
    * - fab_rst_n alone
      - an AHB access in flight is dropped without a response; the mesh side abandons a register access already started (a write may or may not have taken effect); registers keep their values
    * - mesh_rst_n alone
-     - tracker, queues, limiters and registers return to reset values and no request credit is granted; AHB accesses get an error response; the link side empties its FIFO side, restarts every target's sequence numbers and counts at 0 and toggles the epoch, so acknowledgments of old operations are dropped; link sequence numbers and the replay buffer are kept
+     - tracker, queues, limiters and registers other than TARGET_STATUS return to reset values, and TARGET_STATUS keeps the last report, which still governs scheduling; no request credit is granted; AHB accesses get an error response; the link side empties its FIFO side, restarts every target's sequence numbers and counts at 0 and toggles the epoch, also when a link reset overlaps it, so acknowledgments of old operations are dropped; link sequence numbers and the replay buffer are kept
    * - link_rst_n alone
-     - link sequence numbers, the replay buffer, transmit credits and target status (ready) restart; target sequence numbers and expected numbers are kept; the mesh side stops pushing, empties its FIFO side, takes all counted acknowledgments and rewinds each queue of the two ports from the send position to the acknowledge position; link tx numbers each target's next flit from its expected number, so unacknowledged operations are sent again with their original numbers
+     - link sequence numbers, the replay buffer, transmit credits and target status (ready) restart; target sequence numbers, expected numbers and the epoch are kept; the mesh side stops pushing, empties its FIFO side, takes all counted acknowledgments and rewinds each queue of the two ports from the send position to the acknowledge position; link tx numbers each target's next flit from its expected number, so unacknowledged operations are sent again with their original numbers

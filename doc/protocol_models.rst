@@ -250,9 +250,9 @@ matter. Positions and sequence numbers are those of the small models.
    The specification settles this case differently, and the RTL follows the
    specification: a late acknowledgment whose number is the expected one is
    counted, because the target did receive the operation, and a queue place is
-   released only once its operation has been sent since the last rewind
-   ("DVM message proxy interface", section Where requests meet). The
-   operation may be sent again, and its second acknowledgment is dropped as a
+   released only once the scheduler has pushed its operation again since the
+   last rewind ("DVM message proxy interface", section Where requests meet).
+   The operation may be sent again, and its second acknowledgment is dropped as a
    repeat. The message model still checks its own rule, not this one, so the
    specification's rule rests on the testbench (``test=late_acks``,
    ``test=reset_link``) alone.
