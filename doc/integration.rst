@@ -210,18 +210,31 @@ mesh_rst_n   Tracker, queues, limiters and registers other   Request flits only 
              counts and toggles the epoch, also when a link  response. Registers must be written again.
              reset overlaps it. Link sequence numbers and
              the replay buffer are kept.
-link_rst_n   Link sequence numbers restart at 0, and the     The adapter must grant transmit credits again and
-             replay buffer, transmit credits and target      restart its own link sequence at 0. Receive flits
-             status restart. Target sequence and expected    that arrive before the handshake completes are not
-             numbers and the epoch are kept. The mesh side   taken. Unacknowledged operations are sent again
-             rewinds each queue of both ports and sends the  with their original numbers, so an acknowledgment
-             unacknowledged operations again.                lost this way is repeated.
+link_rst_n   Link sequence numbers restart at 0, and the     The adapter must restart its own link sequence at
+             replay buffer, transmit credits and target      0 and grant transmit credits again. Transmit
+             status restart. Target sequence and expected    credits and receive flits are taken from the
+             numbers and the epoch are kept. The mesh side   fourth link cycle after the port rises, provided
+             rewinds each queue of both ports and sends the  it was low for at least 7 link cycles (below). A
+             unacknowledged operations again.                credit granted earlier is lost. Unacknowledged
+                                                             operations are sent again with their original
+                                                             numbers, so an acknowledgment lost this way is
+                                                             repeated.
 fab_rst_n    An AHB-Lite access in flight is dropped         While fab_rst_n is low, hreadyout is high and no
              without a response, and a register write        transfer is taken. An access whose address phase
              already started may or may not take effect.     comes after the port rises is held with wait
              Registers keep their values.                    states until the handshake completes, and then
                                                              carried out.
 ===========  ==============================================  ==================================================
+
+No port shows when the link domain's handshake completes, so the adapter
+counts from link_rst_n. The first link cycle after the port rises ends at the
+first rising edge of link_clk at which link_rst_n is high. The 7 link cycles
+cover the 3 link cycles in which the link domain raises its reset flag and the
+3 mesh cycles in which the mesh domain acknowledges it, rounded up to whole
+link cycles. The figure also needs link_rst_n high for at least 5 link cycles
+before it falls again, so that the acknowledgment of the previous reset has
+fallen. After a shorter pulse the handshake completes later, by an amount
+that no port shows.
 
 In test mode each reset acts straight from its pin, without the synchronizer,
 and the tester must hold it constant through each pattern. The shift

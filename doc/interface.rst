@@ -150,7 +150,12 @@ and sets ``IRQ_STATUS.REQ_OVERRUN``.
 The proxy receives completion credits and transmit credits. It counts them up
 to 15. A grant beyond 15 is ignored and sets ``IRQ_STATUS.CREDIT_OVERRUN``. A
 domain reset clears the counter of the credits that the proxy holds in that
-domain, so the partner must grant again after the reset.
+domain, so the partner must grant again after the reset. After a link reset,
+transmit credits and receive flits are taken from the fourth link cycle after
+link_rst_n rises, the first being the cycle that ends at the first rising edge
+of link_clk with link_rst_n high. This holds when link_rst_n was low for at
+least 7 link cycles and, before it fell, high for at least 5. A transmit
+credit granted earlier is lost.
 
 Request flit
 ------------
