@@ -14,7 +14,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
-.PHONY: hold-report hold-estimates bumps check-scan check-final views synth floorplan place cts global-route route eco gds clock-report clock-report-final signoff equivalence early check-floorplan check-shift-resets check-shift-resets-final picture picture-routed ci ci-flow clean-flow bench occ xcheck model unit
+.PHONY: hold-report hold-estimates bumps check-scan check-final views synth floorplan place cts global-route route eco gds clock-report clock-report-final signoff equivalence early check-floorplan check-shift-resets check-shift-resets-final check-scan-enable check-scan-enable-final picture picture-routed ci ci-flow clean-flow bench occ xcheck model unit
 
 synth: $(FLOW)/synth/dvmp.v
 
@@ -137,7 +137,7 @@ signoff: $(FLOW)/final/dvmp.gds views
 	$(MAKE) handoff
 	status=0; \
 	sh tests/scan/run.sh $(FLOW)/final/dvmp.v $(FLOW)/reports/scan_chains.txt || status=1; \
-	$(MAKE) -k clock-report-final occ xcheck check-final check-shift-resets-final || status=1; \
+	$(MAKE) -k clock-report-final occ xcheck check-final check-shift-resets-final check-scan-enable-final || status=1; \
 	signoff run signoff/$(DESIGN).toml --out build/$(DESIGN)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
@@ -165,6 +165,23 @@ check-shift-resets: $(FLOW)/placed.odb
 
 check-shift-resets-final: $(FLOW)/final/dvmp.odb
 	CHECK_DEF=$(FLOW)/final/dvmp.def openroad -no_init -exit tests/shift/reset_ends.tcl
+
+# Every mode holds scan_en constant, so its tree is timed here, in capture and
+# shift with scan_en free, against the settle bounds of the test procedure.
+# The placed layout is timed on estimated wires, the final one on its netlist
+# and the hand-off SPEF.
+scan_enable = mkdir -p $(FLOW)/scan_enable && status=0; for mode in capture shift; do \
+  report=$(FLOW)/scan_enable/$(2)_$$mode.txt; log=$(FLOW)/scan_enable/$(2)_$$mode.log; rm -f $$report; \
+  CHECK_MODE=$$mode CHECK_REPORT=$$report $(1) tests/scan_enable/check.tcl > $$log 2>&1 || status=1; \
+  if test -s $$report; then cat $$report; else tail -20 $$log; fi; \
+  grep -qx "PASS scan_en $$mode" $$report 2>/dev/null || status=1; \
+done; exit $$status
+
+check-scan-enable: $(FLOW)/placed.odb
+	$(call scan_enable,CHECK_DEF=$(FLOW)/placed.def openroad -no_init -exit,placed)
+
+check-scan-enable-final: $(FLOW)/final/dvmp.odb $(FLOW)/views/dvmp.spef
+	$(call scan_enable,CHECK_NETLIST=$(FLOW)/final/dvmp.v CHECK_SPEF=$(FLOW)/views/dvmp.spef sta -no_init -threads 4 -exit,final)
 
 # pictures of dvmp in runs/, of the derivative in runs/DESIGN/
 PICTURES := $(if $(filter dvmp,$(DESIGN)),runs,runs/$(DESIGN))
