@@ -263,6 +263,46 @@ to scan_clk. A pattern runs as follows:
 4. Unload. scan_en rises while scan_clk is low, and the next shift unloads
    the result.
 
+scan_en reaches every scan flop, every clock gate outside the controllers and
+each controller's scan gate through one buffer tree. Since scan_en changes
+only while scan_clk is low and within the 4 ns port budget, which counts from
+the start of a scan_clk period at the mean register arrival, each change
+falls in a period without a pulse. From its change at the port, scan_en must
+settle at every pin it reaches, setup time included, within these bounds:
+
+=================  =====================================  ====================================
+Change of scan_en  Must settle before                     Bound
+=================  =====================================  ====================================
+falls (capture)    the launch edge of the enabled domain  2.5 periods of its clock less its
+                                                          setup uncertainty: 2,470 ps (mesh),
+                                                          2,242.5 ps (link), 9,880 ps (fabric)
+rises (unload)     the next rising edge of scan_clk       10 ns less the 4 ns port budget, the
+                                                          300 ps setup uncertainty and the
+                                                          mean scan_clk arrival at the
+                                                          registers
+=================  =====================================  ====================================
+
+In capture the enabled controller takes the fall into its synchronizer on a
+falling edge of its clock, sets its enable register two falling edges later,
+and passes the launch on the rising edge half a period after that. The launch
+therefore follows the fall at the synchronizer by 2.5 to 3.5 periods, and the
+bound takes the shorter. At unload the controller's scan gate opens as soon as
+scan_en rises, because its synchronizer still holds the handshake of the last
+shift while scan_clk is stopped, and the next rising edge of scan_clk is a
+shift edge. Each bound leaves out terms that can only give the tree more
+time, so it is stricter than the design needs. In capture these are the
+arrival of scan_en at the synchronizer, the synchronizer's hold time
+(negative at SS) and the latency that the controller's gate and the tree add
+to each pin's clock. At unload it is the scan_clk latency of the pin itself.
+A change comes at least one scan_clk period after the last shift edge, so no
+hold bound is needed.
+
+``make check-scan-enable-final`` times the tree at SS on the final netlist
+and the hand-off SPEF, in capture and shift with scan_en free, and fails
+when a bound is missed or a scan flop, clock gate or scan gate is not
+reached. ``make check-scan-enable`` does the same on the placed layout with
+estimated wires and ideal clocks.
+
 The test controller must enable exactly one controller in each pattern. The
 capture constraints rest on that rule. They keep only the bounds of func mode
 on the paths between mesh_clk, link_clk and fab_clk (a maximum delay of the

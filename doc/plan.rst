@@ -151,6 +151,12 @@ test controller holds the resets constant through a pattern. ``make
 check-shift-resets`` checks the endpoints on the placed layout, and ``make
 check-shift-resets-final`` on the final one.
 
+Every mode holds scan_en constant, which the sign-off timing of each mode
+relies on, so no mode times the scan_en tree. Its settle bounds, against the
+capture launch and the next shift edge, are given in "Integration notes",
+section Test, and ``make check-scan-enable-final`` holds the final layout to
+them.
+
 Clock trees and port budgets
 ----------------------------
 

@@ -194,6 +194,10 @@ Open for `dvmp`:
   whose tree is balanced at SS and clocks after the mean at FF.
 - The unit testbenches are weak where `runs/replay-kind.rst` says, and run
   outside CI.
+- The settle bounds of scan_en ("Integration notes", section Test) are met
+  on the placed 12-slot layout with estimated wires (`make
+  check-scan-enable`). No routed layout has been held to them yet, so `make
+  check-scan-enable-final` first runs with the next whole sign-off.
 
 Limits of the figures:
 - Power and IR drop rest on 3 mW assumed for each SRAM, which sign-off adds
@@ -245,7 +249,10 @@ the derivative.
 
 Other targets: `make synth`, `make place`, `make equivalence`, `make early`,
 `make check-floorplan`, `make check-scan`, `make check-shift-resets` (every
-path from a reset pin in shift ends at a scan flop's D pin), `make cts`,
+path from a reset pin in shift ends at a scan flop's D pin), `make
+check-scan-enable` and `make check-scan-enable-final` (scan_en settles at
+every pin it reaches before the capture launch and the next shift edge, on
+the placed and the final layout), `make cts`,
 `make route`, `make eco`, `make gds`, `make views` (the hand-off views), `make handoff`, `make
 check-views`, `make hold-report` (the hold buffers of the final layout by
 class), `make hold-estimates` (hold of every endpoint on global and on
@@ -253,7 +260,9 @@ extracted routes, and the global-route margin they give), `make
 clock-report-final`, `make check-final`, `make bumps` (rewrites
 `signoff/DESIGN.bumps.toml`, the feed points of the assumed bumps on the final
 M9 straps), `make signoff` (the hand-off views, the project's own checks on
-the final layout and the whole sign-off run, which stops first if
+the final layout, which are the scan shift test, `clock-report-final`, `occ`,
+`xcheck`, `check-final`, `check-shift-resets-final` and
+`check-scan-enable-final`, and the whole sign-off run, which stops first if
 `signoff/DESIGN.bumps.toml` is out of date; `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`), `make picture-floorplan`, `make picture-routed`, `make
 unit` (the unit testbenches, outside CI) and `make model` (protocol models,
