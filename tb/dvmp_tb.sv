@@ -341,6 +341,44 @@ module dvmp_tb;
   int port0_first_cycle[int];
   int port_first_cycle[2][int];
 
+  // operations due at each target, in allocation order, while a stream with
+  // fixed target sets runs
+  bit order_check = 0;
+  int due_tags[MAX_TARGETS][$];
+  int due_seq[MAX_TARGETS];
+
+  function automatic string op_text(int tag);
+    dvmp_op op = op_of(tag);
+    string kind;
+    if (op == null)
+      return $sformatf("tag %0d", tag);
+    case (op.opcode)
+      OP_TLBI: kind = "TLBI";
+      OP_BPI: kind = "BPI";
+      OP_PICI: kind = "PICI";
+      OP_VICI: kind = "VICI";
+      OP_SYNC: kind = "SYNC";
+      default: kind = "unsupported";
+    endcase
+    return $sformatf("%s %s", kind, op.name());
+  endfunction
+
+  function automatic void check_due(int t, bit [127:0] flit);
+    int tag = int'(flit[49:30]);
+    int seq = flit[12:7];
+    if (due_tags[t].size() == 0) begin
+      bench_fail($sformatf("target %0d received %s with seq %0d, and nothing was due", t, op_text(tag), seq));
+      return;
+    end
+    if (tag != due_tags[t][0])
+      bench_fail($sformatf("target %0d received %s with seq %0d where %s was due", t, op_text(tag), seq,
+                           op_text(due_tags[t][0])));
+    else if (due_seq[t] >= 0 && seq != due_seq[t])
+      bench_fail($sformatf("target %0d received %s with seq %0d, not %0d", t, op_text(tag), seq, due_seq[t]));
+    void'(due_tags[t].pop_front());
+    due_seq[t] = (seq + 1) & 63;
+  endfunction
+
   // link cycles of each flit and acknowledgment at the pins, per target
   bit pin_record = 0;
   int unsigned flit_cycles[MAX_TARGETS][$];
@@ -409,6 +447,8 @@ module dvmp_tb;
       check_limits(t, $realtime);
       if (!port_first_cycle[p].exists(tag))
         port_first_cycle[p][tag] = link_cycle;
+      if (order_check)
+        check_due(t, tx_flit);
       if (pin_record && t < targets)
         flit_cycles[t].push_back(link_cycle);
     end

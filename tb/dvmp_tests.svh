@@ -860,6 +860,8 @@
   // operations with nothing to send
   task automatic test_empty_sets();
     int tag;
+    int compute;
+    int plain;
     bit [31:0] data;
     reset_all();
     all_round_trips(20);
@@ -904,6 +906,43 @@
     send(OP_TLBI, 4);
     send(OP_SYNC, 1);
     drain();
+
+    // Target sets by class on one port: target half + 1 is a compute target
+    // and takes every operation, target half + 2 takes the TLBIs only. Every
+    // spacing-th operation is a TLBI, with 32 TLBIs for each spacing from 2 to
+    // 6, sent four TLBIs at a time into an idle proxy. Both targets answer
+    // within four link cycles, so each TLBI finds the second target's queue
+    // empty while the first has BPIs waiting, and each of its queue places is
+    // used again 32 TLBIs later, by the next spacing.
+    compute = half + 1;
+    plain = half + 2;
+    set_enable(target_mask_t'(1) << compute | target_mask_t'(1) << plain);
+    set_compute(target_mask_t'(1) << compute);
+    set_round_trip(compute, 2);
+    set_round_trip(plain, 4);
+    mesh_wait(4);
+    for (int t = 0; t < MAX_TARGETS; t++) begin
+      due_tags[t].delete();
+      due_seq[t] = -1;
+    end
+    order_check = 1;
+    for (int spacing = 2; spacing <= 6; spacing++)
+      for (int i = 0; i < 32 * spacing; i++) begin
+        bit broadcast = i % spacing == spacing - 1;
+        tag = request(broadcast ? OP_TLBI : OP_BPI);
+        due_tags[compute].push_back(tag);
+        if (broadcast)
+          due_tags[plain].push_back(tag);
+        if (i % (4 * spacing) == 4 * spacing - 1) begin
+          wait_sent();
+          mesh_wait(40);
+        end
+      end
+    drain();
+    order_check = 0;
+    foreach (due_tags[t])
+      if (due_tags[t].size() > 0)
+        bench_fail($sformatf("target %0d never received %s", t, op_text(due_tags[t][0])));
   endtask
 
   // The window counts a flit from the time the mesh domain sees it sent, so a
