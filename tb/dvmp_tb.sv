@@ -379,6 +379,21 @@ module dvmp_tb;
     due_seq[t] = (seq + 1) & 63;
   endfunction
 
+  // the first operation sent after a mesh reset, and the epoch that the
+  // operation before the reset carried
+  int fresh_tag = -1;
+  bit stale_epoch;
+  bit fresh_seen;
+  bit [127:0] fresh_flit;
+
+  function automatic void check_fresh(int t, bit [127:0] flit);
+    fresh_seen = 1;
+    fresh_flit = flit;
+    if (flit[13] == stale_epoch)
+      bench_fail($sformatf("target %0d got %s after the resets with epoch %0d, the epoch of its TLBI from before them", t,
+                           op_text(fresh_tag), flit[13]));
+  endfunction
+
   // link cycles of each flit and acknowledgment at the pins, per target
   bit pin_record = 0;
   int unsigned flit_cycles[MAX_TARGETS][$];
@@ -449,6 +464,8 @@ module dvmp_tb;
         port_first_cycle[p][tag] = link_cycle;
       if (order_check)
         check_due(t, tx_flit);
+      if (tag == fresh_tag && !fresh_seen)
+        check_fresh(t, tx_flit);
       if (pin_record && t < targets)
         flit_cycles[t].push_back(link_cycle);
     end
@@ -785,10 +802,8 @@ module dvmp_tb;
     end
   endtask
 
-  // mesh reset alone: state is lost in the mesh domain only
-  task automatic mesh_reset_pulse(int cycles);
-    bit [31:0] rdata;
-    bit error;
+  // mesh_rst_n low, with the bench's requester, receiver and limits cleared
+  task automatic enter_mesh_reset();
     wait_mesh_reset_drain();
     mesh_reset_done = 1;
     mesh_reset_link_cycle[0] = partner[0].cycle;
@@ -812,6 +827,13 @@ module dvmp_tb;
         rule_reduced_n[t][i] = 0;
       end
     end
+  endtask
+
+  // mesh reset alone: state is lost in the mesh domain only
+  task automatic mesh_reset_pulse(int cycles);
+    bit [31:0] rdata;
+    bit error;
+    enter_mesh_reset();
 
     // register access while the mesh domain is in reset
     ahb_access(0, REG_ID, '0, 3'd2, rdata, error);
@@ -823,9 +845,9 @@ module dvmp_tb;
     mesh_in_reset = 0;
   endtask
 
-  task automatic link_reset_pulse(int cycles);
-    // assert just after a rising edge, so that the receive flit driven before it
-    // has been captured and counted as the model counts it
+  // assert just after a rising edge, so that the receive flit driven before it
+  // has been captured and counted as the model counts it
+  task automatic enter_link_reset();
     @(posedge link_clk);
     #(0.1);
     link_rst_n = 0;
@@ -834,9 +856,41 @@ module dvmp_tb;
     link_grace[0] = 3;
     link_grace[1] = 3;
     model.link_reset($realtime);
+  endtask
+
+  task automatic link_reset_pulse(int cycles);
+    enter_link_reset();
     link_wait(cycles);
     @(negedge link_clk);
     link_rst_n = 1;
+  endtask
+
+  // Mesh and link resets with overlapping low times, the falls and the rises
+  // each 6 ns apart in the given order. Each port stays low for at least
+  // 20 cycles of its clock.
+  task automatic overlapped_reset(bit mesh_falls_first, bit mesh_rises_first);
+    real start;
+    wait_mesh_reset_drain();
+    start = $realtime;
+    fork
+      begin
+        if (!mesh_falls_first)
+          #(6.0);
+        enter_mesh_reset();
+        #(start + (mesh_rises_first ? 30.0 : 36.0) - $realtime);
+        @(negedge mesh_clk);
+        mesh_rst_n = 1;
+        mesh_in_reset = 0;
+      end
+      begin
+        if (mesh_falls_first)
+          #(6.0);
+        enter_link_reset();
+        #(start + (mesh_rises_first ? 36.0 : 30.0) - $realtime);
+        @(negedge link_clk);
+        link_rst_n = 1;
+      end
+    join
   endtask
 
   // traffic tasks

@@ -428,6 +428,53 @@
     wait_completed(tag);
     drain();
 
+    // Mesh and link resets overlapping, in every order of falls and rises. A
+    // TLBI has left for a target with seq 0 before them and its acknowledgment
+    // is held. The TLBI after them leaves with seq 0 again, so only the epoch
+    // can tell the held acknowledgment from its own. Each case takes a target
+    // that has had nothing since the last mesh reset.
+    all_round_trips(20);
+    for (int order = 0; order < 4; order++) begin
+      int target = (order % 2) * half + order / 2 + 1;
+      dvmp_link_partner far = partner[target / half];
+      bit old_epoch;
+      wait_mesh_reset_drain();
+      set_enable(target_mask_t'(1) << target);
+      hold_acks(target, 1);
+      void'(request(OP_TLBI));
+      while (far.ack_seq[target].size() == 0)
+        @(negedge link_clk);
+      if (far.ack_seq[target][0] != 0)
+        bench_fail($sformatf("TLBI before the resets left for target %0d with seq %0d, not 0", target,
+                             far.ack_seq[target][0]));
+      old_epoch = far.ack_epoch[target][0];
+      link_wait(10);
+      overlapped_reset(order < 2, order % 2 == 0);
+      link_wait(30);
+      partner[0].paused = 0;
+      partner[1].paused = 0;
+      do
+        ahb_access(0, REG_ID, '0, 3'd2, rdata, error);
+      while (error);
+      set_enable(target_mask_t'(1) << target);
+      stale_epoch = old_epoch;
+      fresh_seen = 0;
+      fresh_tag = request(OP_TLBI);
+      while (!fresh_seen || far.ack_seq[target].size() < 2)
+        @(negedge link_clk);
+      if (fresh_flit[12:7] != 0)
+        bench_fail($sformatf("TLBI after the resets left for target %0d with seq %0d, not 0", target, fresh_flit[12:7]));
+      far.release_oldest(target);
+      mesh_wait(40);
+      if (op_of(fresh_tag).completed)
+        bench_fail($sformatf("%s completed on the acknowledgment held from before the resets (order %0d)",
+                             op_text(fresh_tag), order));
+      hold_acks(target, 0);
+      wait_completed(fresh_tag);
+      fresh_tag = -1;
+    end
+    drain();
+
     // a reset with flits waiting in both transmit FIFOs, and traffic at once
     // after it
     set_enable(all_targets());
