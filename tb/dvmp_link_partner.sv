@@ -18,6 +18,7 @@ package dvmp_bench_pkg;
 
     // transmit credits granted to the proxy
     int credits_held;
+    bit credit_granted;
     int credit_limit;
     int credit_percent;
     bit overgrant;
@@ -52,9 +53,11 @@ package dvmp_bench_pkg;
     bit [7:0] previous_next;
     int unsigned retry_cycle;
     bit retry_timed;
+    bit retry_judged;
     int retry_latency_limit;
     int retry_latency_max;
     int retries_sent;
+    int retries_timed;
     int replays_done;
     int syncs_replayed;
 
@@ -97,6 +100,7 @@ package dvmp_bench_pkg;
       retry_latency_limit = 6;
       retry_latency_max = 0;
       retries_sent = 0;
+      retries_timed = 0;
       replays_done = 0;
       syncs_replayed = 0;
       unacked_max = 0;
@@ -125,6 +129,7 @@ package dvmp_bench_pkg;
       window_base = 0;
       rx_expected = 0;
       retry_pending = 0;
+      retry_judged = 1;
       corrupt_armed = 0;
       replay_active = 0;
       replay_started = 0;
@@ -335,7 +340,8 @@ package dvmp_bench_pkg;
           replay_started = 0;
           replay_next = retry_lseq;
           retry_cycle = cycle;
-          retry_timed = credits_held > 0;
+          retry_timed = 0;
+          retry_judged = 0;
           // flits released by the retry
           unacked -= (retry_lseq - window_base) & 8'hFF;
           window_base = retry_lseq;
@@ -382,6 +388,19 @@ package dvmp_bench_pkg;
         else
           take_flit(tx_flit);
       end
+
+      // The retry sent in the last cycle reaches the proxy at the edge that
+      // puts the flit just taken on the pins, so that flit has spent its
+      // credit, and the credit granted with the retry is not counted yet. The
+      // replay start is timed only if a credit is held without both.
+      if (!retry_judged) begin
+        retry_judged = 1;
+        retry_timed = credits_held - int'(credit_granted) > 0;
+        if (retry_timed)
+          retries_timed++;
+      end
+      credit_granted = 0;
+
       if (paused) begin
         // one receive flit in the first cycle after a link reset ends
         if (wake_valid) begin
@@ -401,6 +420,7 @@ package dvmp_bench_pkg;
         model.irq_expected[IRQ_CREDIT_OVERRUN] = 1;
       end else if (credits_held < credit_limit && rng.chance(credit_percent)) begin
         credit = 1;
+        credit_granted = 1;
         credits_held++;
       end
     endfunction

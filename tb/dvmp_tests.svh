@@ -253,6 +253,7 @@
   // link-level retry
   task automatic test_retry();
     int previous;
+    int timed;
     int first;
     int syncs;
     bit [7:0] released;
@@ -287,6 +288,29 @@
     syncs = partner[0].syncs_replayed;
     drain();
     expect_syncs_replayed(0, syncs, "the replay after a retry during a replay");
+
+    // A replay with one transmit credit at a time, its first flit rejected
+    // again 1 to 6 link cycles after it arrives. The offsets cover a whole
+    // credit turn, so one request meets the old replay's next flit ready with
+    // the one credit held for it.
+    partner[0].credit_limit = 1;
+    timed = partner[0].retries_timed;
+    previous = partner[0].retries_sent;
+    partner[0].corrupt(partner[0].next_new + 8'd2, 0, 30, 0);
+    send(OP_TLBI, 2);
+    while (partner[0].retries_sent == previous)
+      @(negedge link_clk);
+    for (int offset = 1; offset <= 6; offset++) begin
+      previous = partner[0].retries_sent;
+      partner[0].corrupt(partner[0].retry_lseq, 0, offset, 0);
+      while (partner[0].retries_sent == previous)
+        @(negedge link_clk);
+    end
+    partner[0].credit_limit = 15;
+    drain();
+    $display("retry: %0d of 7 retries with one credit found it held", partner[0].retries_timed - timed);
+    if (partner[0].retries_timed == timed)
+      bench_fail("no retry during the replay found a transmit credit held");
 
     // 255 flits outstanding, then a retry from as early in the window as the
     // target queues allow: flits from the corrupted one on are discarded and
