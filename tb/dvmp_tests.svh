@@ -31,6 +31,7 @@
     real broadcast_slow;
     real broadcast_moved;
     real unicast;
+    int full;
     int slowest;
     bit [31:0] data;
     bit polling;
@@ -137,14 +138,23 @@
     $display("FIGURE broadcast_link_cycles_slow %0.2f", broadcast_slow);
     $display("FIGURE broadcast_link_cycles_slow_expected %0.2f", slow_expected);
 
-    // unicasts: only target 5 is a compute target
+    // Sustained unicasts to target 5 alone, timed over requests 300 to 900.
+    // The tracker must have filled 16 requests before the span starts, so
+    // that the requester holds no credit from before it and each request
+    // waits for an entry to be freed.
     polling = 0;
-    set_compute(target_mask_t'(1 << 5));
-    all_round_trips(30);
+    set_enable(target_mask_t'(1) << 5);
+    set_round_trip(5, 2);
     first = accept_cycles.size();
-    send(OP_BPI, 400);
+    send(OP_TLBI, 950);
+    while (model.pending_count() + request_credits < ENTRIES && request_queue.size() > 0)
+      @(negedge mesh_clk);
+    full = accept_cycles.size() - first;
     wait_sent();
-    unicast = real'(accept_cycles[first + 350] - accept_cycles[first + 150]) / 200.0;
+    $display("unicast: tracker filled at request %0d", full);
+    if (full > 300 - 16)
+      bench_fail($sformatf("the tracker filled only at request %0d of the unicast stream", full));
+    unicast = real'(accept_cycles[first + 900] - accept_cycles[first + 300]) / 600.0;
     $display("FIGURE unicast_cycles_per_op %0.2f", unicast);
     drain();
 
