@@ -31,6 +31,7 @@
     real broadcast_slow;
     real broadcast_moved;
     real unicast;
+    int full;
     int slowest;
     bit [31:0] data;
     bit polling;
@@ -137,14 +138,23 @@
     $display("FIGURE broadcast_link_cycles_slow %0.2f", broadcast_slow);
     $display("FIGURE broadcast_link_cycles_slow_expected %0.2f", slow_expected);
 
-    // unicasts: only target 5 is a compute target
+    // Sustained unicasts to target 5 alone, timed over requests 300 to 900.
+    // The tracker must have filled 16 requests before the span starts, so
+    // that the requester holds no credit from before it and each request
+    // waits for an entry to be freed.
     polling = 0;
-    set_compute(target_mask_t'(1 << 5));
-    all_round_trips(30);
+    set_enable(target_mask_t'(1) << 5);
+    set_round_trip(5, 2);
     first = accept_cycles.size();
-    send(OP_BPI, 400);
+    send(OP_TLBI, 950);
+    while (model.pending_count() + request_credits < ENTRIES && request_queue.size() > 0)
+      @(negedge mesh_clk);
+    full = accept_cycles.size() - first;
     wait_sent();
-    unicast = real'(accept_cycles[first + 350] - accept_cycles[first + 150]) / 200.0;
+    $display("unicast: tracker filled at request %0d", full);
+    if (full > 300 - 16)
+      bench_fail($sformatf("the tracker filled only at request %0d of the unicast stream", full));
+    unicast = real'(accept_cycles[first + 900] - accept_cycles[first + 300]) / 600.0;
     $display("FIGURE unicast_cycles_per_op %0.2f", unicast);
     drain();
 
@@ -253,6 +263,7 @@
   // link-level retry
   task automatic test_retry();
     int previous;
+    int timed;
     int first;
     int syncs;
     bit [7:0] released;
@@ -287,6 +298,29 @@
     syncs = partner[0].syncs_replayed;
     drain();
     expect_syncs_replayed(0, syncs, "the replay after a retry during a replay");
+
+    // A replay with one transmit credit at a time, its first flit rejected
+    // again 1 to 6 link cycles after it arrives. The offsets cover a whole
+    // credit turn, so one request meets the old replay's next flit ready with
+    // the one credit held for it.
+    partner[0].credit_limit = 1;
+    timed = partner[0].retries_timed;
+    previous = partner[0].retries_sent;
+    partner[0].corrupt(partner[0].next_new + 8'd2, 0, 30, 0);
+    send(OP_TLBI, 2);
+    while (partner[0].retries_sent == previous)
+      @(negedge link_clk);
+    for (int offset = 1; offset <= 6; offset++) begin
+      previous = partner[0].retries_sent;
+      partner[0].corrupt(partner[0].retry_lseq, 0, offset, 0);
+      while (partner[0].retries_sent == previous)
+        @(negedge link_clk);
+    end
+    partner[0].credit_limit = 15;
+    drain();
+    $display("retry: %0d of 7 retries with one credit found it held", partner[0].retries_timed - timed);
+    if (partner[0].retries_timed == timed)
+      bench_fail("no retry during the replay found a transmit credit held");
 
     // 255 flits outstanding, then a retry from as early in the window as the
     // target queues allow: flits from the corrupted one on are discarded and
@@ -426,6 +460,53 @@
     set_enable(target_mask_t'(1));
     tag = request(OP_TLBI);
     wait_completed(tag);
+    drain();
+
+    // Mesh and link resets overlapping, in every order of falls and rises. A
+    // TLBI has left for a target with seq 0 before them and its acknowledgment
+    // is held. The TLBI after them leaves with seq 0 again, so only the epoch
+    // can tell the held acknowledgment from its own. Each case takes a target
+    // that has had nothing since the last mesh reset.
+    all_round_trips(20);
+    for (int order = 0; order < 4; order++) begin
+      int target = (order % 2) * half + order / 2 + 1;
+      dvmp_link_partner far = partner[target / half];
+      bit old_epoch;
+      wait_mesh_reset_drain();
+      set_enable(target_mask_t'(1) << target);
+      hold_acks(target, 1);
+      void'(request(OP_TLBI));
+      while (far.ack_seq[target].size() == 0)
+        @(negedge link_clk);
+      if (far.ack_seq[target][0] != 0)
+        bench_fail($sformatf("TLBI before the resets left for target %0d with seq %0d, not 0", target,
+                             far.ack_seq[target][0]));
+      old_epoch = far.ack_epoch[target][0];
+      link_wait(10);
+      overlapped_reset(order < 2, order % 2 == 0);
+      link_wait(30);
+      partner[0].paused = 0;
+      partner[1].paused = 0;
+      do
+        ahb_access(0, REG_ID, '0, 3'd2, rdata, error);
+      while (error);
+      set_enable(target_mask_t'(1) << target);
+      stale_epoch = old_epoch;
+      fresh_seen = 0;
+      fresh_tag = request(OP_TLBI);
+      while (!fresh_seen || far.ack_seq[target].size() < 2)
+        @(negedge link_clk);
+      if (fresh_flit[12:7] != 0)
+        bench_fail($sformatf("TLBI after the resets left for target %0d with seq %0d, not 0", target, fresh_flit[12:7]));
+      far.release_oldest(target);
+      mesh_wait(40);
+      if (op_of(fresh_tag).completed)
+        bench_fail($sformatf("%s completed on the acknowledgment held from before the resets (order %0d)",
+                             op_text(fresh_tag), order));
+      hold_acks(target, 0);
+      wait_completed(fresh_tag);
+      fresh_tag = -1;
+    end
     drain();
 
     // a reset with flits waiting in both transmit FIFOs, and traffic at once
@@ -860,6 +941,8 @@
   // operations with nothing to send
   task automatic test_empty_sets();
     int tag;
+    int compute;
+    int plain;
     bit [31:0] data;
     reset_all();
     all_round_trips(20);
@@ -904,6 +987,43 @@
     send(OP_TLBI, 4);
     send(OP_SYNC, 1);
     drain();
+
+    // Target sets by class on one port: target half + 1 is a compute target
+    // and takes every operation, target half + 2 takes the TLBIs only. Every
+    // spacing-th operation is a TLBI, with 32 TLBIs for each spacing from 2 to
+    // 6, sent four TLBIs at a time into an idle proxy. Both targets answer
+    // within four link cycles, so each TLBI finds the second target's queue
+    // empty while the first has BPIs waiting, and each of its queue places is
+    // used again 32 TLBIs later, by the next spacing.
+    compute = half + 1;
+    plain = half + 2;
+    set_enable(target_mask_t'(1) << compute | target_mask_t'(1) << plain);
+    set_compute(target_mask_t'(1) << compute);
+    set_round_trip(compute, 2);
+    set_round_trip(plain, 4);
+    mesh_wait(4);
+    for (int t = 0; t < MAX_TARGETS; t++) begin
+      due_tags[t].delete();
+      due_seq[t] = -1;
+    end
+    order_check = 1;
+    for (int spacing = 2; spacing <= 6; spacing++)
+      for (int i = 0; i < 32 * spacing; i++) begin
+        bit broadcast = i % spacing == spacing - 1;
+        tag = request(broadcast ? OP_TLBI : OP_BPI);
+        due_tags[compute].push_back(tag);
+        if (broadcast)
+          due_tags[plain].push_back(tag);
+        if (i % (4 * spacing) == 4 * spacing - 1) begin
+          wait_sent();
+          mesh_wait(40);
+        end
+      end
+    drain();
+    order_check = 0;
+    foreach (due_tags[t])
+      if (due_tags[t].size() > 0)
+        bench_fail($sformatf("target %0d never received %s", t, op_text(due_tags[t][0])));
   endtask
 
   // The window counts a flit from the time the mesh domain sees it sent, so a
