@@ -110,17 +110,27 @@ module dvmp_scheduler #(
     end
   end
 
-  // The check uses send tags registered a cycle earlier. They are current
-  // here, because a commit drops the pick of its own cycle and a target whose
-  // send position jumps is flushing or the link is in reset.
+  // The check uses send tags registered a cycle earlier, each with a flag
+  // that its queue held it unsent then. A commit drops the pick of its own
+  // cycle, and a target whose send position jumps is flushing or the link is
+  // in reset. A queue that was empty still showed the tag of the previous
+  // lap in that slot, which can equal the winner, so the flag keeps such a
+  // target out until its new tag has been registered.
   logic [H-1:0][7:0] send_tag_q;
+  logic [H-1:0]      send_tag_queued_q;
 
   always_ff @(posedge clk) begin
     send_tag_q <= send_tag;
   end
 
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < H; i++) begin
+      send_tag_queued_q[i] <= send_position[6*i +: 6] != enqueue_position[6*i +: 6];
+    end
+  end
+
   for (genvar i = 0; i < H; i++) begin : g_same
-    assign same[i] = eligible[i] && (send_tag_q[i] == winner_tag_q);
+    assign same[i] = eligible[i] && send_tag_queued_q[i] && (send_tag_q[i] == winner_tag_q);
   end
 
   // pipeline: commit, payload access, data, then a two-entry output queue
