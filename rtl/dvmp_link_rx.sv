@@ -222,6 +222,9 @@ module dvmp_link_rx #(
   end
 
   // epoch
+  // Every mesh reset toggles the epoch, whatever the link domain does, so the
+  // register has no reset. Its value after power-up is free, because the far
+  // end only echoes it.
   logic mesh_reset_seen;
 
   always_ff @(posedge link_clk) begin
@@ -229,9 +232,7 @@ module dvmp_link_rx #(
   end
 
   always_ff @(posedge link_clk) begin
-    if (link_reset && mesh_in_reset_l) begin
-      epoch <= 1'b0;
-    end else if (mesh_in_reset_l && !mesh_reset_seen) begin
+    if (mesh_in_reset_l && !mesh_reset_seen) begin
       epoch <= ~epoch;
     end
   end
