@@ -198,9 +198,11 @@ module dvmp_link_tx #(
   logic         replay_send;
 
   assign replay_in_flight = 2'(read_addressed) + 2'(read_returning) + 2'(replay_ready);
-  assign restart_read = retry_request & (credit > 4'(replay_ready));
+  // An accepted retry drops the old replay's ready flit, which the far end
+  // would discard, so a held credit serves the restart read.
+  assign restart_read = retry_request & (credit > 4'(replay_send));
   assign replay_read = replay_active & ~retry_request & (replay_next != replay_end) & (credit > 4'(replay_in_flight));
-  assign replay_send = replay_ready;
+  assign replay_send = replay_ready & ~retry_ok;
 
   always_ff @(posedge link_clk) begin
     if (link_reset) begin
@@ -313,9 +315,10 @@ module dvmp_link_tx #(
     !credit_take || credit_held);
 
   // The first replayed flit reaches the pin five cycles after the request
-  // reached the rx pin, inside the limit of six.
+  // reached the rx pin, inside the limit of six, whenever a credit was held
+  // as the retry was accepted.
   replay_start_bound : assert property (@(posedge link_clk) disable iff (link_reset !== 1'b0)
-    !($past(retry_ok & restart_read, 4) && !$past(retry_ok | link_reset, 3) && !$past(retry_ok | link_reset, 2) && !$past(retry_ok | link_reset, 1))
+    !($past(retry_ok & credit_held, 4) && !$past(retry_ok | link_reset, 3) && !$past(retry_ok | link_reset, 2) && !$past(retry_ok | link_reset, 1))
     || (tx_flitv && tx_flit[21:14] == $past(link_lseq, 4)));
 
 endmodule
