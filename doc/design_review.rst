@@ -56,10 +56,10 @@ its own rows.
      - serious
      - Requester IDs live in the sent-mask word, written at allocation and
        read for the completion (section Memories).
-     - ``test=workload``, sustained unicast rate: 1.75 mesh cycles per
-       unicast in run U, as from commit 094568d (2.09 before, "Sustained
-       unicast rate"). The FIFO room feedback, the payload arbitration and
-       the ack-mask clear, not the payload memory, had limited it.
+     - ``test=workload``, sustained unicast rate: 2.01 mesh cycles per
+       unicast with the tracker full, timed over requests 300 to 900, at 12
+       and 16 slots (commit 81a5b2d, runs Z and AA; "Sustained unicast
+       rate").
    * - A FIFO entry carrying the full flit, tag, mask and kind needed 146
        bits, 150 at 24 targets, against the 138 bits of three 32x46 macros.
      - serious

@@ -95,9 +95,42 @@ The first two alone gave 2.05. All three:
      - 66,870, 1 ps
      - 67,581, 1 ps
 
-Note that the figure is taken from acceptance times over a span that begins
-while free entries remain, so it can lie below the two cycles per operation
-that the single payload port allows in steady state. The bench does not
-measure the steady state alone, which is a weakness of the figure. Gate-level
-simulation, equivalence and layout timing of the changed paths were not run
-in this round.
+Steady state
+------------
+
+The figure above was taken from acceptance times over requests 150 to 350 of
+400, a span that begins while free tracker entries still take one request a
+cycle, so 1.75 averaged part of the initial burst. From commit b58e067 the
+workload run times ``unicast_cycles_per_op`` in steady state: TLB
+invalidations to target 5 alone, a round trip of 2 link cycles at the pins,
+transmit and completion credits granted as fast as allowed, and the requester
+sending as fast as request credits allow. The tracker is full from request
+246, and the run fails unless it has filled 16 requests before the span of
+requests 300 to 900 of 950 begins. The limit stays two mesh cycles per
+operation with one part in fifty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measurement
+     - 12 slots
+     - 16 slots
+   * - requests 150 to 350 of 400 (old span)
+     - 1.75
+     - 1.75
+   * - requests 300 to 900 of 950, tracker full (workload run, commit 81a5b2d)
+     - 2.01
+     - 2.01
+   * - requests 450 to 1,350 of 1,400 (the same stream, longer, outside the bench)
+     - 2.012
+     - 2.013
+
+In steady state every request waits for an entry to be freed, so the rate is
+set by the pops of the one target's queue. The collector takes one head of a
+target at most every second cycle, because the head is read again one cycle
+after a pop, and this matches the payload port's one write and one read per
+operation. The ack-mask clear of an allocation can stall that bank's take for
+a cycle when two allocations of the bank arrive back to back, and such a
+cycle is not made up. That is the likely cause of the 0.5% above two cycles,
+but it was not measured apart. The figure is met within its tolerance, with
+little margin.

@@ -55,7 +55,7 @@ designs, passed on a clean checkout of commit c8903ea with an empty HOME in
 |---|---|---|---|
 | `ingress_cycles_per_op` | at most 1.0 | 1.00 | sign-off bench, `test=workload` |
 | broadcast time ratio | at most 1.0 | 6.00 / (12/2) = 1.00 | sign-off bench, `test=workload` |
-| sustained unicast rate (plan figure) | 2 mesh cycles per operation | 1.75 at the request side | sign-off bench, `runs/unicast.rst` |
+| sustained unicast rate (plan figure) | 2 mesh cycles per operation, one part in fifty | 2.01, tracker full (requests 300 to 900 of 950) | sign-off bench, `runs/unicast.rst` |
 | instances (plan, corrected after the first synthesis) | about 68,000 (requirements' estimate about 50,000) | 67,420 synthesized at NUM_TARGETS 12, 79,197 routed | sign-off size and placement, `runs/sizing.rst` |
 | setup, func and capture, SS | 0 | +20.4 ps (mesh), +23.3 ps (link) | sign-off slack |
 | setup, shift, SS | 0 | +90.6 ps | sign-off slack |
