@@ -73,10 +73,6 @@ foreach fifo [srams fakeregfile_32x46 1] {
   set offset [expr {$offset + $pitch}]
 }
 
-# payload, at the north edge on both sides of the ingress
-lassign [srams fakeram_256x64] payload0 payload1
-place_sram $payload0 [expr {$middle - 30.0 - $payload_width}] [expr {$core_top - $payload_height}] MY
-place_sram $payload1 [expr {$middle + 30.0}] [expr {$core_top - $payload_height}] R0
 
 # sent and acknowledge masks, two on each side of the collector in the middle
 # The two masks of a side stand 12 um apart. Stacked closer, they made a wall
@@ -84,11 +80,21 @@ place_sram $payload1 [expr {$middle + 30.0}] [expr {$core_top - $payload_height}
 # overflowed there.
 set mask_middle [expr {($core_bottom + $link_band + $core_top) / 2}]
 set mask_gap 12.0
+set mask_offset 20.0
 lassign [srams fakeregfile_128x64] mask0 mask1 mask2 mask3
-place_sram $mask0 [expr {$middle - 20.0 - $mask_width}] [expr {$mask_middle + $mask_gap / 2}] MY
-place_sram $mask1 [expr {$middle - 20.0 - $mask_width}] [expr {$mask_middle - $mask_gap / 2 - $mask_height}] MY
-place_sram $mask2 [expr {$middle + 20.0}] [expr {$mask_middle + $mask_gap / 2}] R0
-place_sram $mask3 [expr {$middle + 20.0}] [expr {$mask_middle - $mask_gap / 2 - $mask_height}] R0
+place_sram $mask0 [expr {$middle - $mask_offset - $mask_width}] [expr {$mask_middle + $mask_gap / 2}] MY
+place_sram $mask1 [expr {$middle - $mask_offset - $mask_width}] [expr {$mask_middle - $mask_gap / 2 - $mask_height}] MY
+place_sram $mask2 [expr {$middle + $mask_offset}] [expr {$mask_middle + $mask_gap / 2}] R0
+place_sram $mask3 [expr {$middle + $mask_offset}] [expr {$mask_middle - $mask_gap / 2 - $mask_height}] R0
+
+# payload, at the north edge on both sides of the ingress
+# The upper masks reach the payloads' height, so each payload faces the back
+# of a mask. The channel between them holds both halos and a strip of 3.6 um
+# for the payload wrapper's cells.
+set payload_offset [expr {$mask_offset + $mask_width + 2 * 2.0 + 3.6}]
+lassign [srams fakeram_256x64] payload0 payload1
+place_sram $payload0 [expr {$middle - $payload_offset - $payload_width}] [expr {$core_top - $payload_height}] MY
+place_sram $payload1 [expr {$middle + $payload_offset}] [expr {$core_top - $payload_height}] R0
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && ![$inst isPlaced]} {

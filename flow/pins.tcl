@@ -22,7 +22,19 @@ proc ports {pattern} {
 
 set_io_pin_constraint -pin_names mesh_clk -region top:[expr {$middle - 1}]-[expr {$middle + 1}]
 set_io_pin_constraint -pin_names link_clk -region bottom:[expr {$middle - 1}]-[expr {$middle + 1}]
-set_io_pin_constraint -pin_names [ports {^mesh_(req|rsp|rst)}] -region top:*
+
+# mesh ports between the payload macros, over the ingress that writes both
+# Left free along the edge, they can spread past a payload macro. The ingress
+# then follows them, and the write registers of the payload and sent mask
+# macros end up behind those macros, away from their pins.
+set payload_edges [lmap payload [srams fakeram_256x64] {
+  set shape [$payload getBBox]
+  list [expr {[$shape xMin] / double($dbu)}] [expr {[$shape xMax] / double($dbu)}]
+}]
+lassign [lsort -real -index 0 $payload_edges] west_payload east_payload
+set_io_pin_constraint -pin_names [ports {^mesh_(req|rsp)}] \
+  -region top:[expr {[lindex $west_payload 1] + 2}]-[expr {[lindex $east_payload 0] - 2}]
+set_io_pin_constraint -pin_names mesh_rst_n -region top:*
 set_io_pin_constraint -pin_names [ports {^link([01]_|_rst)}] -region bottom:*
 set_io_pin_constraint -pin_names [ports {^(ahb_|scan_|test_|fab_)}] \
   -region left:$west_bottom-[expr {$die_top - 2}]

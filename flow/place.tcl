@@ -37,6 +37,42 @@ foreach {domain port} {mesh mesh_clk link link_clk fab fab_clk} {
   }
 }
 
+# SRAM wrappers
+# The cells of each SRAM wrapper are fenced in a strip in front of the macro's
+# pins, beyond its 2 um halo, at most half full. Left free, the write registers
+# of a macro whose writers lie on both sides were placed behind it as often as
+# in front, away from its pins.
+set halo 2.2
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} continue
+  set prefix [string range [$sram getName] 0 end-[string length .u_macro]]
+  set members {}
+  set area 0
+  foreach inst [$block getInsts] {
+    if {$inst eq $sram || ![string equal -length [string length $prefix.] $prefix. [$inst getName]]} continue
+    lappend members $inst
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  if {![llength $members]} {
+    error "no wrapper cells of [$sram getName]"
+  }
+  set shape [$sram getBBox]
+  set width [expr {max(2.0 * $dbu, 2 * $area / [$shape getDY])}]
+  if {[$sram getOrient] eq "MY"} {
+    set left [expr {[$shape xMax] + $halo * $dbu}]
+  } else {
+    set left [expr {[$shape xMin] - $halo * $dbu - $width}]
+  }
+  set region [odb::dbRegion_create $block wrapper_[llength [$block getRegions]]]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($left)}] [$shape yMin] [expr {round($left + $width)}] [$shape yMax]
+  foreach inst $members {
+    $region addInst $inst
+  }
+  puts [format "wrapper fence %s: %d cells, %.2f um wide" $prefix [llength $members] [expr {$width / $dbu}]]
+}
+
 global_placement -timing_driven -density 0.65
 
 save_stage 4_place
