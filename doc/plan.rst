@@ -611,7 +611,8 @@ The link logic needs only about 900 um2. It is placed in a band about 40 um
 tall along the south edge, and mesh logic takes the rest of the core.
 
 - North: ingress and response under their pins, the mesh clock controller at
-  the middle of the edge, both payload macros near the ingress.
+  the middle of the edge, and the payload macros on either side of the
+  ingress, 36 um from the middle.
 - Middle: tracker and fanout in the centre, target queues and limiters west
   and east of them, the four mask macros beside the collector with their pins
   facing it.
@@ -626,7 +627,11 @@ tall along the south edge, and mesh logic takes the rest of the core.
 Each reset pin lies on the edge of its clock's pin, where the pin placer puts
 it by wire length. The signal pins of each macro lie
 on its west edge in the LEF view, and a macro whose logic lies to its west is
-mirrored. The pins face the cells that drive the macro. The transmit FIFOs
+mirrored. The pins face the cells that drive the macro. The cells of each
+SRAM wrapper are held in a strip in front of its pins, beyond the 2 um halo,
+because writers that lie on both sides of a macro otherwise drew its write
+registers behind it. The payload macros face the backs of the upper masks,
+and the 7.6 um between them holds both halos and that strip. The transmit FIFOs
 therefore face the schedulers in the middle that write them, while the link
 logic that reads them lies farther out in each half of the band, and their
 read data runs back past the macro. A macro that faces west stands 32 nm east of the 0.432 um placement
@@ -635,10 +640,9 @@ one does. The two mask macros of each side stand 12 um apart, which leaves
 M2 and M4 a channel for the routes between the collector and the logic beyond
 the masks. The replay buffers are 84 um tall and reach above the band. The
 link pins (392 with the link clock and reset) may lie anywhere on the south
-edge, and the north edge takes the 198 mesh pins. The pin placer orders each
-group by wire length, so in runs N, P and T each port's transmit pins lie
-under its replay buffer and its receive pins between the buffers, and the mesh
-ports fill 93 to 110 um of the north edge above ingress and response. The west edge
+edge. The 196 mesh request and response pins lie on the north edge between
+the payload macros, over the ingress. The pin placer orders each group by
+wire length. The west edge
 holds 131 pins over the 59 um above the replay buffer. The integration notes
 give the places.
 
