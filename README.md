@@ -175,6 +175,27 @@ Open for the derivative:
 - The bench ran in 42 s at 16 slots and 45 s at 12 on a loaded machine
   (`tests/bench.sh`), against the 40 s that the design description allows.
 
+Open for both designs (this commit):
+- The floorplan now holds the mesh request and response pins between the
+  payload macros, places the payloads 36 um from the middle and fences each
+  SRAM wrapper's cells in front of the macro's pins (`doc/plan.rst`,
+  section Floorplan). The netlist of commit 81a5b2d, which carries the three
+  RTL changes after the freeze, failed the floorplan check's `sram_pins` in
+  CI on both designs. With the new floorplan every SRAM driver lies on the
+  pin side in both placed designs, and CI passed on a clean checkout of
+  commit b0db5f4 with an empty HOME in 660 s, beside two layout runs.
+- Runs AB (`dvmp`) and AC (`dvmp16`) are laid out to GDS with this
+  floorplan (area 18,665 and 20,817 um2, 62% utilization), but their timing
+  has not been read and neither has had a sign-off run. Runs Z and AA, the
+  layouts of commit 81a5b2d on the old floorplan, passed sign-off's slack
+  and electrical checks (setup +46.2 and +82.9 ps at SS, hold +4.3 and +3.4
+  ps at FF) and `make check-scan-enable-final` in capture and shift, but
+  their whole sign-off did not finish, and their floorplan would fail
+  `sram_pins`. The views in `handoff/dvmp/` and `handoff/dvmp16/` are run Z's
+  and run AA's, so sign-off's rebuilt check will fail until the views of
+  runs AB and AC are committed. The figures in the tables above are those of
+  runs U and W.
+
 Open for `dvmp`:
 - Main's 12-slot RTL (the limiter change) and flow (the hold settings) are
   laid out to GDS in run Y (`runs/dvmp16.rst`), which passed sign-off's
