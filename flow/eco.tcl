@@ -25,10 +25,14 @@ report_check_types -max_slew -max_capacitance -violators > $out/reports/${stage}
 set setup_slack [worst_slack max]
 set hold_slack [worst_slack min]
 set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+
+# A stage whose hold is under 2 ps is repaired to 2 ps, since sign-off's
+# hold at FF can read below this stage's.
+set eco_hold_margin 2
 if {$mode eq "limits"} {
   set misses $limit_misses
 } else {
-  set misses [expr {$setup_slack < 0 || $hold_slack < 0 || $limit_misses}]
+  set misses [expr {$setup_slack < 0 || $hold_slack < $eco_hold_margin || $limit_misses}]
 }
 
 # nothing missed
@@ -47,9 +51,6 @@ if {!$misses} {
 # again, and puts back the cells of any round whose routing leaves markers.
 # A plain incremental route of such a repair left 6,500 spacing markers.
 set eco_setup_margin [expr {$mode eq "limits" ? -1000 : 0}]
-# Hold is repaired to 2 ps, since a repair to 0 ps left one layout at
-# +0.7 ps in sign-off.
-set eco_hold_margin 2
 set eco_skip [expr {$mode eq "limits" ? "-skip_hold" : ""}]
 remove_fillers
 source $::env(ROUTED_REPAIR)
