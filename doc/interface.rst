@@ -271,7 +271,7 @@ replayed flit.
      - target sequence number: the operation's position in that target's queue, mod 64
    * - 13
      - epoch
-     - the link side's current epoch (its value after power-up is not defined, and the far end only echoes it)
+     - the current epoch of this link port. Each port keeps its own, and its value after power-up is not defined, so the two ports' epochs may differ. The far end only echoes it
    * - 21:14
      - lseq
      - link sequence number of this flit, also its replay buffer address

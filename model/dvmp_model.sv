@@ -180,10 +180,11 @@ package dvmp_model_pkg;
     int last_seq[MAX_TARGETS];
     bit any_sent[MAX_TARGETS];
 
-    bit epoch;
-    bit epoch_known;
-    bit old_epoch;
-    bit old_epoch_known;
+    // each link port keeps its own epoch, whose power-up value is free
+    bit epoch[2];
+    bit epoch_known[2];
+    bit old_epoch[2];
+    bit old_epoch_known[2];
 
     bit [6:0] irq_expected;
     bit [6:0] irq_possible;
@@ -193,8 +194,8 @@ package dvmp_model_pkg;
       failure = "";
       generation = 0;
       next_tag = 1;
-      epoch_known = 0;
-      old_epoch_known = 0;
+      epoch_known = '{0, 0};
+      old_epoch_known = '{0, 0};
       accepted = 0;
       completed = 0;
       accepted_base = 0;
@@ -377,16 +378,16 @@ package dvmp_model_pkg;
 
       // flits of operations lost in a mesh reset may still leave with the old epoch
       if (op.generation != generation) begin
-        if (!old_epoch_known || flit_epoch != old_epoch)
+        if (!old_epoch_known[port] || flit_epoch != old_epoch[port])
           fail($sformatf("target %0d got %s from before the mesh reset with epoch %0d", t, op.name(), flit_epoch));
         return;
       end
 
-      if (!epoch_known) begin
-        epoch = flit_epoch;
-        epoch_known = 1;
-      end else if (flit_epoch != epoch) begin
-        fail($sformatf("target %0d flit epoch %0d, current epoch %0d", t, flit_epoch, epoch));
+      if (!epoch_known[port]) begin
+        epoch[port] = flit_epoch;
+        epoch_known[port] = 1;
+      end else if (flit_epoch != epoch[port]) begin
+        fail($sformatf("target %0d flit epoch %0d, current epoch of port %0d %0d", t, flit_epoch, port, epoch[port]));
         return;
       end
 
@@ -493,9 +494,9 @@ package dvmp_model_pkg;
         irq_expected[IRQ_ACK_AHEAD0 + port] = 1;
         return ACK_DOUBLE;
       end
-      if (!epoch_known)
+      if (!epoch_known[port])
         return ACK_UNKNOWN;
-      if (ack_epoch != epoch)
+      if (ack_epoch != epoch[port])
         return ACK_OLD_EPOCH;
       if (!expected_known[t])
         return ACK_BEHIND;
@@ -690,10 +691,12 @@ package dvmp_model_pkg;
       accepted_base = accepted;
       completed_base = completed;
       // a mesh reset toggles the epoch, and only a mesh reset does
-      if (epoch_known) begin
-        old_epoch = epoch;
-        old_epoch_known = 1;
-        epoch = !epoch;
+      for (int port = 0; port < 2; port++) begin
+        if (epoch_known[port]) begin
+          old_epoch[port] = epoch[port];
+          old_epoch_known[port] = 1;
+          epoch[port] = !epoch[port];
+        end
       end
       clear_targets();
       add_version('0, '0, now, now);

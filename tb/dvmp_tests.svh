@@ -775,7 +775,7 @@
     if (ahb_irq)
       bench_fail("ahb_irq set with no status bit");
     seq = 6'(model.expected[4] + 5);
-    partner[0].injections.push_back({51'd0, model.epoch, seq, 5'd4, 1'b1});
+    partner[0].injections.push_back({51'd0, model.epoch[0], seq, 5'd4, 1'b1});
     link_wait(30);
     check_irq();
     @(negedge fab_clk);
@@ -786,7 +786,7 @@
     if (ahb_irq)
       bench_fail("ahb_irq still set after IRQ_STATUS was cleared");
     seq = 6'(model.expected[3]);
-    partner[1].injections.push_back({51'd0, model.epoch, seq, 5'd3, 1'b1});
+    partner[1].injections.push_back({51'd0, model.epoch[1], seq, 5'd3, 1'b1});
     link_wait(30);
     check_irq();
     clear_irq(7'h02);
