@@ -599,8 +599,8 @@ tag left in that slot from the previous lap, so it received that operation in
 place of its own (``test=empty_sets``). The scheduler now registers with each
 send tag whether the queue held it unsent. A mesh reset that overlapped a link
 reset set the epoch to 0 instead of toggling it, so an old acknowledgment
-could complete a new operation (``test=reset_mesh``). The epoch now has no
-reset and toggles at every mesh reset. A retry accepted during a replay let
+could complete a new operation (``test=reset_mesh``). The epoch of each link
+port now has no reset and toggles at every mesh reset. A retry accepted during a replay let
 the old replay's ready flit take the one credit held, so the new replay
 started 8 link cycles after the request (``test=retry``). That flit is now
 dropped in the cycle that accepts the retry, and the restart read takes the

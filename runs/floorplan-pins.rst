@@ -43,5 +43,5 @@ dvmp u_sent_mask_odd   west      128.6   135.5            119.6
 
 After the fix every driver of every SRAM pin lies on the pin side in both
 designs, the floorplan check passes on both placed designs, and CI passed on
-commit b0db5f4. Runs AB and AC reached GDS with this floorplan. Their timing
-has not been read and no sign-off has run on them.
+commit b0db5f4. Runs AB and AC reached GDS with this floorplan, and their
+sign-off runs are in "Routed sign-off runs", section Runs AB and AC.
