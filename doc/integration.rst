@@ -39,7 +39,7 @@ Edge   Layer  Ports                                            Pins  Along the e
 north  M5     mesh_rst_n                                       1     x 27.660
 north  M5     mesh request and response ports, interleaved     196   x 70.6 to 138.3
               (flit, flitv and lcrdv of each), with the
-              reserved and unread mesh_req_flit[6:4] at x 73.5
+              unread mesh_req_flit[6:4] at x 73.5
 north  M5     mesh_clk                                         1     x 103.788
 south  M5     link0_rx_flit[57:44], unread                     14    x 2.0 to 3.3
 south  M5     link port 0, transmit flit, flitv and lcrdv      130   x 16.9 to 30.2

@@ -85,10 +85,17 @@ dvmp     mesh    1223.3 + 82.4                   1164.3    4052.5     a mesh que
 dvmp     link    1107.4 + 86.2                   1048.8    4164.5     a port 1 FIFO
                                                                       address flop
 dvmp     fab     353.1 + 87.1                    9439.8    4918.0     an AHB flop
+dvmp16   mesh    1189.8 + 84.5                   1195.6    4082.0     a mesh queue
+                                                                      tag flop SE
+dvmp16   link    1065.0 + 86.3                   1091.2    4205.1     a port 1
+                                                                      transmit flop
+dvmp16   fab     475.5 + 63.1                    9341.3    4817.7     the fabric
+                                                                      scan gate
 =======  ======  ==============================  ========  =========  ==============
 
-Every scan flop (14,642 mesh, 2,367 link, 92 fabric), every one of the 1,152
-mesh clock gates and the three controller scan gates are reached in run AB.
+Every scan flop, every mesh clock gate and the three controller scan gates
+are reached: 14,642, 2,367 and 92 scan flops and 1,152 clock gates in run AB,
+17,058, 2,555 and 96 and 1,280 in run AC.
 
 Before and after
 ----------------
