@@ -624,3 +624,154 @@ the release bars, the record check (22 of 22 figures within its bars of
 ``runs/signoff.csv``) among them, in 5,081 s (``runs/release-excerpt.txt``).
 Its 139 figures equal run U's, except the RTL simulation's time (17.6 s
 against 20.4 s). Run V is release 1.0.
+
+Runs AB and AC
+--------------
+
+Runs AB (``dvmp``) and AC (``dvmp16``) are the layouts of commit 81acce6: the
+RTL with the three changes of "Three RTL faults and the scan enable tree" on
+the floorplan of "Mesh pins and SRAM wrapper strips". Both were built from an
+empty build folder by ``make gds`` side by side, in about 25 minutes each. The flow's figures after
+the ECO stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow)
+     - Run AB
+     - Run AC
+   * - setup WNS at SS, func and capture (ps)
+     - +11.4
+     - +6.6
+   * - setup WNS at SS, shift (ps)
+     - +43.1
+     - +88.3
+   * - hold WNS at FF, worst mode (ps)
+     - +2.3
+     - +0.3 (shift), +2.3 after the repair below
+   * - global-route overflow (tracks)
+     - 24
+     - 20
+   * - area (um2), utilization
+     - 18,665, 62%
+     - 20,817, 62%
+
+Sign-off's slack check on run AC, run alone first (``signoff run
+signoff/dvmp16.toml --only slack,electrical,clocks``), failed one endpoint::
+
+    fail hold/shift/FF: -0.000239 ns (at least 0), link0_rx_flit[37] to
+    u_link0.u_link_rx.flit[37]$_DFF_P_/D; 1 of 41661 endpoints miss
+
+The ECO stage repaired hold to 2 ps, but entered the repair only for a mode
+whose hold missed 0 ps, and run AC's shift mode read +0.3 ps there. Commit
+7819e18 enters the repair below the 2 ps margin. Rebuilt from the routed
+database, run AC's shift stage added one hold buffer and read +2.3 ps. Run
+AB took the same branch in every stage as before, and its rebuilt final
+database, DEF and netlist are byte for byte those of its sign-off run.
+
+Run AB's whole sign-off run (``make signoff SIGNOFF_FLAGS=--record`` at
+commit 960cc24, which adds its views) passed the project's own checks (scan
+shift through 16 chains and 17,101 flops, clock report, controllers,
+four-state reset, final floorplan, shift reset endpoints and the scan enable
+settle check) and 28 of sign-off's checks, and failed the gate-level
+simulation of the final netlist from its third random start, in every run::
+
+    FAIL  gatesim      12 of 24 items passed, 2368 s
+            fail final/test=retry: fails from seed3: BENCH FAIL retry: target 6
+            flit epoch 1, current epoch 0 at 263.000 ns
+
+Each link port has its own epoch register, which has had no reset since
+commit bc59466, so the two ports can leave power-up with different epochs.
+The interface allows that, since each port compares acknowledgments with its
+own epoch, but the reference model kept one epoch for the block. Commit
+f1fa8ac keeps one for each port. The twelve runs then passed on run AB's
+final netlist from that start, and sign-off's bench, coverage, mutants and
+gatesim checks, run alone on run AB, passed (24 of 24 gate-level runs, in
+442 s). Figures of run AB's sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Run U
+     - Run AB
+   * - setup slack at SS, func / capture / shift (ps)
+     - +20.4 / +20.4 / +90.6
+     - +27.6 / +27.6 / +46.3 (func and capture: mesh +27.6, link +36.1)
+   * - hold slack at FF, every mode (ps)
+     - +4.8
+     - +2.0
+   * - port registers against the domain mean at SS, mesh / link / fabric (ps)
+     - 8.7 / 7.0 / 1.4
+     - 11.9 / 9.2 / 0.5
+   * - static IR drop, VDD / VSS
+     - 1.48% / 1.38%
+     - 1.48% / 1.89%
+   * - power at TT on the workload (mW)
+     - 134.5
+     - 134.4
+   * - instances routed, SLVT share
+     - 79,197, 5.1%
+     - 78,141, 3.9%
+   * - wire length (um)
+     - 561,831
+     - 573,632
+   * - mutants caught
+     - 100%
+     - 86.7% (26 of 30)
+   * - judged DRC markers in the standard draw
+     - 0
+     - 0
+
+The setup path at +27.6 ps runs from a target queue's acknowledge position
+(``u_mesh.u_queues.g_target[9].ack_q[4]``) into a collector bank's take tag.
+The shift path at +46.3 ps is the mesh controller's enable into its
+functional clock gate. The worst VSS drop lies at a mesh clock buffer between
+the port 0 transmit FIFOs. Four mutants survive: the mesh controller's scan
+gate enable, one bit of a limiter's window readback, and the reset of the
+response unit's update register and of a sync slot's passed flags.
+
+Run AC's whole sign-off run (``make DESIGN=dvmp16 signoff
+SIGNOFF_FLAGS=--record`` at commit f1fa8ac, on the layout with the shift hold
+repair) passed the project's own checks (scan shift through 16 chains and
+19,709 flops, clock report, controllers, four-state reset, final floorplan,
+shift reset endpoints and the scan enable settle check) and gave SIGNOFF
+PASS with 29 checks passed, in about 55 minutes
+(``runs/dvmp16/signoff-excerpt.txt``). Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Run W
+     - Run AC
+   * - setup slack at SS, func and capture / shift (ps)
+     - +25.7 / +89.1
+     - +19.3 / +91.0 (func and capture: mesh +19.3, link +78.1)
+   * - hold slack at FF, every mode (ps)
+     - +5.2
+     - +1.0
+   * - port registers against the domain mean at SS, mesh / link / fabric (ps)
+     - 9.3 / 18.4 / 1.0
+     - 6.2 / 5.1 / 1.1
+   * - static IR drop, VDD / VSS
+     - 1.56% / 1.43%
+     - 1.56% / 1.42%
+   * - power at TT on the workload (mW)
+     - 138.0
+     - 137.8
+   * - instances routed, SLVT share
+     - 92,928, 4.0%
+     - 91,931, 4.3%
+   * - mutants caught
+     - 29 of 30
+     - 30 of 30
+   * - judged DRC markers in the standard draw
+     - 0
+     - 0
+
+The setup path at +19.3 ps runs from a target queue's acknowledge position
+(``u_mesh.u_queues.g_target[0].ack_q[0]``) into a collector bank's priority
+register, the same kind of path as run AB's. Hold at +1.0 ps lies on a shift
+path between two tracker list rows (``g_list[132]`` to ``g_list[134]``), 1.3 ps
+under the flow's +2.3 ps after the repair.
