@@ -361,25 +361,25 @@ Timing models
 Each mode has a Liberty model at SS and FF in ``handoff/dvmp/``, written from the
 routed block with the mode's constraints. ``make check-views`` times each
 model in a wrapper with the block's port budgets and compares every port's
-worst setup and hold slack with flat timing of the routed block. On run U's
+worst setup and hold slack with flat timing of the routed block. On run AB's
 views in ``handoff/dvmp/`` every port agrees within 5 ps in every mode and
 corner, or differs for one of the reasons below, which the check holds in a
-table. The figures are run U's.
+table, and so do run AC's in ``handoff/dvmp16/``. The figures are run AB's.
 
 - Outputs. Flat timing credits an output path with the clock path that its
   register shares with the budget's reference register, which a
   clock-to-output arc cannot carry. The models read pessimistic by that
-  credit, at most 39.8 ps (shift at SS).
+  credit, at most 32.5 ps (func and capture at SS).
 - Resets and test_occ_en. These are bounded by a maximum delay that counts
   no clock latency, while a model's setup arc credits the capture clock's
-  insertion delay. The models read optimistic by up to 344 ps at SS (shift,
-  link_rst_n, bounded at 4 ns there) and 248 ps in capture (test_occ_en[0]),
+  insertion delay. The models read optimistic by up to 306 ps at SS (shift,
+  fab_rst_n, bounded at 4 ns there) and 250 ps in capture (test_occ_en[0]),
   so the top must keep the block's own bounds on these ports: one period of
   the port's domain from the pin in func and capture, 4 ns in shift.
 - scan_in[0]. Its long wire is lumped into the pin capacitance of the model.
   The check holds a reason for it, since on run T's views the driver read
-  5.5 to 7.7 ps slower than into the routed wire; on run U's it agrees
-  within 5 ps.
+  5.5 to 7.7 ps slower than into the routed wire; on runs U, AB and AC it
+  agrees within 5 ps.
 
 The handed-off SDC names registers inside the block as the reference pins of
 its port budgets, so it applies to the block's netlist, not to a model. With

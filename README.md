@@ -157,8 +157,6 @@ Open:
   never drives into shift, one bit of a limiter's window readback
   (`dvmp_regs.sv`), and the reset of the response unit's update register and
   of a sync slot's passed flags. Each needs a better test.
-- `make check-views` has not been run on the views of runs AB and AC, so the
-  models' port-by-port agreement with flat timing is known for run U only.
 - The bench ran in 45.2 s at 12 slots on the RTL on a loaded machine
   (`tests/bench.sh`), against the 40 s that the design description allows.
 - The `empty_sets` phase finds the scheduler fault through the tracker's
@@ -196,8 +194,8 @@ own for its mode and corner, and `make handoff` writes the copies that
 sign-off holds equal to the committed ones. `make check-views` times each
 mode's model at SS and FF in a wrapper with the port budgets against flat
 timing of the routed block, port by port, and fails on a difference over 5 ps
-without a written reason. It passed on run U's views and has not been run on
-those of runs AB and AC. The models read optimistic on the reset ports and
+without a written reason. It passes on the views of runs AB and AC in every
+mode at SS and FF, and fails on the raised func model as it must. The models read optimistic on the reset ports and
 test_occ_en, which the block bounds with a maximum delay that counts no clock
 latency, and the top must keep the same bounds (`doc/integration.rst`).
 
