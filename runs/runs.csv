@@ -25,5 +25,5 @@ X,ac02565,GDS of dvmp16 from the global-route stage with the new hold settings (
 Y,04706e1,GDS of dvmp on main (limiter change and hold settings; sign-off slack; electrical only),16.5,,0,0.7,62,0,18644,dvmp16.rst
 Z,81a5b2d,GDS of dvmp with the three RTL changes (sign-off slack; electrical; clocks; whole sign-off cut off unfinished; floorplan check not run: same netlist failed sram_pins in CI),46.2,,0,4.3,0,0,18620,
 AA,81a5b2d,GDS of dvmp16 with the three RTL changes (sign-off slack; electrical; whole sign-off not run; same netlist failed sram_pins in CI),82.9,,0,3.4,0,0,20776,
-AB,81acce6,GDS and whole sign-off of dvmp with mesh pins between the payloads (28 checks pass; gatesim failed on the reference model's epoch and passes after f1fa8ac),27.6,36.1,0,2.0,24,0,18665,signoff-runs.rst; rtl-faults.rst; floorplan-pins.rst
+AB,81acce6,GDS and whole sign-off of dvmp with mesh pins between the payloads (SIGNOFF PASS on the second run; the first failed gatesim on the reference model's epoch),27.6,36.1,0,2.0,24,0,18665,signoff-runs.rst; rtl-faults.rst; floorplan-pins.rst
 AC,81acce6,GDS and whole sign-off of dvmp16 with mesh pins between the payloads and the shift hold repair of 7819e18 (SIGNOFF PASS),19.3,78.1,0,1.0,20,0,20817,signoff-runs.rst; rtl-faults.rst; floorplan-pins.rst

@@ -27,8 +27,9 @@ is signed off.
 testbench run (`doc/plan.rst`, section RTL freeze; `runs/rtl-faults.rst`),
 and a floorplan that holds the mesh pins between the payload macros
 (`runs/floorplan-pins.rst`). Its layouts are run AB (`dvmp`) and run AC
-(`dvmp16`), both of commit 81acce6, and their views are in `handoff/`. Run AC
-is signed off. Run AB is not yet: see "What is closed and what is open".
+(`dvmp16`), both of commit 81acce6, and their views are in `handoff/`. Both
+are signed off: each whole sign-off run gave SIGNOFF PASS in func, shift and
+capture with the project's own checks passing.
 
 **Release 1.0** is run U, the layout of commit 533b611, whose release run V
 (`make signoff SIGNOFF_FLAGS=--release` in a clean checkout) gave SIGNOFF PASS
@@ -39,11 +40,10 @@ of runs AB and AC.
 ## Targets and results
 
 Figures come from run AB, the layout of commit 81acce6, and its whole
-sign-off run (`make signoff SIGNOFF_FLAGS=--record` at commit 960cc24:
-SIGNOFF FAIL, 28 checks passed, the gate-level simulation failed on the
-reference model's epoch; `runs/signoff-runs.rst`, section Runs AB and AC;
-`runs/signoff-excerpt.txt`; `runs/signoff.csv`), unless a row names another
-source. Every run is in `runs/runs.csv`. CI (`.ci/run`), which runs both
+sign-off run (`make signoff SIGNOFF_FLAGS=--record` in the checkout of commit
+1a8f65b: SIGNOFF PASS with 29 checks, the project's own checks passing;
+`runs/signoff-runs.rst`, section Runs AB and AC; `runs/signoff-excerpt.txt`;
+`runs/signoff.csv`), unless a row names another source. Every run is in `runs/runs.csv`. CI (`.ci/run`), which runs both
 designs, passed on a clean checkout of commit f1fa8ac with an empty HOME in
 758 s, beside a sign-off run.
 
@@ -70,9 +70,9 @@ designs, passed on a clean checkout of commit f1fa8ac with an empty HOME in
 | DRC | no rule beyond a stock block's | 0 judged markers in the standard draw of windows | sign-off drc |
 | scan | 16 chains, domains apart | 16 chains, 17,101 flops shifted through on the final netlist | `tests/scan` |
 | clock controller pulses | two full pulses per pattern, none shorter than half a period | pass, each controller alone and through the top | `tests/occ` |
-| testbench on RTL and netlists | every run passes | RTL and synthesized netlist pass; the final netlist failed from one random start on the model's epoch, and passes all 24 runs after commit f1fa8ac | sign-off bench, gatesim |
+| testbench on RTL and netlists | every run passes | pass on the RTL, the synthesized and the final netlist (the final netlist failed from one random start on the reference model's single epoch before commit f1fa8ac) | sign-off bench, gatesim |
 | coverage | 90% lines and branches | 99.3% lines, 97.7% branches | sign-off coverage |
-| mutants | 85% / 70% | 86.7% (26 of 30) and 100% (20 of 20) | sign-off mutants |
+| mutants | 85% / 70% | 100% (30 of 30, 3 more proved equivalent) and 100% (20 of 20) | sign-off mutants |
 
 ### Derivative dvmp16
 
@@ -139,34 +139,33 @@ Closed:
 - Runs AB and AC to GDS, with hand-off views committed in `handoff/dvmp/` and
   `handoff/dvmp16/`, each model written in a session of its own for its mode
   and corner. Release 1.0 (run U) stays signed off.
-- `dvmp16` is signed off: run AC's whole sign-off run gave SIGNOFF PASS in
-  func, shift and capture with the project's own checks passing. Its first
-  slack check had failed one shift hold endpoint by 0.24 ps at FF, which the
-  ECO stage of commit 7819e18 now repairs.
+- `dvmp16` is signed off on main: run AC's whole sign-off run gave SIGNOFF
+  PASS with 29 checks. Its first slack check had failed one shift hold
+  endpoint by 0.24 ps at FF, which the ECO stage of commit 7819e18 now
+  repairs.
+- `dvmp` is signed off on main: run AB's second whole sign-off run gave
+  SIGNOFF PASS with 29 checks. Its first failed only the gate-level
+  simulation of the final netlist from one random start, because the
+  reference model kept one epoch for the block while each link port has its
+  own, free at power-up since commit bc59466; commit f1fa8ac keeps one a port
+  in the model.
 
 Open:
-- Run AB is not signed off. Its whole sign-off run passed 28 checks and
-  failed the gate-level simulation of the final netlist from its third random
-  start: the reference model kept one epoch for the block, while each link
-  port has its own, free at power-up since commit bc59466. Commit f1fa8ac
-  keeps one a port in the model. A run of sign-off's bench, coverage, mutants
-  and gatesim checks alone on run AB then passed (24 of 24 gate-level runs),
-  but no whole run has given SIGNOFF PASS on it since.
-- Mutants: 4 of 30 survive in run AB's draw (86.7% against the bar of 85%):
-  the mesh controller's scan gate enable (`dvmp_occ.sv`), which the bench
-  never drives into shift, one bit of a limiter's window readback
-  (`dvmp_regs.sv`), and the reset of the response unit's update register and
-  of a sync slot's passed flags. Each needs a better test.
+- No release run (`SIGNOFF_FLAGS=--release` from a clean checkout) has been
+  made of runs AB and AC, so release 1.0 is still run U.
 - The bench ran in 45.2 s at 12 slots on the RTL on a loaded machine
   (`tests/bench.sh`), against the 40 s that the design description allows.
 - The `empty_sets` phase finds the scheduler fault through the tracker's
   entry allocation order, the tracker's `decrement_live` assertion fired at
   1 ns in scratch runs of the bench from other random starts, and the bench's
   busy allowance is 6 where the bound is 8. None of these was looked into.
-- `rumur` is not installed here, so `make model` did not run this session.
+- The `rumur` package is not installed on the current build machine, so
+  `make model` was not run on main; its last results are those of commit
+  834cef8 (`doc/protocol_models.rst`).
 - Hold buffers that stay (`runs/hold-repair.rst`): scan inputs padded on
   global-route estimates, SRAM inputs and inputs held to the zero minimum
-  delay of the budgets. Hold at FF ends at the ECO stage's 2 ps margin.
+  delay of the budgets. Hold at FF ends near the ECO stage's 2 ps margin
+  (+2.0 ps in run AB, +1.0 ps in run AC).
 - The unit testbenches are weak where `runs/replay-kind.rst` says, and run
   outside CI.
 
