@@ -20,9 +20,12 @@ run outside sign-off, and their results are those of commit 834cef8
 the same sign-off earlier with the same bench figures. That RTL sends a
 replayed SYNC as an operation, a fault of the implementation that no case
 below names and that the testbench missed until commit 28115c3 ("Replayed
-SYNC sent as an operation"); commit bcc1ccc fixes it. The table is brought
-up to date as each run passes, and a later change of the architecture adds
-its own rows.
+SYNC sent as an operation"); commit bcc1ccc fixes it. Runs AB and AC, the
+layouts of main at 12 and 16 slots with the three later RTL changes, passed
+the same sign-off with every testbench run on the RTL and both netlists
+("Routed sign-off runs", section Runs AB and AC), and their timing figures
+are in that section. The table is brought up to date as each run passes,
+and a later change of the architecture adds its own rows.
 
 .. list-table::
    :header-rows: 1
