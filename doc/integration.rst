@@ -405,8 +405,8 @@ The following were not checked, or only in part ("Routed sign-off runs",
 sections Run N, Runs O and P, Run U, and Runs AB and AC):
 
 - DRC ran on a drawn sample of 68 of the die's 336 windows. Three further
-  draws of run U's layout (seeds 1 to 3) passed as well, but no further draw
-  was made of run AB's. Windows that no draw
+  draws of run U's layout (seeds 1 to 3) passed as well, and one further
+  draw (seed 1) of each of runs AB and AC. Windows that no draw
   took were not checked. Runs F, L, M and T showed that the router could leave
   a fault of a rule beyond a stock block's (V0.M1.AUX.3) while it could route
   on M1; runs U and AB route signals from M2 up.

@@ -781,3 +781,8 @@ The setup path at +19.3 ps runs from a target queue's acknowledge position
 register, the same kind of path as run AB's. Hold at +1.0 ps lies on a shift
 path between two tracker list rows (``g_list[132]`` to ``g_list[134]``), 1.3 ps
 under the flow's +2.3 ps after the repair.
+
+Further DRC draws (``signoff run --only drc --seed 1``, each with its own
+``--out``) passed on both layouts, with no judged marker: run AB's in 68 of
+336 windows (81,442 markers of the 17 rules that stock blocks break too) and
+run AC's in 74 of 368 (81,370 markers of 15 such rules).

@@ -44,8 +44,8 @@ sign-off run (`make signoff SIGNOFF_FLAGS=--record` in the checkout of commit
 1a8f65b: SIGNOFF PASS with 29 checks, the project's own checks passing;
 `runs/signoff-runs.rst`, section Runs AB and AC; `runs/signoff-excerpt.txt`;
 `runs/signoff.csv`), unless a row names another source. Every run is in `runs/runs.csv`. CI (`.ci/run`), which runs both
-designs, passed on a clean checkout of commit f1fa8ac with an empty HOME in
-758 s, beside a sign-off run.
+designs, passed on a clean checkout of commit 237ae1c with an empty HOME in
+841 s, beside two DRC runs.
 
 | Target | Limit | Run AB | Source |
 |---|---|---|---|
@@ -173,9 +173,10 @@ Limits of the figures:
 - Power and IR drop rest on 3 mW assumed for each SRAM, which sign-off adds
   to the SRAMs' own Liberty power, and on an assumed bump plan, and SRAM
   paths on typical-only timing views, so they are estimates.
-- The DRC deck runs on a draw of 68 of the die's 336 windows. Three further
-  draws of run U's layout (seeds 1 to 3) passed; none was made of runs AB
-  and AC. A marker in a window that no draw took is not ruled out.
+- The DRC deck runs on a draw of 68 of the die's 336 windows (74 of 368 for
+  `dvmp16`). Three further draws of run U's layout (seeds 1 to 3) passed, and
+  one further draw (seed 1) of each of runs AB and AC. A marker in a window
+  that no draw took is not ruled out.
 - Insertion delay is reported on OpenROAD's extraction. The hand-off models,
   written on the layout tool's extraction, state longer trees (run AB:
   `max_clock_tree_path` 279.6 ps on mesh_clk and 223.1 ps on link_clk at
@@ -210,8 +211,8 @@ with its checks (synthesis, layout with scan, equivalence, the early sign-off
 run, the floorplan check, the scan shift test and the shift reset check), all
 four side by side, then the clock controller simulation and the four-state
 reset check of each design. It took 1,128 s (19 minutes) on 15 cores at
-commit c8903ea on an otherwise idle machine, and 758 s at commit f1fa8ac
-beside part of a sign-off run. Each design's early sign-off
+commit c8903ea on an otherwise idle machine, and 841 s at commit 237ae1c
+beside two DRC runs. Each design's early sign-off
 run takes about 14 of those minutes.
 
 Every target takes `DESIGN=dvmp16` for the derivative (`dvmp` by default)
