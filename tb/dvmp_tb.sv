@@ -239,15 +239,8 @@ module dvmp_tb;
     mesh_cycle++;
     mesh_req_flitv <= 0;
     if (live && !mesh_in_reset) begin
-      if (mesh_req_lcrdv) begin
-        request_credits++;
-        mesh_credit_seen = 1;
-        if (request_credits > 15)
-          bench_fail("more than 15 request credits outstanding");
-      end
-      if (request_credits + model.pending_count() > ENTRIES)
-        bench_fail($sformatf("%0d request credits with %0d requests in flight", request_credits,
-                             model.pending_count()));
+      // A credit is counted at the end of its cycle and used from the next
+      // one, as by a requester with a registered credit counter.
       if (request_overrun) begin
         request_overrun = 0;
         mesh_req_flitv <= 1;
@@ -260,6 +253,15 @@ module dvmp_tb;
         accept_times.push_back($realtime);
         accept_cycles.push_back(mesh_cycle);
       end
+      if (mesh_req_lcrdv) begin
+        request_credits++;
+        mesh_credit_seen = 1;
+        if (request_credits > 15)
+          bench_fail("more than 15 request credits outstanding");
+      end
+      if (request_credits + model.pending_count() > ENTRIES)
+        bench_fail($sformatf("%0d request credits with %0d requests in flight", request_credits,
+                             model.pending_count()));
     end else if (live && mesh_req_lcrdv && mesh_reset_edges >= 3) begin
       bench_fail($sformatf("request credit granted at rising edge %0d of mesh reset", mesh_reset_edges));
     end
