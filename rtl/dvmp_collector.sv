@@ -104,10 +104,13 @@ module dvmp_collector #(
 
     // clear at allocation
     // The clear of an allocated row waits in a register for a cycle in
-    // which this bank takes nothing, and the take waits only when the clear
+    // which this bank takes nothing, and a take waits only when the clear
     // has already waited once or a second clear of the bank arrives. A
     // clear is thus written at most two cycles after its allocation, long
-    // before the entry can be acknowledged.
+    // before the entry can be acknowledged. A cycle without a take never
+    // stalls, because a held take register would cost a single target's
+    // queue a pop that its two-cycle cadence cannot make up.
+    logic [NUM_TARGETS-1:0] hit;
     logic clear_valid_q;
     logic clear_waited_q;
     logic [6:0] clear_row_q;
@@ -115,7 +118,7 @@ module dvmp_collector #(
     logic clear_write;
 
     assign clear_arriving = alloc && (alloc_tag[0] == 1'(b));
-    assign stall = clear_valid_q && (clear_waited_q || clear_arriving);
+    assign stall = clear_valid_q && (clear_waited_q || clear_arriving) && (|hit);
     assign clear_write = clear_valid_q && !(|match[b]);
 
     always_ff @(posedge clk) begin
@@ -150,7 +153,8 @@ module dvmp_collector #(
 
     // take every target whose head is the entry
     for (genvar t = 0; t < NUM_TARGETS; t++) begin : g_match
-      assign match[b][t] = take_valid_q && !stall && ready[t] && (head_tag[8*t +: 8] == take_tag_q);
+      assign hit[t] = take_valid_q && ready[t] && (head_tag[8*t +: 8] == take_tag_q);
+      assign match[b][t] = hit[t] && !stall;
     end
 
     always_comb begin
