@@ -136,7 +136,8 @@ Credits
 -------
 
 All four flit channels are credited, one credit for one flit. A credit is
-granted by a one-cycle pulse of the channel's ``lcrdv``.
+granted by a one-cycle pulse of the channel's ``lcrdv``, and the sender can
+use it from the cycle after the pulse.
 
 The proxy grants request credits. It keeps at most 15 request credits
 outstanding, and never more than the number of free tracker entries that are

@@ -104,7 +104,8 @@ cycle, so 1.75 averaged part of the initial burst. From commit b58e067 the
 workload run times ``unicast_cycles_per_op`` in steady state: TLB
 invalidations to target 5 alone, a round trip of 2 link cycles at the pins,
 transmit and completion credits granted as fast as allowed, and the requester
-sending as fast as request credits allow. The tracker is full from request
+sending as fast as request credits allow (then on a credit in the cycle of its
+pulse). The tracker is full from request
 246, and the run fails unless it has filled 16 requests before the span of
 requests 300 to 900 of 950 begins. The limit stays two mesh cycles per
 operation with one part in fifty.
@@ -126,11 +127,56 @@ operation with one part in fifty.
      - 2.013
 
 In steady state every request waits for an entry to be freed, so the rate is
-set by the pops of the one target's queue. The collector takes one head of a
-target at most every second cycle, because the head is read again one cycle
-after a pop, and this matches the payload port's one write and one read per
-operation. The ack-mask clear of an allocation can stall that bank's take for
-a cycle when two allocations of the bank arrive back to back, and such a
-cycle is not made up. That is the likely cause of the 0.5% above two cycles,
-but it was not measured apart. The figure is met within its tolerance, with
-little margin.
+set by the pops of the one target's queue.
+
+Requester timing
+----------------
+
+The requester of the testbench counted a ``mesh_req_lcrdv`` pulse at the
+falling edge and drove a flit on it in the same mesh cycle. A requester with a
+registered credit counter sends from the cycle after the pulse, and the
+interface now says that a credit is used from then. With only the testbench
+changed that way (commit 554566f), the workload run failed at 12 and 16 slots:
+
+::
+
+    BENCH FAIL workload: unicast takes 2.08 mesh cycles per operation at 8401.000 ns
+
+The collector takes one head of a target at most every second cycle, because
+a head that equals the entry in the take register is left out and the next
+head is read one cycle after the pop. The ack-mask clear of an allocation
+waits in a register while its bank takes, and in the next cycle the clear
+stalled the take register whether or not the bank had a take. With the later
+requester about one allocation in eight arrived while its bank was taking, so
+a stall fell in the cycle in which the register should load the queue's next
+head, and the pop that followed came a cycle late. The two-cycle cadence never
+makes up such a cycle. With the same-cycle requester the allocations fell
+between the takes and hardly any stall occurred.
+
+Commit f0f0d16 stalls the take only when the bank has a take in that cycle (a
+head equal to the entry in the take register). A waiting clear is otherwise
+written at once and the take register loads as usual, so a clear is still
+written at most two cycles after its allocation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measurement (12 and 16 slots alike)
+     - Before (81a5b2d)
+     - After (f0f0d16)
+   * - workload run, requester sending from the cycle after each credit
+     - 2.08 (fail)
+     - 2.00
+   * - the same, requests 450 to 1,350 of 1,400 (outside the bench)
+     - 2.08 (12 slots)
+     - 2.00
+   * - workload run, requester sending in the cycle of the pulse
+     - 2.01
+     - 2.00 (12 slots, outside the bench)
+   * - other bench runs failing
+     - 0 of 11
+     - 0 of 11
+
+The figure is now two mesh cycles per operation, within its tolerance of one
+part in fifty. The collector still pops a single target at most every second
+cycle, so the figure has no slack beyond that tolerance.
