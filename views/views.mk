@@ -89,10 +89,10 @@ check-views-fault:
 # Each is the built view with its first line, which names the program that
 # wrote it, replaced by a line naming the run that built the layout and the
 # commit of its layout scripts.
-HANDOFF_RUN_dvmp = AB
-HANDOFF_COMMIT_dvmp = 81acce6
-HANDOFF_RUN_dvmp16 = AC
-HANDOFF_COMMIT_dvmp16 = 81acce6
+HANDOFF_RUN_dvmp = AD
+HANDOFF_COMMIT_dvmp = f0f0d16
+HANDOFF_RUN_dvmp16 = AE
+HANDOFF_COMMIT_dvmp16 = f0f0d16
 HANDOFF_RUN = $(HANDOFF_RUN_$(DESIGN))
 HANDOFF_COMMIT = $(HANDOFF_COMMIT_$(DESIGN))
 HANDOFF := $(FLOW)/handoff
