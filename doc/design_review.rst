@@ -20,10 +20,10 @@ run outside sign-off, and their results are those of commit 834cef8
 the same sign-off earlier with the same bench figures. That RTL sends a
 replayed SYNC as an operation, a fault of the implementation that no case
 below names and that the testbench missed until commit 28115c3 ("Replayed
-SYNC sent as an operation"); commit bcc1ccc fixes it. Runs AB and AC, the
-layouts of main at 12 and 16 slots with the three later RTL changes, passed
+SYNC sent as an operation"); commit bcc1ccc fixes it. Runs AD and AE, the
+layouts of main at 12 and 16 slots with the four later RTL changes, passed
 the same sign-off with every testbench run on the RTL and both netlists
-("Routed sign-off runs", section Runs AB and AC), and their timing figures
+("Routed sign-off runs", section Runs AD and AE), and their timing figures
 are in that section. The table is brought up to date as each run passes,
 and a later change of the architecture adds its own rows.
 
@@ -59,10 +59,10 @@ and a later change of the architecture adds its own rows.
      - serious
      - Requester IDs live in the sent-mask word, written at allocation and
        read for the completion (section Memories).
-     - ``test=workload``, sustained unicast rate: 2.01 mesh cycles per
-       unicast with the tracker full, timed over requests 300 to 900, at 12
-       and 16 slots (commit 81a5b2d, runs Z and AA; "Sustained unicast
-       rate").
+     - ``test=workload``, sustained unicast rate: 2.00 mesh cycles per
+       unicast with the tracker full, timed over requests 300 to 900 from a
+       requester that sends from the cycle after each credit, at 12 and 16
+       slots (commit f0f0d16, runs AD and AE; "Sustained unicast rate").
    * - A FIFO entry carrying the full flit, tag, mask and kind needed 146
        bits, 150 at 24 targets, against the 138 bits of three 32x46 macros.
      - serious

@@ -7,14 +7,14 @@ section Hand-off views. It is built at NUM_TARGETS 12, so CONFIG reads
 0xFF04200C, and targets 0 to 5 are served by link port 0 and 6 to 11 by port
 1. Ports, flits and registers are given in "DVM message proxy interface".
 Figures that come from a layout name their run. The views in ``handoff/dvmp/``
-and the figures below are those of run AB, the layout of commit 81acce6,
-whose RTL carries the three changes after the RTL freeze ("DVM message proxy
+and the figures below are those of run AD, the layout of commit f0f0d16,
+whose RTL carries every change after the RTL freeze ("DVM message proxy
 specification", section RTL freeze), unless a figure names another run.
 Release 1.0 is run U, the layout of commit 533b611.
 
 The derivative at 16 target slots (``dvmp16``, 220.914 by 159.030 um, CONFIG
 0xFF042010) is an alternative for the same die, with the same ports and
-budgets. Its views, those of run AC, are in ``handoff/dvmp16/``. Full broadcast rate holds while
+budgets. Its views, those of run AE, are in ``handoff/dvmp16/``. Full broadcast rate holds while
 the second socket's round trip at the pins stays within 194 link cycles
 (176 ns) at 16 slots and 113 link cycles (103 ns) at 12, the bounds that the
 testbench measures ("DVM message proxy interface", section Throughput), and
@@ -26,7 +26,7 @@ Pins
 Signal pins lie on the die edge, on M5 at the north and south edges (0.024 by
 0.084 um) and on M4 at the west edge (0.084 by 0.024 um). The east edge has no
 pin. Coordinates below are in the die frame, with its origin at the lower left
-corner, and are those of run AB. The mesh request and response pins are held
+corner, and are those of run AD. The mesh request and response pins are held
 between the two payload macros, and the two fast clocks to the middle of their
 edges. Within those limits the pin placer keeps each group on its edge and
 orders the pins by wire length, so the bits of a bus are not in index order
@@ -36,26 +36,26 @@ pin's place.
 =====  =====  ===============================================  ====  =================
 Edge   Layer  Ports                                            Pins  Along the edge (um)
 =====  =====  ===============================================  ====  =================
-north  M5     mesh_rst_n                                       1     x 27.660
+north  M5     mesh_rst_n                                       1     x 7.884
 north  M5     mesh request and response ports, interleaved     196   x 70.6 to 138.3
               (flit, flitv and lcrdv of each), with the
-              unread mesh_req_flit[6:4] at x 73.5
+              unread mesh_req_flit[6:4] at x 74.7 to 75.0
 north  M5     mesh_clk                                         1     x 103.788
 south  M5     link0_rx_flit[57:44], unread                     14    x 2.0 to 3.3
-south  M5     link port 0, transmit flit, flitv and lcrdv      130   x 16.9 to 30.2
-south  M5     link_rst_n                                       1     x 30.348
-south  M5     link port 0, receive flit[43:0] and flitv        45    x 20.3 to 96.8
-south  M5     link port 1, receive flit[43:0] and flitv        45    x 101.3 to 185.1
+south  M5     link_rst_n                                       1     x 9.132
+south  M5     link port 0, transmit flit, flitv and lcrdv      130   x 18.3 to 34.7
+south  M5     link port 0, receive flit[43:0] and flitv        45    x 28.2 to 65.8
+south  M5     link port 1, receive flit[43:0] and flitv        45    x 61.5 to 183.0
 south  M5     link_clk                                         1     x 103.788
-south  M5     link port 1, transmit flit, flitv and lcrdv      130   x 180.3 to 193.6
+south  M5     link port 1, transmit flit, flitv and lcrdv      130   x 177.0 to 193.1
 south  M5     link0_rx_flit[63:58], link1_rx_flit[63:44],      26    x 205.1 to 207.5
               unread
-west   M4     AHB-Lite port and ahb_irq, but for the bits      80    y 90.3 to 98.4
+west   M4     AHB-Lite port and ahb_irq, but for the bits      80    y 90.3 to 99.9
               below
-west   M4     fab_rst_n, test_mode, scan_clk, fab_clk,         8     y 94.4 to 100.1
+west   M4     fab_rst_n, test_mode, scan_clk, fab_clk,         8     y 96.6 to 103.3
               test_occ_en[2:0] and scan_en, among the
-              AHB-Lite pins
-west   M4     scan_out[15:0]                                   16    y 98.6 to 100.0
+              AHB-Lite and scan_out pins
+west   M4     scan_out[15:0]                                   16    y 98.8 to 101.2
 west   M4     scan_in[15:0]                                    16    y 142.2 to 143.6
 west   M4     ahb_hwdata[15:12], ahb_hwdata[31:26] and         11    y 143.7 to 148.8
               ahb_htrans[0], unread
@@ -91,10 +91,9 @@ feed points    five on each strap under the pad, 3 um apart along it, 180
                for each rail
 =============  ===========================================================
 
-With these bumps run AB reads a worst static drop of 10.3 mV (1.48%) on VDD at
-the link 1 transmit FIFO macro ``g_ram[1]`` (141.7, 32.3 um) and 13.3 mV
-(1.89%) on VSS at a mesh clock buffer between the port 0 transmit FIFOs
-(76.0, 31.3 um),
+With these bumps run AD reads a worst static drop of 10.4 mV (1.48%) on VDD at
+the link 1 transmit FIFO macro ``g_ram[1]`` (141.7, 32.3 um) and 9.7 mV
+(1.38%) on VSS at the link 0 transmit FIFO macro ``g_ram[0]`` (81.7, 31.5 um),
 against the block's limit of 3% of 0.70 V. The block is flat, and that limit
 belongs wholly to its own grid, so the drop of the top grid, the bumps and the
 package comes on top of it.
@@ -126,27 +125,27 @@ trees only in shift.
 ========  =======  ======  =============  =========  ===========  =========
 Clock     Mode     Corner  Earliest (ps)  Mean (ps)  Latest (ps)  Skew (ps)
 ========  =======  ======  =============  =========  ===========  =========
-mesh_clk  func     SS      181.5          199.9      217.8        36.3
-mesh_clk  func     FF      108.3          118.2      126.2        17.9
-mesh_clk  capture  SS      181.5          199.9      217.8        36.3
-mesh_clk  capture  FF      108.3          118.2      126.2        17.9
-link_clk  func     SS      129.9          148.8      150.9        21.0
-link_clk  func     FF      76.4           89.7       91.6         15.2
-link_clk  capture  SS      129.9          148.8      150.9        21.0
-link_clk  capture  FF      76.4           89.7       91.6         15.2
-fab_clk   func     SS      95.8           96.9       97.7         1.9
-fab_clk   func     FF      55.7           56.3       56.8         1.1
-fab_clk   capture  SS      95.8           96.9       97.7         1.9
-fab_clk   capture  FF      55.7           56.3       56.8         1.1
+mesh_clk  func     SS      171.4          206.7      222.6        51.2
+mesh_clk  func     FF      102.4          123.3      132.9        30.5
+mesh_clk  capture  SS      171.4          206.7      222.6        51.2
+mesh_clk  capture  FF      102.4          123.3      132.9        30.5
+link_clk  func     SS      132.5          151.9      154.4        21.9
+link_clk  func     FF      78.9           91.5       92.9         14.0
+link_clk  capture  SS      132.5          151.9      154.4        21.9
+link_clk  capture  FF      78.9           91.5       92.9         14.0
+fab_clk   func     SS      109.5          112.3      112.8        3.3
+fab_clk   func     FF      65.9           68.0       68.3         2.4
+fab_clk   capture  SS      109.5          112.3      112.8        3.3
+fab_clk   capture  FF      65.9           68.0       68.3         2.4
 ========  =======  ======  =============  =========  ===========  =========
 
-The figures are the clock reports of the routed layout of run AB (``make
+The figures are the clock reports of the routed layout of run AD (``make
 clock-report-final``), on wires extracted by OpenROAD. The timing models of
-run AB were written against the hand-off SPEF, which comes from the layout
-tool's own extraction, and they state longer fast trees. Their
-``max_clock_tree_path`` at zero input slew (rising) is 279.6 ps on mesh_clk,
-223.1 ps on link_clk and 97.8 ps on fab_clk in the SS models, and 178.3,
-157.9 and 58.9 ps in the FF models. An integrator that budgets on the models
+run AD were written against the hand-off SPEF, which comes from the layout
+tool's own extraction, and they state different trees. Their
+``max_clock_tree_path`` at zero input slew (rising) is 285.5 ps on mesh_clk,
+198.9 ps on link_clk and 114.8 ps on fab_clk in the SS models, and 182.6,
+128.0 and 72.5 ps in the FF models. An integrator that budgets on the models
 budgets on these figures.
 
 Port budgets
@@ -160,7 +159,7 @@ therefore hold when the registers outside that face a port are clocked at
 the block's mean arrival, which means that the top's tree must reach the
 block's clock pin one mean insertion delay (the table above) ahead of those
 registers. The port registers are clocked within 30 ps of the mean, and in
-run AB's sign-off they lay within 11.9 ps (mesh), 9.2 ps (link) and 0.5 ps
+run AD's sign-off they lay within 10.1 ps (mesh), 6.2 ps (link) and 1.5 ps
 (fabric) of it at SS.
 
 ===================  ==============  ===================================
@@ -176,8 +175,8 @@ test ports (shift)   4 ns            about 5.7 ns
 
 The time left inside is the period less the outside budget, the setup
 uncertainty and the 30 ps register offset. The minimum input and output
-delays are zero. In run AB the tightest output is ``link1_tx_flit[122]``, with
-163.3 ps of setup slack at SS in func and capture. In capture, test_occ_en is
+delays are zero. In run AD the tightest output is ``link1_tx_flit[123]``, with
+180.1 ps of setup slack at SS in func and capture. In capture, test_occ_en is
 bounded by one period of its domain into each controller's synchronizer and
 has no port budget.
 
@@ -333,14 +332,14 @@ die. A pattern with no bit set pulses nothing.
 =================  ======  ==========  ========  ===
 Chains             Domain  Length      Inverted  Run
 =================  ======  ==========  ========  ===
-0 to 4, 6 to 10    mesh    1,220 each  no        AB
-5 and 11           mesh    1,221 each  yes       AB
-12 to 14           link    789 each    yes       AB
-15                 fabric  92          no        AB
+0 to 4, 6 to 10    mesh    1,220 each  no        AD
+5 and 11           mesh    1,221 each  yes       AD
+12 to 14           link    789 each    yes       AD
+15                 fabric  92          no        AD
 =================  ======  ==========  ========  ===
 
 Chain k runs from scan_in[k] to scan_out[k]. An inverted chain returns the
-complement of the bit applied at its input. Run AB's chains hold 17,101 flops,
+complement of the bit applied at its input. Run AD's chains hold 17,101 flops,
 and the 27 flops of the controllers are on none. The order and lengths change
 with every placement, so the chain description (``dvmp.scan``) of the release
 run is the reference, and its format is given in "Scan chains", section Chain
@@ -361,15 +360,15 @@ Timing models
 Each mode has a Liberty model at SS and FF in ``handoff/dvmp/``, written from the
 routed block with the mode's constraints. ``make check-views`` times each
 model in a wrapper with the block's port budgets and compares every port's
-worst setup and hold slack with flat timing of the routed block. On run AB's
+worst setup and hold slack with flat timing of the routed block. On run AD's
 views in ``handoff/dvmp/`` every port agrees within 5 ps in every mode and
 corner, or differs for one of the reasons below, which the check holds in a
-table, and so do run AC's in ``handoff/dvmp16/``. The figures are run AB's.
+table, and so do run AE's in ``handoff/dvmp16/``. The figures are run AD's.
 
 - Outputs. Flat timing credits an output path with the clock path that its
   register shares with the budget's reference register, which a
   clock-to-output arc cannot carry. The models read pessimistic by that
-  credit, at most 32.5 ps (func and capture at SS).
+  credit, at most 33.6 ps in func and capture and 40.5 ps in shift, at SS.
 - Resets and test_occ_en. These are bounded by a maximum delay that counts
   no clock latency, while a model's setup arc credits the capture clock's
   insertion delay. The models read optimistic by up to 306 ps at SS (shift,
@@ -377,9 +376,8 @@ table, and so do run AC's in ``handoff/dvmp16/``. The figures are run AB's.
   so the top must keep the block's own bounds on these ports: one period of
   the port's domain from the pin in func and capture, 4 ns in shift.
 - scan_in[0]. Its long wire is lumped into the pin capacitance of the model.
-  The check holds a reason for it, since on run T's views the driver read
-  5.5 to 7.7 ps slower than into the routed wire; on runs U, AB and AC it
-  agrees within 5 ps.
+  The check holds a reason for it, since the driver reads up to 8.6 ps slower
+  (run AD, SS) than into the routed wire.
 
 The handed-off SDC names registers inside the block as the reference pins of
 its port budgets, so it applies to the block's netlist, not to a model. With
@@ -393,7 +391,7 @@ The following figures rest on estimates:
 
 - SRAM power. The limits assume 3 mW for each of the 14 SRAMs. The sign-off
   power analysis adds that figure to the internal power that each SRAM's
-  Liberty view gives for the workload, so run AB's 134.4 mW at TT holds 110.6 mW
+  Liberty view gives for the workload, so run AD's 134.5 mW at TT holds 110.6 mW
   in the SRAMs (5.8 to 8.8 mW each), and the IR drop rests on the same
   figures.
 - The bump plan above, which the requirements do not give.
@@ -402,14 +400,15 @@ The following figures rest on estimates:
   instead of 5%. The timing models inherit these estimates.
 
 The following were not checked, or only in part ("Routed sign-off runs",
-sections Run N, Runs O and P, Run U, and Runs AB and AC):
+sections Run N, Runs O and P, Run U, Runs AB and AC, and Runs AD and AE):
 
 - DRC ran on a drawn sample of 68 of the die's 336 windows. Three further
   draws of run U's layout (seeds 1 to 3) passed as well, and one further
-  draw (seed 1) of each of runs AB and AC. Windows that no draw
+  draw (seed 1) of each of runs AB and AC, the layouts before runs AD and
+  AE. Windows that no draw
   took were not checked. Runs F, L, M and T showed that the router could leave
   a fault of a rule beyond a stock block's (V0.M1.AUX.3) while it could route
-  on M1; runs U and AB route signals from M2 up.
+  on M1; the runs from U on route signals from M2 up.
 - Equivalence with the RTL was proved with scan_en at 0 only, and scan_out is
   not compared. The scan path is covered instead by the shift simulation
   through every chain of the final netlist.

@@ -642,7 +642,7 @@ Where requests meet
    * - two acknowledgments for one entry in one cycle (two targets)
      - both are taken by one masked write of the ack mask, and the pending count drops by two
    * - allocation clear of an entry's ack mask and a collector write to the same bank in one cycle
-     - the collector write goes first and the clear waits; the clear goes first once it has waited a cycle or another clear of that bank arrives, so it is written at most two cycles after allocation
+     - the collector write goes first and the clear waits; the clear goes first once it has waited a cycle or another clear of that bank arrives; a waiting clear is written in the first cycle in which the bank takes nothing, so it is written at most two cycles after allocation
    * - allocation write and a scheduler read of the payload macro in one cycle
      - the scheduler reads and the write waits in a one-entry buffer; the waiting write goes first when a new allocation arrives or when it has waited one cycle, so every write is issued at most two cycles after allocation, before the earliest read of its entry
    * - both schedulers want the payload macro in one cycle

@@ -98,7 +98,8 @@ every limiter at its most permissive setting and a round trip inside the
 bound. It also prints ``target_slots`` and ``unicast_cycles_per_op``, the
 sustained rate of TLB invalidations to one enabled target with a round trip of
 2 link cycles, timed over requests 300 to 900 of 950 once the tracker is
-full. The goals are at most one mesh cycle per operation, at most
+full, from a requester that sends on each credit from the mesh cycle after its
+pulse. The goals are at most one mesh cycle per operation, at most
 ``target_slots``/2 link cycles per broadcast and two mesh cycles per unicast,
 each with one part in fifty for the measurement.
 
@@ -487,10 +488,12 @@ The access rules are:
   one cycle because each needs the payload macro in that cycle. The read port serves the response unit's ID reads first and the
   diagnosis registers after.
 - The ack mask's write port takes the full-word clear at allocation and the
-  collector's masked writes. The collector write goes first and the clear
-  waits in a register. The clear goes first once it has waited a cycle or
-  another clear of the bank arrives, so it is written at most two cycles after
-  allocation, long before the entry can be acknowledged. A clear that always
+  collector's masked writes. The clear is written in any cycle in which the
+  bank takes nothing. Against a take, the collector write goes first and the
+  clear waits in a register, until it has waited a cycle or another clear of
+  the bank arrives, and then the take waits instead. A clear is thus written
+  at most two cycles after allocation, long before the entry can be
+  acknowledged, and a cycle without a take never holds the collector. A clear that always
   won stalled the collector on every allocation, which held the queues full
   and cut the unicast rate (runs/unicast.rst). The read port serves diagnosis
   only.
@@ -606,6 +609,15 @@ started 8 link cycles after the request (``test=retry``). That flit is now
 dropped in the cycle that accepts the retry, and the restart read takes the
 credit. The changes add a few flops, and the core and die of both designs
 stay as they are.
+
+One more change, at commit f0f0d16, follows from the workload run with a
+requester that sends on each credit from the cycle after its pulse, which
+measured 2.08 mesh cycles per unicast. The collector pops a single target's
+queue at most every second cycle, and the ack-mask clear of an allocation
+stalled its bank's take register even in a cycle with nothing to take, so
+the queue's next pop came a cycle late. The clear now stalls the take only
+in a cycle in which the bank takes. The change adds no flop, and the core and
+die stay as they are.
 
 The link logic needs only about 900 um2. It is placed in a band about 40 um
 tall along the south edge, and mesh logic takes the rest of the core.
@@ -791,7 +803,7 @@ skew within a domain          80 ps                                 mesh 43.1, l
 port register offset          30 ps                                 within 8.7, 7.0 and 1.4 ps at SS, sign-off clocks check (run U)
 ``ingress_cycles_per_op``     1.0            1.0                    1.00 (bench, run U)
 ``broadcast_link_cycles``     NUM_TARGETS/2  6                      6.00 (bench, run U)
-sustained unicast rate                       one per 2 mesh cycles  2.01 mesh cycles, tracker full (bench, run Z)
+sustained unicast rate                       one per 2 mesh cycles  2.00 mesh cycles, tracker full (bench, run AD)
 static IR drop                3% per rail                           1.48% VDD, 1.38% VSS, estimate (run U)
 SLVT share                    32%                                   5.1% of routed instances (run U)
 ============================  =============  =====================  ================================================

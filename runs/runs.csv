@@ -28,3 +28,4 @@ AA,81a5b2d,GDS of dvmp16 with the three RTL changes (sign-off slack; electrical;
 AB,81acce6,GDS and whole sign-off of dvmp with mesh pins between the payloads (SIGNOFF PASS on the second run; the first failed gatesim on the reference model's epoch),27.6,36.1,0,2.0,24,0,18665,signoff-runs.rst; rtl-faults.rst; floorplan-pins.rst
 AC,81acce6,GDS and whole sign-off of dvmp16 with mesh pins between the payloads and the shift hold repair of 7819e18 (SIGNOFF PASS),19.3,78.1,0,1.0,20,0,20817,signoff-runs.rst; rtl-faults.rst; floorplan-pins.rst
 AD,f0f0d16,GDS and whole sign-off of dvmp with the collector stalling a take only in a cycle with a take (SIGNOFF PASS),67.2,105.8,0,2.2,34,0,18677,signoff-runs.rst; unicast.rst
+AE,f0f0d16,GDS and whole sign-off of dvmp16 with the collector stalling a take only in a cycle with a take (SIGNOFF PASS),83.6,105.3,0,3.6,21,0,20928,signoff-runs.rst; unicast.rst

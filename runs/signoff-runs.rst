@@ -786,3 +786,144 @@ Further DRC draws (``signoff run --only drc --seed 1``, each with its own
 ``--out``) passed on both layouts, with no judged marker: run AB's in 68 of
 336 windows (81,442 markers of the 17 rules that stock blocks break too) and
 run AC's in 74 of 368 (81,370 markers of 15 such rules).
+
+Runs AD and AE
+--------------
+
+Runs AD (``dvmp``) and AE (``dvmp16``) are the layouts of commit f0f0d16,
+whose collector stalls a bank's take for the ack-mask clear only in a cycle
+in which the bank takes ("Sustained unicast rate", section Requester timing).
+The floorplan and flow are those of runs AB and AC. Both were built by ``make
+gds`` side by side from synthesis on, in about 21 minutes each, and reached
+GDS with no router marker. The flow's figures after the ECO stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow)
+     - Run AD
+     - Run AE
+   * - setup WNS at SS, func and capture (ps)
+     - +51.1
+     - +77.7
+   * - setup WNS at SS, shift (ps)
+     - +87.0
+     - +81.2
+   * - hold WNS at FF, worst mode (ps)
+     - +2.1 (shift)
+     - +2.1 (shift)
+   * - global-route overflow (tracks)
+     - 34
+     - 21
+   * - area (um2), utilization
+     - 18,677, 62%
+     - 20,928, 62%
+
+Sign-off's slack and electrical checks, run alone on each layout first,
+passed. Run AD's whole sign-off run (``make signoff SIGNOFF_FLAGS=--record``
+at commit ea6257c, which adds the views of both runs) passed the project's
+own checks (scan shift through 16 chains and 17,101 flops, clock report,
+controllers, four-state reset, final floorplan, shift reset endpoints and
+the scan enable settle check) and gave SIGNOFF PASS with 29 checks passed,
+in about 55 minutes (``runs/signoff-excerpt.txt``). Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Run AB
+     - Run AD
+   * - setup slack at SS, func and capture / shift (ps)
+     - +27.6 / +46.3 (func and capture: mesh +27.6, link +36.1)
+     - +67.2 / +89.9 (func and capture: mesh +67.2, link +105.8)
+   * - hold slack at FF, every mode (ps)
+     - +2.0
+     - +2.2
+   * - port registers against the domain mean at SS, mesh / link / fabric (ps)
+     - 11.9 / 9.2 / 0.5
+     - 10.1 / 6.2 / 1.5
+   * - insertion delay and skew at SS, mesh (ps)
+     - 217.8, 36.3
+     - 222.6, 51.2
+   * - static IR drop, VDD / VSS
+     - 1.48% / 1.89%
+     - 1.48% / 1.38%
+   * - power at TT on the workload (mW)
+     - 134.4
+     - 134.5
+   * - instances synthesized, routed, SLVT share
+     - 67,639, 78,141, 3.9%
+     - 67,726, 78,251, 4.9%
+   * - hold buffers
+     - 2,865
+     - 3,125
+   * - ``bench_unicast_cycles_per_op``
+     - 2.01 (requester sending in the cycle of the credit)
+     - 2.00 (from the cycle after)
+   * - mutants caught
+     - 30 of 30
+     - 30 of 30 (3 more proved equivalent, 1 set aside)
+   * - judged DRC markers in the standard draw
+     - 0
+     - 0
+
+The setup path at +67.2 ps runs from a link status crossing register
+(``u_link1.u_link_cross.status_warning[2]``) into a limiter's permit flop, the
+kind of path that bound run U. No collector path is among the five worst mesh
+paths of the report, which reach +75.5 ps, so the stall's new term costs no
+margin that binds. Hold at +2.2 ps lies on a shift path between two tracker
+list rows (``g_list[148]`` to ``g_list[147]``). The mesh skew grew from 36.3
+to 51.2 ps, still under 80 ps. Its earliest sink is reached at 171.4 ps
+against a mean of 206.7 ps, and which sinks those are was not traced.
+
+Run AE's whole sign-off run (``make DESIGN=dvmp16 signoff
+SIGNOFF_FLAGS=--record``, started at commit ea6257c beside the last checks of
+run AD's) passed the project's own checks (scan shift through 16 chains and
+19,709 flops, clock report, controllers, four-state reset, final floorplan,
+shift reset endpoints and the scan enable settle check) and gave SIGNOFF
+PASS with 29 checks passed, in about 60 minutes
+(``runs/dvmp16/signoff-excerpt.txt``). Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Run AC
+     - Run AE
+   * - setup slack at SS, func and capture / shift (ps)
+     - +19.3 / +91.0 (func and capture: mesh +19.3, link +78.1)
+     - +83.6 / +84.1 (func and capture: mesh +83.6, link +105.3)
+   * - hold slack at FF, every mode (ps)
+     - +1.0
+     - +3.6
+   * - port registers against the domain mean at SS, mesh / link / fabric (ps)
+     - 6.2 / 5.1 / 1.1
+     - 11.2 / 6.2 / 1.0
+   * - static IR drop, VDD / VSS
+     - 1.56% / 1.42%
+     - 1.56% / 1.42%
+   * - power at TT on the workload (mW)
+     - 137.8
+     - 138.5
+   * - instances synthesized, routed, SLVT share
+     - 79,978, 91,931, 4.3%
+     - 80,057, 92,934, 5.8%
+   * - hold buffers
+     - 3,404
+     - 3,619
+   * - ``bench_unicast_cycles_per_op``
+     - 2.01 (requester sending in the cycle of the credit)
+     - 2.00 (from the cycle after)
+   * - mutants caught
+     - 30 of 30
+     - 30 of 30 (2 more proved equivalent, 1 set aside)
+   * - judged DRC markers in the standard draw
+     - 0
+     - 0
+
+The setup path at +83.6 ps runs from a reduced-rule register of the register
+block (``u_mesh.u_regs.reduced_n_reg[127]``) into a limiter's permit flop.
+Hold at +3.6 ps lies on a shift path from a target queue's head register into
+one of its slots (``g_target[14].head_q[0]`` to ``g_slot[23].tag_q[7]``).
+Neither layout needed an ECO beyond the flow's own stage, so no ECO script or
+patch stays in the tree for them.

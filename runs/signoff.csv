@@ -30,18 +30,18 @@ dvmp16,bench_ingress_cycles_per_op,1
 dvmp16,bench_proxy_own_link_cycles,62
 dvmp16,bench_round_trip_bound_link_cycles,194
 dvmp16,bench_target_slots,16
-dvmp16,bench_unicast_cycles_per_op,2.01
+dvmp16,bench_unicast_cycles_per_op,2
 dvmp16,broadcast_time_ratio,1
-dvmp16,cell_area_um2,14706.4
+dvmp16,cell_area_um2,14817.2
 dvmp16,core_area_um2,33509.3
 dvmp16,die_area_um2,35132
-dvmp16,excepted_endpoints,27748
+dvmp16,excepted_endpoints,27746
 dvmp16,exceptions,37
-dvmp16,hold_slack_ns,0.001031
+dvmp16,hold_slack_ns,0.003584
 dvmp16,max_delays_ns,5.909
 dvmp16,period_ns,1
-dvmp16,power_mw,137.814
-dvmp16,setup_slack_ns,0.019278
-dvmp16,synth_cells,79978
-dvmp16,timed_endpoints,126127
-dvmp16,wire_length_um,649790
+dvmp16,power_mw,138.478
+dvmp16,setup_slack_ns,0.083554
+dvmp16,synth_cells,80057
+dvmp16,timed_endpoints,126126
+dvmp16,wire_length_um,669971

@@ -179,4 +179,5 @@ written at most two cycles after its allocation.
 
 The figure is now two mesh cycles per operation, within its tolerance of one
 part in fifty. The collector still pops a single target at most every second
-cycle, so the figure has no slack beyond that tolerance.
+cycle, so the rate cannot fall below two cycles, and the tolerance is its
+only margin.
