@@ -404,8 +404,7 @@ sections Run N, Runs O and P, Run U, Runs AB and AC, and Runs AD and AE):
 
 - DRC ran on a drawn sample of 68 of the die's 336 windows. Three further
   draws of run U's layout (seeds 1 to 3) passed as well, and one further
-  draw (seed 1) of each of runs AB and AC, the layouts before runs AD and
-  AE. Windows that no draw
+  draw (seed 1) of each of runs AB, AC, AD and AE. Windows that no draw
   took were not checked. Runs F, L, M and T showed that the router could leave
   a fault of a rule beyond a stock block's (V0.M1.AUX.3) while it could route
   on M1; the runs from U on route signals from M2 up.

@@ -927,3 +927,8 @@ Hold at +3.6 ps lies on a shift path from a target queue's head register into
 one of its slots (``g_target[14].head_q[0]`` to ``g_slot[23].tag_q[7]``).
 Neither layout needed an ECO beyond the flow's own stage, so no ECO script or
 patch stays in the tree for them.
+
+Further DRC draws (``signoff run --only drc --seed 1``, each with its own
+``--out``) passed on both layouts, with no judged marker: run AD's in 68 of
+336 windows (83,270 markers of the 16 rules that stock blocks break too) and
+run AE's in 74 of 368 (81,524 markers of 16 such rules).

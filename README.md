@@ -44,8 +44,9 @@ sign-off run (`make signoff SIGNOFF_FLAGS=--record` at commit ea6257c:
 SIGNOFF PASS with 29 checks, the project's own checks passing;
 `runs/signoff-runs.rst`, section Runs AD and AE; `runs/signoff-excerpt.txt`;
 `runs/signoff.csv`), unless a row names another source. Every run is in `runs/runs.csv`. CI (`.ci/run`), which runs both
-designs, passed on a clean checkout of commit 237ae1c with an empty HOME in
-841 s, beside two DRC runs.
+designs, passed on a clean checkout of commit cd058d4 with an empty HOME in
+856 s, beside two DRC runs; later commits change only documents and run
+records.
 
 | Target | Limit | Run AD | Source |
 |---|---|---|---|
@@ -179,8 +180,8 @@ Limits of the figures:
   paths on typical-only timing views, so they are estimates.
 - The DRC deck runs on a draw of 68 of the die's 336 windows (74 of 368 for
   `dvmp16`). Three further draws of run U's layout (seeds 1 to 3) passed, and
-  one further draw (seed 1) of each of runs AB and AC, the layouts before
-  runs AD and AE. A marker in a window that no draw took is not ruled out.
+  one further draw (seed 1) of each of runs AB, AC, AD and AE. A marker in a
+  window that no draw took is not ruled out.
 - Insertion delay is reported on OpenROAD's extraction. The hand-off models,
   written on the layout tool's extraction, state somewhat different trees
   (run AD: `max_clock_tree_path` 285.5 ps on mesh_clk and 198.9 ps on
@@ -215,7 +216,7 @@ with its checks (synthesis, layout with scan, equivalence, the early sign-off
 run, the floorplan check, the scan shift test and the shift reset check), all
 four side by side, then the clock controller simulation and the four-state
 reset check of each design. It took 1,128 s (19 minutes) on 15 cores at
-commit c8903ea on an otherwise idle machine, and 841 s at commit 237ae1c
+commit c8903ea on an otherwise idle machine, and 856 s at commit cd058d4
 beside two DRC runs. Each design's early sign-off
 run takes about 14 of those minutes.
 
